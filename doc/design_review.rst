@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before the RTL was written,
+by readers who had taken no part in it. Each finding below was worked as a
+concrete case, and the plan was changed where it failed. A second reading of
+the plan gave the rows marked R2. The last column names the run that covers
+the row. Engine bench runs are written ``engine:NAME`` and top bench runs
+``top:NAME``, and the model's checks are those of ``model/fcg_model.py check``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - An APB write toggles its request and ``core_rst_n`` asserts before the
+       core samples it. The APB side answers PSLVERR, yet after reset the core
+       sees the toggle differ from its copy and performs the write. With
+       ``presetn`` alone the same replay writes zero to engine 0 word 0.
+     - high
+     - The core copies the synchronized request into its acknowledge while in
+       reset, the request toggle is never reset, and the APB side starts a
+       transfer only when both toggles agree.
+     - ``top:resets`` (each reset swept over every cycle of a crossing, then an
+       access in the first cycle after it)
+   * - DR-2
+     - An idle, frozen engine has its root clock gate closed. A core reset then
+       gives the gated flops no edge and they leave reset with old state. At
+       power-up a random idle state can keep the gate shut and ``out_valid``
+       unknown.
+     - high
+     - The engine's reset holds the gate enable on.
+     - ``engine:gated`` (reset while frozen and gated). The four-state reset
+       check in Icarus is not built yet.
+   * - DR-3
+     - After reset the gate is closed, so ``ctl_start`` reaches only the
+       ungated input register, the engine never primes and no gain appears.
+       An epoch during freeze is lost the same way.
+     - high
+     - Start, epoch and config requests are held as flags on the ungated
+       branch until the gated logic takes them, and these flags and priming
+       hold the gate open.
+     - ``engine:gated`` (start from a gated idle engine), ``engine:epoch``
+       (epoch while frozen)
+   * - DR-4
+     - A freeze closes the gate with gains in U+1 to U+5. The band register
+       then captures the frozen output every cycle, the lane repeats it, and
+       the held gains leave after the freeze with a latency of the freeze
+       length plus 9.
+     - high
+     - The gate stays open while any valid gain is in the pipeline or output
+       register, and the band register captures only transfers.
+     - ``engine:gated`` and ``top:freeze`` (freeze at every pipeline offset, no
+       duplicate, latency within bound)
+   * - DR-5
+     - One process at ratio 128 and seven at ratio 8, aligned. The writer
+       starts the slow process's next frame early and waits inside it, which
+       blocks the IFFT until the ratio-8 processes miss their deadline.
+     - high
+     - A frame becomes eligible only after effective sample 32 of the current
+       frame has been fetched, and an eligible frame never waits inside the
+       IFFT. Round-robin service bounds every wait by P frames. T = 1,400 is a
+       hard budget (the aligned schedule breaks at 1,536).
+     - model: schedule for aligned, staggered and mixed ratios.
+       ``engine:mixed`` and ``engine:workload`` (missed slots 0)
+   * - DR-6
+     - Ready falls for six cycles during pipeline fill while the lane is idle.
+       A registered ready holds the engine, and the first gain reaches the
+       pins with a counted latency of 15.
+     - high
+     - The stall sent back is the skid head valid with ready low, so an
+       engine holds only when a gain is waiting. The bound is 11.
+     - model: lane flow control. ``top:stalls`` (ready bursts during fill,
+       random ready)
+   * - DR-7
+     - An epoch commits new ratios while a shared divider computes steps one
+       process at a time, so a process runs on its old step for tens of
+       updates, and a 28-bit step is 0.39% off at R = 1,044,525.
+     - medium
+     - The divider runs when the ratio is written, and ``cfg_ack`` waits for
+       it. Step and phase carry 48 fraction bits.
+     - ``engine:epoch`` (epoch right after a ratio write), ``engine:config``
+       (step read-back), model: rate error
+   * - DR-8
+     - The first frame after start is crossfaded with a slot that nobody has
+       written, so gains are wrong for 2,048 cycles and a second start with
+       the same seeds does not repeat the first.
+     - medium
+     - A first-frame flag set by start gives frame 0 full weight at its seam.
+     - ``engine:restart`` (two starts, same seeds, golden from the first gain)
+   * - DR-9
+     - A lane stalled alone for 10 cycles makes its engine lag by 10 updates,
+       so an epoch arriving everywhere in one cycle commits at different
+       update counts.
+     - medium
+     - Each engine commits at one update count that the top chooses and
+       sends with the epoch.
+     - ``top:epoch`` (solo-lane stall, then epoch)
+   * - DR-10
+     - Bumps fed as one point each read 2.5% to 2.8% of drop at the top,
+       over its 2.2% share. A centred 2 x 4 frame group leaves no room for the
+       working-store banks.
+     - medium
+     - Engine 0.8% and top 2.2%. Each bump is given as source points under its
+       16 um pad. The frame group sits on the far edge with the IFFT column
+       beside it and the interpolator strip on the pin edge.
+     - Engine placement and its layout picture. IR at both levels is not run
+       yet.
+   * - R2-1
+     - An epoch lands in the middle of a frame load, so the frame mixes old
+       and new amplitude and profile, and a stall shifts the load against the
+       update count. The same settings then give different gains.
+     - high
+     - Amplitude, profile and reseed are latched into the frame request at
+       the update that makes the frame eligible, which depends on the update
+       count alone.
+     - ``engine:epoch``, ``top:epoch`` (golden by update index)
+   * - R2-2
+     - With only one-bit run and epoch signals, the only shared count is
+       running cycles, so an epoch commits later and later as common stalls
+       accumulate.
+     - high
+     - The top counts each engine's issued updates and commits at the
+       largest count plus 32, sent to each engine with the epoch.
+     - ``top:epoch`` (commit count read back after stalls)
+   * - R2-3
+     - A shadow write held for a pending epoch hangs APB while the engine is
+       frozen or its lane never drains, and a later acknowledge can complete
+       the wrong access after an APB reset.
+     - high
+     - A shadow write to an engine with an epoch pending is rejected at once
+       with PSLVERR. Every access completes in bounded time.
+     - ``engine:epoch``, ``top:epoch``, ``top:resets``
+   * - R2-4
+     - A start with a new map while a lane is stalled sends gains of the old
+       run through the new map, or loses them in a full skid buffer.
+     - medium
+     - Start discards every gain not yet in a skid buffer and applies the new
+       map to the new run only. Gains already in a skid buffer leave first.
+     - ``top:restart``
+   * - R2-5
+     - A second start can run on the previous start's ``ctl_primed`` and
+       issue updates from half-written frames.
+     - high
+     - Start drops ``ctl_run``, and the timebase ignores each engine's
+       ``ctl_primed`` until it has seen it low after the start.
+     - ``top:restart``, ``engine:restart``

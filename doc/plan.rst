@@ -1,0 +1,529 @@
+Ebino-FCG specification
+=======================
+
+Ebino-FCG generates the 64 complex fading gains of the channel emulator. Eight
+identical engine partitions (``fcg_engine``, instances ``u_engine_0`` to
+``u_engine_7``) each run ``PROCESSES`` fading processes by the block
+inverse-FFT method. The top (``ebino_fcg``) holds the APB4 slave, the
+timebase and the output crossbar. The core clock ``core_clk`` runs at
+1.1 GHz (909 ps) at SS, 0.63 V, 100 C in ASAP7, and the APB clock ``pclk``
+at 100 MHz, asynchronous to it.
+
+The frame memory sits on eight ``fakeram_256x64`` macros per engine, one per
+process. The 256x128 macro of the earlier plan is withdrawn and must not
+appear anywhere in the build.
+
+This document is the specification. Ports and registers are listed in
+:doc:`interface`, and the review findings in :doc:`design_review`.
+
+Conventions
+-----------
+
+We number core cycles by the rising edge that starts them. A signal "in
+cycle n" is the value that the flops sample at the end of cycle n. A pulse is
+a signal that is high for exactly one cycle. Signed numbers are two's
+complement, ``>>>`` is an arithmetic shift right (floor division by a power of
+two) and ``sat16`` clips to [-32768, 32767]. A complex value is written as its
+I and Q parts, and every operation below acts on both parts alike.
+
+Sizing
+------
+
+``PROCESSES`` (P below) is a parameter of ``fcg_pkg`` with a legal range of
+6 to 8. It sets the number of processes, frame-memory macros and process
+registers in each engine, and the refresh interval of a process, which is P
+cycles. It is chosen after the first synthesis as the value whose engine cell
+count comes nearest to 26,000 (see the run record of the first synthesis).
+The rest of this document is written for P = 8 where a figure depends on it.
+
+Engine data flow
+----------------
+
+The data path of an engine is a straight line: Gaussian source, spectral
+shaper, IFFT working store, butterfly, frame memory, crossfade and
+interpolator, output register. The frame producer (source, shaper, IFFT and
+frame writer) makes one 256-sample frame at a time for whichever process has
+asked for one. The update unit (interpolator and its process state) issues
+one process update per running, unstalled cycle and reads the frame memory in
+fixed read phases.
+
+Gaussian source
+~~~~~~~~~~~~~~~
+
+Each process owns a 64-bit xorshift state ``x``. One step is::
+
+    x = x ^ (x << 13)
+    x = x ^ (x >> 7)
+    x = x ^ (x << 17)        (all on 64 bits)
+
+The frame producer steps the state once per bin, 256 times per frame, and
+forms the Gaussian pair from the new state as a sum of four 8-bit uniforms::
+
+    gI = x[7:0] + x[15:8] + x[23:16] + x[31:24] - 510
+    gQ = x[39:32] + x[47:40] + x[55:48] + x[63:56] - 510
+
+so that gI and gQ lie in [-510, 510] (11-bit signed). The state left after
+bin 255 is saved and is the start state of the process's next frame. A frame
+whose request carries the reseed flag starts from the 64-bit seed instead. A
+seed of zero gives a constant state, so it is of no use.
+
+Spectral shaper
+~~~~~~~~~~~~~~~
+
+The spectral table has 128 words of 64 bits. Word k holds the square-root
+Doppler weight of bins k and 256-k for the four profiles, profile q in bits
+[16q+15:16q], as unsigned fractions of 2^16. Bin 128 has weight zero. For bin
+b of a frame with amplitude ``a`` (16-bit unsigned) and profile ``q``::
+
+    k = b            for b < 128
+    k = 256 - b      for b > 128
+    w = table[k][16q+15:16q]         (w = 0 for b = 128)
+    s = (w * a) >> 16                (16-bit unsigned)
+    XI = (gI * s + 8) >>> 4
+    XQ = (gQ * s + 8) >>> 4
+
+XI and XQ fit in 23 bits signed, since 510 * 65535 / 16 < 2^21. Bins are
+formed in natural order b = 0 to 255, one per cycle, and bin b is written to
+working-store address ``bitrev8(b)``.
+
+IFFT
+~~~~
+
+The transform is a 256-point decimation-in-time radix-2 inverse FFT, in place,
+with one butterfly a cycle and 46-bit complex words (23-bit I and Q). Stage s
+(1 to 8) pairs addresses ``i`` and ``i + h`` with ``h = 2^(s-1)`` for every
+``i`` whose bit s-1 is clear, with twiddle index ``k = (i mod h) * (128 / h)``.
+The twiddle ROM holds, for k = 0 to 127::
+
+    C[k] = floor(16384 * cos(2 pi k / 256) + 0.5)
+    S[k] = floor(16384 * sin(2 pi k / 256) + 0.5)
+
+as 16-bit signed values. The butterfly on operands A (address i) and B
+(address i + h) is::
+
+    TI = (BI * C[k] - BQ * S[k] + 8192) >>> 14
+    TQ = (BI * S[k] + BQ * C[k] + 8192) >>> 14
+    A' = (A + T + 1) >>> 1
+    B' = (A - T + 1) >>> 1
+
+Every stage halves the result, so no stage can leave 23 bits: the largest
+bin magnitude is below 2^21 * sqrt(2), and a halving stage never raises the
+largest magnitude by more than the rounding. The reference model checks the
+range on every butterfly it computes. The order of butterflies inside a stage
+is free, because each stage reads only what the previous stage wrote.
+
+The working store is two ``fakeregfile_128x64`` banks. Address ``i`` lives
+in bank ``parity(i)`` (XOR of its eight bits) at row ``i[7:1]``, in bits
+[45:0] of the word (I in [22:0], Q in [45:23]). The two operands of a
+butterfly differ in one address bit, so they always sit in different banks,
+and one butterfly reads both banks and writes both banks in one cycle. Stages
+1 to 7 write back to the store. A stage starts only once the previous stage's
+last result is written.
+
+Stage 8 pairs samples m and m + 128 with twiddle index m, which is exactly one
+frame-memory word. Its results go straight to the frame memory as::
+
+    word[m][15:0]  = sat16((A'I + 4) >>> 3)       sample m, I
+    word[m][31:16] = sat16((A'Q + 4) >>> 3)       sample m, Q
+    word[m][47:32] = sat16((B'I + 4) >>> 3)       sample m + 128, I
+    word[m][63:48] = sat16((B'Q + 4) >>> 3)       sample m + 128, Q
+
+Frame memory
+~~~~~~~~~~~~
+
+Process p owns macro p, a ``fakeram_256x64``. Frame f of a process goes to
+slot ``f mod 2`` at addresses ``{slot, m}`` for words m = 0 to 127, so the
+macro holds the current frame and the one before it. A free-running counter
+``phase`` counts 0 to P-1 and restarts, from reset. Macro p can be read only in
+cycles with ``phase == p`` (its read phase), and the frame writer writes it only
+in the other P-1 cycles, so reads and writes never meet on one macro. The read
+data passes a one-hot AND-OR mux at the centre of the macro group into one read
+register.
+
+Frame writer and schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The update unit raises a frame request for a process when that process's next
+frame becomes eligible (see below). The request carries the slot, the
+amplitude, the profile and, when set, the reseed flag and seed, all latched at
+that moment and held for the whole frame. The frame producer serves pending
+requests one at a time in round-robin order from the last process it served.
+It loads 256 bins, runs stages 1 to 7, runs stage 8 into the frame memory and
+then reports the frame done for that process. An eligible frame never waits
+inside the IFFT, so the producer goes idle between frames.
+
+A frame takes at most T = 1,400 cycles from the start of its load to its last
+frame-memory write: 256 load cycles, 7 stages of 128 butterflies each with up
+to 10 cycles of drain, and stage 8 at 128 butterflies with one write lost in
+every P cycles to the read phase (147 cycles), which is 1,359 cycles. The
+remaining 41 cycles are margin for the table port (below).
+
+Deadline. At ratio 8 with P = 8 each effective sample lasts R * P = 64 cycles
+and a frame gives 224 new effective samples, so a process needs a new frame
+every 14,336 cycles. Frame f + 1 of a process becomes eligible at the wrap that
+starts the prefetch of effective sample 224f + 32, which is 30 effective
+samples into frame f (1,920 cycles). It must be complete by the wrap that
+starts the prefetch of effective sample 224(f + 1), which is 222 effective
+samples into frame f (14,208 cycles). The window is 12,288 cycles. With every
+process aligned, the last request waits for P - 1 frames ahead of it and then
+its own, 8 * 1,400 = 11,200 cycles, so it completes 1,088 cycles before its
+deadline. The window falls below the work at T = 1,536, so T is a hard budget.
+Round-robin service bounds every wait by P frames whatever the mix of ratios,
+and a higher ratio only widens the window.
+
+A late frame does not corrupt a gain. The update unit holds the whole
+engine's update slot while the process at the slot must wrap and its next
+endpoint is not yet fetched. Such a cycle is a missed slot. It is counted in
+the engine's LATE register and shows as a gap in the lane.
+
+Crossfade and effective samples
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let F_f[n] be sample n of frame f. Consecutive frames overlap by 32 samples.
+The effective sample sequence of a process is, for frame f and j = 0 to 223::
+
+    E[224 f + j] = F_f[j]                                    f = 0 or j >= 32
+    E[224 f + j] = c + (((F_f[j] - c) * (2 j + 1) + 32) >>> 6)   otherwise
+                   with c = F_(f-1)[224 + j]
+
+where f counts frames since the last start. The first frame after a start
+has no predecessor and takes full weight over its first 32 samples.
+
+Interpolator
+~~~~~~~~~~~~
+
+Each process keeps a 48-bit phase fraction ``phi``, a 46-bit step and three
+32-bit endpoint registers x0, x1 and x2. A start sets ``phi = 0`` and
+x0, x1, x2 = E[0], E[1], E[2], fetched while the engine primes. Each update of
+the process computes::
+
+    sum = phi + step                 (49 bits)
+    phi = sum[47:0]
+    if sum[48]:                      wrap
+        x0 = x1, x1 = x2, and start the prefetch of the next effective sample
+        into x2
+    fr  = phi[47:32]
+    gain = sat16(x0 + (((x1 - x0) * fr + 32768) >>> 16))
+
+using the updated phase and endpoints. The gain is 32 bits with I in [15:0]
+and Q in [31:16]. After the wrap in which x0 becomes E[e], the prefetch fetches
+E[e + 2]. A prefetch needs one frame-memory read, or two at the seam (j < 32 in
+a frame after the first), each in the process's read phase, and it completes
+well inside the 64 cycles to the next wrap at ratio 8.
+
+Frame eligibility is tied to the update index. Frame f + 1 becomes eligible in
+the update whose wrap starts the prefetch of E[224f + 32]. At that update the
+process latches its active amplitude and profile and its reseed flag (and
+seed) into the frame request, so each frame uses one set of settings chosen by
+update count alone. The first frame after a start is requested at the start
+with the settings that the start applies, and with the reseed flag.
+
+Ratio and step
+~~~~~~~~~~~~~~
+
+The ratio R (8 to 2^20) is the number of updates per effective sample. The
+step is ``floor(2^48 / R)``. A shared sequential divider in the config block
+computes it when the ratio register is written, and the write is acknowledged
+only when both the ratio and its step are in the shadow registers. The rate is
+exact for powers of two and within R / 2^48 (below 3.8e-9) otherwise. At
+R = 1,044,525 the step is 269,476,534 and the relative rate error is
+1.2e-10 (computed by the reference model).
+
+Update issue and process order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a start, the engine's updates are numbered n = 0, 1, 2 ... and update n
+serves process ``n mod P``. An update is issued in every cycle in which
+``ctl_run`` has been seen high, the lane's stall has not been seen and no
+missed slot holds the slot. The engine keeps the low 16 bits of n as its update
+count, and raises ``ctl_issue`` for each update it issues.
+
+The update pipeline, with U the update slot:
+
+======  ==============================================================
+cycle   stage
+======  ==============================================================
+U       update slot: process index, state read
+U+1     phase add, wrap, endpoint select, difference, state write-back
+U+2     interpolation multiply, first half
+U+3     interpolation multiply, second half
+U+4     add, round, saturate
+U+5     engine output register (``out_gain``, ``out_proc``, ``out_valid``)
+U+6     band register beside the engine (top)
+U+7     lane register: band bus and map mux (top)
+U+8     skid buffer head, drives the north pins (top)
+======  ==============================================================
+
+Settings, shadows and epochs
+----------------------------
+
+Ratio (with its step), amplitude, profile and seed of each process are shadow
+registers. A start copies every shadow into the active settings. An epoch
+copies them at one update count, the same in every engine, and the top picks
+that count (see Timebase). An engine whose epoch is pending rejects every
+shadow write with an error, so no access ever waits for an epoch. A seed
+written since the last start or epoch sets the process's reseed flag when it
+is committed, and the flag is latched into that process's next frame request.
+An update with index at or above the commit count uses the new step, and a
+frame request latched at or after it uses the new amplitude and profile.
+
+Spectral table writes are not shadowed. A word arrives as two 32-bit halves
+and is written on the upper half. The table is single-port, so a config access
+takes one shaper cycle. Software changes a profile that no process uses, or
+before a start.
+
+Top
+---
+
+APB slave and crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The APB4 slave runs on ``pclk``. Every access crosses to ``core_clk`` by a
+request toggle and an acknowledge toggle, each through a two-flop
+synchronizer. Address, data and the response are held stable in registers
+while the toggles travel, so the data crossing is qualified by the toggles.
+The core side decodes the address and either answers from the top's own
+registers or drives a registered config bus to one engine, or to all eight
+for a broadcast write, and waits for ``cfg_ack``.
+
+The handshake is built to survive a reset of either side alone:
+
+* The core side, while in reset, copies its synchronized view of the request
+  toggle into its acknowledge toggle, so it leaves reset with no transfer
+  pending and never performs an access that it had not finished.
+* The request toggle is not reset. While the APB side sees the core in reset
+  (a synchronized status), it answers every access at once with PSLVERR and
+  starts no transfer.
+* The APB side starts a transfer only when its request toggle equals the
+  synchronized acknowledge toggle. After a ``presetn`` alone this waits for any
+  access that the core was still performing, which is bounded (below).
+
+An access answered with PSLVERR therefore never takes effect later, and no
+access is replayed. An access cut off by ``presetn`` may or may not have taken
+effect, and its answer is lost.
+
+Timebase
+~~~~~~~~
+
+``seq_start``, ``seq_freeze`` and ``seq_epoch`` are registered at the west edge
+and reach every engine through the same number of registers, so all engines
+act in the same cycle. ``seq_start`` and ``seq_epoch`` act on their rising
+edge. ``seq_freeze`` is a level.
+
+Start. A start drops ``ctl_run``, cancels a pending epoch, applies the map
+shadow to the crossbar, discards every gain not yet in a lane's skid buffer,
+and pulses ``ctl_start`` in every engine. Gains already in the skid buffers
+stay and leave normally, ahead of the new run's gains. An engine that sees
+``ctl_start`` drops ``ctl_primed``, applies its shadow settings, reseeds and
+clears its process state and update count, and primes: it requests frame 0
+of every process and fetches E[0] to E[2] of each. When done it raises
+``ctl_primed``. The timebase ignores an engine's ``ctl_primed`` until it has
+seen it low after the start, then raises ``ctl_run`` in all engines in one
+cycle once every engine is primed and ``seq_freeze`` is low.
+
+Freeze. While ``seq_freeze`` is high, ``ctl_run`` is low and no update is
+issued. Gains already in the pipelines drain as the lanes allow.
+
+Epoch. The top counts each engine's issued updates (``ctl_issue``) in a 48-bit
+copy, cleared by start. On an epoch it sets the commit count to the largest
+copy plus 32, and sends each engine ``ctl_epoch`` with the low 16 bits of the
+count in ``ctl_target``, as soon as that engine's copy is within 2^15 of it.
+The engine commits at the update whose count equals ``ctl_target``. A lagging
+engine thus commits later in time but at the same update count, and stalls
+that all engines share add no delay. An epoch that arrives while an earlier one
+is still pending in any engine, or in the same cycle as a start, is dropped and
+counted. The margin of 32 covers the cycles needed to find the largest copy
+(9) and the round trip of ``ctl_issue`` and ``ctl_epoch`` (6).
+
+Crossbar and flow control
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each engine's stream is registered in the band next to the engine (band
+register) and driven along the band. Lane L registers the stream that its
+map entry selects next to its north-edge pins (lane register), appends the
+engine number to the 3-bit process index to form the 6-bit process ID, and
+feeds a skid buffer whose head drives ``gain_data``, ``gain_pid`` and
+``gain_valid`` of the lane. The map is a permutation written over APB and
+applied at start.
+
+A lane is stalled in a cycle in which its ``gain_valid`` is high and its
+``gain_ready`` is low. The stall is registered beside the lane, passed back
+through the inverse map, registered in the band at the engine's ``out_ready``
+pin and registered once more inside the engine, so an engine holds its update slot and its whole pipeline in cycle
+c + 3 for a stall of its lane in cycle c. An engine never
+holds while its lane is idle, whatever ``gain_ready`` does. In the five cycles
+after a stall begins, five gains still reach the skid buffer, so it holds six
+entries. Processes advance together in update index, and a lane stalled alone
+delays only its own engine.
+
+Latency and throughput
+----------------------
+
+The latency of a gain counts the cycles from its update slot U to the first
+cycle in which it stands at the north pins, both included, leaving out every
+cycle in which its lane is stalled. With no stall it is 9 cycles. A stall of
+the lane in the two cycles before U holds the gain in the engine without
+showing in its own window, which adds at most 2, so the bound is 11 against
+the limit of 14.
+
+The throughput of an engine is the number of gains that its lane delivers per
+running, unstalled cycle, in permille. A missed slot is a running, unstalled
+cycle in which the lane has no gain because the engine held its slot for a
+late frame. At ratio 8 the target is 1,000 permille with no missed slot.
+
+A testbench derives the update slots from the pins alone: with the engines
+primed, ``seq_freeze`` low in cycle n gives the first update slot in cycle
+n + 4, and ``seq_freeze`` high in cycle n gives no update slot from cycle
+n + 4 on. The path is the west-edge register, the timebase's run register,
+one distribution register in the band and the engine's input register. Between those, an engine issues one update in every cycle that is
+not held by its lane's stall three cycles earlier.
+
+Clocks, resets and modes
+------------------------
+
+Clocks. ``core_clk`` enters at the west edge at band height. Each engine has a
+root clock gate right after its clock port. Its enable is held on by the
+engine's reset, a start or epoch still pending (flags on the ungated branch),
+priming, a busy frame producer, any valid gain in the update pipeline or the
+output register, ``ctl_run``, and a pending config access. It closes only when
+none of these holds, so a reset always reaches the gated flops and no gain is
+frozen in flight. The gate's test enable is ``scan_en``. The interface
+registers for ``ctl_*``, ``cfg_*`` and ``out_ready`` sit on a short ungated
+branch.
+
+Resets. Both resets are synchronous inside the design, because no ASAP7 scan
+flop has an asynchronous reset. ``core_rst_n`` and ``presetn`` are asynchronous
+inputs and each passes a two-flop reset synchronizer. The core reset reaches the
+engines as ``rst_n`` through two more registers. Lanes show ``gain_valid`` low
+while the core is in reset.
+
+* A core reset alone clears the top's core logic and every engine. The map,
+  shadows and active settings return to their reset values, the spectral tables
+  keep their contents, and the engines wait for a start. APB accesses to core
+  registers while the core is in reset complete at once with PSLVERR and no
+  effect. The APB side sees the core reset through a synchronized status.
+* An APB reset alone clears the APB side. The core keeps running and the gains
+  continue. An access in progress is cut off (see the crossing).
+* Minimum lengths. ``core_rst_n`` must stay low for 40 ns (44 core cycles)
+  with both clocks running. The APB side must see the core's reset status
+  through its two-flop synchronizer, which takes up to 3 pclk cycles (30 ns),
+  and the core's request synchronizer must then still be in reset when a
+  request toggled just before that arrives (3 core cycles), with the two
+  reset synchronizer and two pipeline stages on top. ``presetn`` must stay low
+  for 3 pclk cycles (30 ns): two for its synchronizer and one to clear the APB
+  side.
+* The longest core access is a ratio write, 52 core cycles from ``cfg_req`` to
+  ``cfg_ack`` (48 divider cycles and the bus registers). An APB access
+  therefore completes in at most 8 pclk cycles once the crossing is idle.
+
+Modes. ``func`` clocks ``core_clk`` at 909 ps and ``pclk`` at 10 ns. ``shift``
+clocks both at 5 ns with ``scan_en`` high. Chains stay within one clock domain:
+four per engine and three at the top (two on ``core_clk``, one on ``pclk``),
+35 in all on ``scan_in[34:0]`` and ``scan_out[34:0]``. No chain ends on a
+synchronizer's first stage.
+
+Floorplan
+---------
+
+Engine
+~~~~~~
+
+The engine is a square. Its eleven macros take 6,541 um2 (eight
+``fakeram_256x64`` of 16.72 x 42.0 um, two ``fakeregfile_128x64`` of
+8.36 x 33.6 um and one ``fakeram7_128x64`` of 16.72 x 21.6 um). With about
+2,900 um2 of cells and a starting utilization of 54% (cells and macros over
+the core), the core is about 132 um on a side. The outline is fixed at RTL
+freeze from the measured synthesis area.
+
+* All pins sit on one edge, the pin edge, which faces the band at the top.
+* The eight frame macros form a 2 x 4 group (about 87 x 87 um) flush with
+  the edge away from the pins. They stand in pairs, MY and R0, so that the
+  pin edges of a pair face one shared channel, and the two channels hold the
+  read mux and the write-data fanout.
+* The IFFT column (working-store banks, spectral table, butterfly, Gaussian
+  source and shaper) stands beside the group in the remaining 45 um.
+* The pin-side strip of about 43 um holds the interpolator, the output stage
+  and the config block, so data flows toward the pin edge.
+* Macros are never rotated (R0, MY, MX, R180 only), because the M5 straps
+  must cross their M4 supply pins. Macro pin channels leave room for about
+  five hold buffers per macro input.
+* Signals route on M1 to M6. The grid has M1 and M2 rails and M5 and M6
+  straps, the M5 straps crossing the macros' M4 supply pins, and the supply
+  pins on M6.
+
+Top
+~~~
+
+The top is a 2:1 rectangle with the engines in two rows of four. South-row
+engines stand in R0 and north-row engines in MX, so every pin edge faces a
+horizontal band between the rows. The band holds the port registers, the
+band bus, the lane registers and the skid buffers. The APB slave, the
+crossings and the timebase input registers sit in a strip along the west
+edge.
+
+======================  ==============================================
+dimension               derivation
+======================  ==============================================
+width, 614 um           4 x 136 um engines, 3 x 12 um channels, 30 um
+                        west strip, 2 x 2 um margins
+height, 307 um          W = 2H, so 307 um, leaving 2 x 136 um engines,
+                        2 x 2 um margins and a 31 um band
+======================  ==============================================
+
+Lane outputs reach the north pins on M7 over the north-row engines (about
+140 um, 30 ps). The top routes on M1 to M7, with M7 straps joining the
+engines' M6 supply pins and an M8 and M9 mesh fed from a bump array at a
+50 um pitch per rail.
+
+IR-drop budget
+~~~~~~~~~~~~~~
+
+The drops of the two levels add, so the 3% per rail of the specification is
+shared as 0.8% in the engine and 2.2% at the top. The engine's analysis adds
+2.5 mW per ``fakeram_256x64``, 1.6 mW per ``fakeram7_128x64`` and 2.0 mW per
+``fakeregfile_128x64``, 25.6 mW per engine and 204.8 mW over the eight, so
+the top's mesh is sized for about 2 W/mm2. Each bump is given to sign-off as
+source points on the M9 straps under its 16 um pad.
+
+Port environment
+~~~~~~~~~~~~~~~~
+
+Top inputs are driven by ``BUFx4_ASAP7_75t_L``. Outputs are loaded with
+10 fF on the north lanes and 20 fF on the west edge. The engine's ports are
+registered on both sides of its boundary, so its budgets are 270 ps (30% of
+the period) on inputs and outputs from the mean clock arrival, with the same
+driver and a 5 fF load.
+
+Area and power budget
+---------------------
+
+=============================================  ====================
+part                                           cells (estimate)
+=============================================  ====================
+Gaussian source                                2,000
+spectral shaper                                2,500
+IFFT (butterfly, twiddles, addressing)         9,000
+frame writer                                   1,500
+crossfade and interpolator with process state  7,500
+config, timebase interface, clock gates        3,500
+engine                                         26,000
+top                                            10,000
+=============================================  ====================
+
+The Vt mix is LVT by default, SLVT only on paths that need it and at most 25%
+of cells, and RVT where slack allows. Idle power (all processes frozen, clocks
+running) must stay within 15% of full-load standard-cell power, measured at SS
+and TT on the same netlist.
+
+Verification
+------------
+
+* The bit-accurate reference model (``model/fcg_model.py``) writes the golden
+  gain sequences into ``tests/cases/``, and checks the frame schedule, the
+  rate error and the lane flow control.
+* Two self-checking benches, written from this specification and not from
+  the RTL: ``tb/fcg_engine_tb.sv`` for the engine and ``tb/ebino_fcg_tb.sv``
+  for the top. Every run prints ``FIGURE throughput_permille`` and
+  ``FIGURE missed_slots``, and the top's runs also ``FIGURE latency_cycles``.
+* Sign-off is the ``signoff`` command, configured in ``signoff/`` for each
+  level.

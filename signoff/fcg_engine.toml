@@ -1,0 +1,26 @@
+include = "signoff/fcg_engine.limits.toml"
+design = "designs/fcg_engine.json"
+
+[files]
+synth = "build/fcg_engine/results/asap7/fcg_engine/base/1_2_yosys.v"
+odb = "build/fcg_engine/results/asap7/fcg_engine/base/6_final.odb"
+gds = "build/fcg_engine/results/asap7/fcg_engine/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/fcg_engine/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/fcg_engine/shift.sdc"]
