@@ -29,8 +29,20 @@
     "files": ["tb/fcg_engine_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 8,
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=mixed",
+      "+test=epoch",
+      "+test=restart",
+      "+test=gated",
+      "+test=config",
+      "+test=reset +seed=1",
+      "+test=reset +seed=2",
+      "+test=reset +seed=3"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/fcg_model.py",

@@ -149,7 +149,9 @@ word          name         type  reset    fields
 SH is a shadow register: it reads back its shadow value and takes effect at
 the next start or epoch. The reset step is that of ratio 8 (2^45). A write
 to TABLE_LO is held in a staging register and is written to the table, with
-its upper half, by the write to TABLE_HI of the same word. A read of either
+its upper half, by the next write to TABLE_HI. Software writes the two halves
+of one word in turn, because a TABLE_HI write takes whatever low half was
+staged last. A read of either
 half reads the table. Process blocks at p >= P and every other word are
 unmapped.
 
@@ -206,8 +208,9 @@ branch, and every output comes from a register. In particular:
 * ``ctl_primed`` falls in the cycle after ``ctl_start`` is sampled and stays
   low until every process's first frame and its endpoints are ready, which
   takes over 1,000 cycles.
-* While ``rst_n`` is low, ``out_valid``, ``cfg_ack``, ``ctl_primed`` and
-  ``ctl_issue`` are low.
+* From the second cycle after ``rst_n`` falls until it rises, ``out_valid``,
+  ``cfg_ack``, ``ctl_primed`` and ``ctl_issue`` are low. The engine registers
+  ``rst_n`` once before its gated units use it.
 
 Requests that meet
 ------------------
@@ -223,6 +226,8 @@ APB write against an epoch commit         A shadow write that completes on APB b
 ratio write while the divider runs        Cannot happen: the write is acknowledged only when
                                           the divider is done, and only one access is in
                                           flight.
+epoch arrives during a ratio write        The write is rejected with no effect when the
+                                          divider finishes, as it would be at the request.
 table write against a shaper read         The shaper waits one cycle for the access. A frame
                                           being loaded may see the old or the new word (order
                                           free).
@@ -242,6 +247,9 @@ broadcast write                           Performed in all engines. The access c
                                           all eight have answered.
 APB access while the core is in reset     PSLVERR at once, no effect.
 core reset during an APB access           PSLVERR, and the access never takes effect later.
+                                          A table write that reached its engine before the
+                                          reset may already be in the table, which a core
+                                          reset does not clear.
 APB reset during an APB access            The access may or may not take effect. Its answer is
                                           lost, and the next access waits until the core has
                                           finished with it.

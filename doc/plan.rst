@@ -155,8 +155,10 @@ inside the IFFT, so the producer goes idle between frames.
 A frame takes at most T = 1,400 cycles from the start of its load to its last
 frame-memory write: 256 load cycles, 7 stages of 128 butterflies each with up
 to 10 cycles of drain, and stage 8 at 128 butterflies with one write lost in
-every P cycles to the read phase (147 cycles), which is 1,359 cycles. The
-remaining 41 cycles are margin for the table port (below).
+every P cycles to the read phase (147 cycles), which is 1,369 cycles. The
+remaining 31 cycles are margin for the table port, which costs one cycle per
+access during a load (below). The frame producer measures 1,345 to 1,366
+cycles in its unit test.
 
 Deadline. At ratio 8 with P = 8 each effective sample lasts R * P = 64 cycles
 and a frame gives 224 new effective samples, so a process needs a new frame
