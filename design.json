@@ -37,8 +37,9 @@
     "files": ["tb/ebino_fcg_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 20,
+    "plusargs": ["+test=workload", "+test=stalls +seed=2", "+test=stalls +seed=11", "+test=freeze +seed=5",
+                 "+test=epoch +seed=3", "+test=apb +seed=4", "+test=resets +seed=6", "+test=restart +seed=7"]
   },
   "spec": "doc/plan.rst",
   "model": "model/fcg_model.py",

@@ -414,9 +414,10 @@ while the core is in reset.
   reset synchronizer and two pipeline stages on top. ``presetn`` must stay low
   for 3 pclk cycles (30 ns): two for its synchronizer and one to clear the APB
   side.
-* The longest core access is a ratio write, 52 core cycles from ``cfg_req`` to
-  ``cfg_ack`` (48 divider cycles and the bus registers). An APB access
-  therefore completes in at most 8 pclk cycles once the crossing is idle.
+* The longest core access is a ratio write, 50 core cycles from ``cfg_req`` to
+  ``cfg_ack`` (46 divider cycles and the bus registers). With the two
+  synchronizers on each side, an APB access completes in at most 12 pclk
+  cycles once the crossing is idle (11 measured for a ratio write).
 
 Modes. ``func`` clocks ``core_clk`` at 909 ps and ``pclk`` at 10 ns. ``shift``
 clocks both at 5 ns with ``scan_en`` high. Chains stay within one clock domain:

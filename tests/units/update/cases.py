@@ -204,14 +204,14 @@ def all_cases(processes):
     # that the old step would not have made, so its hold depends on the wrap
     # flag seeing the new step. The second case sends the epoch two updates
     # ahead of the same target. The target is tuned for P = 8.
-    for name, lead in (("late_epoch", 200), ("short_epoch", 2)):
+    for name, ahead in (("late_epoch", 200), ("short_epoch", 2)):
         case = Case(name, processes, 16384 + 64, 7)
         for settings in case.start:
             settings.step = step_of(9)
         case.frame_time = 1800
         case.expect_late = True
         case.late_from = 0
-        case.add_epoch(16050 - lead, 16050, [(p, "ratio", 8) for p in range(processes)])
+        case.add_epoch(16050 - ahead, 16050, [(p, "ratio", 8) for p in range(processes)])
         cases.append(case)
 
     case = Case("restart", processes, 6000, 6)
