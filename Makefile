@@ -1,0 +1,148 @@
+PROJECT_ROOT := $(CURDIR)
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+export FLOW_HOME
+
+# SHARED SETTINGS
+# The platform sets DONT_USE_CELLS with '=', so it is overridden here on the
+# command line. DFFHQx4 has no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+ENGINE_NUM_CORES ?= 8
+NUM_CORES ?= 4
+
+rtl_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join("$(PROJECT_ROOT)/" + f for f in json.load(open(sys.argv[1]))["files"]))' $(1))
+ENGINE_VERILOG_FILES ?= $(call rtl_files,designs/fcg_engine.json)
+TOP_VERILOG_FILES ?= $(call rtl_files,design.json)
+
+PLATFORM_STAMP := build/platform/asap7/config.mk
+CHECK_WITHDRAWN := $(PYTHON) scripts/check_no_256x128.py
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) PROJECT_ROOT=$(PROJECT_ROOT) \
+       DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+# ENGINE
+ENGINE_WORK := $(PROJECT_ROOT)/build/fcg_engine
+ENGINE_RESULTS := $(ENGINE_WORK)/results/asap7/fcg_engine/base
+ENGINE_VIEWS := $(ENGINE_WORK)/views
+ORFS_ENGINE = $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/fcg_engine/config.mk WORK_HOME=$(ENGINE_WORK) \
+              NUM_CORES=$(ENGINE_NUM_CORES) ENGINE_VERILOG_FILES="$(ENGINE_VERILOG_FILES)"
+
+# TOP
+TOP_WORK := $(PROJECT_ROOT)/build/ebino_fcg
+TOP_RESULTS := $(TOP_WORK)/results/asap7/ebino_fcg/base
+ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/ebino_fcg/config.mk WORK_HOME=$(TOP_WORK) \
+           NUM_CORES=$(NUM_CORES) TOP_VERILOG_FILES="$(TOP_VERILOG_FILES)" ENGINE_VIEWS=$(ENGINE_VIEWS)
+
+# STAGE RESTARTS
+# ORFS tracks its stage databases but not our hooks and settings.
+RESTART = flow/common/restart_stages.sh
+
+ENGINE_STAGES = \
+	2_1_floorplan:flow/fcg_engine/config.mk,flow/common/asap7.mk,flow/fcg_engine/floorplan.tcl,flow/fcg_engine/pins.tcl,flow/common/scan_swap.tcl \
+	2_2_floorplan_macro:flow/fcg_engine/macros.tcl \
+	2_4_floorplan_pdn:flow/fcg_engine/pdn.tcl \
+	3_3_place_gp:flow/common/scan_stitch.tcl \
+	3_4_place_resized:flow/common/place_repair.tcl \
+	3_5_place_dp:flow/common/release_blockages.tcl
+
+TOP_STAGES = \
+	2_1_floorplan:flow/ebino_fcg/config.mk,flow/common/asap7.mk,flow/ebino_fcg/floorplan.tcl,flow/ebino_fcg/pins.tcl,flow/common/scan_swap.tcl \
+	2_2_floorplan_macro:flow/ebino_fcg/macros.tcl \
+	2_4_floorplan_pdn:flow/ebino_fcg/pdn.tcl \
+	3_3_place_gp:flow/common/scan_stitch.tcl \
+	3_4_place_resized:flow/common/place_repair.tcl
+
+.PHONY: platform synth-engine place-engine ci-engine views-engine synth-top place-top \
+        check-floorplan-engine check-floorplan-top check-final test-checks pictures clean-engine clean-top
+
+# PLATFORM
+platform: $(PLATFORM_STAMP)
+
+$(PLATFORM_STAMP): scripts/make_platform.sh
+	scripts/make_platform.sh build/platform/asap7
+	$(CHECK_WITHDRAWN) build/platform/asap7
+
+# ENGINE TARGETS
+synth-engine: platform
+	@$(RESTART) $(ENGINE_RESULTS) 1_2_yosys.v:flow/common/synthesis.mk
+	$(ORFS_ENGINE) synth
+	$(CHECK_WITHDRAWN) $(ENGINE_RESULTS)/1_2_yosys.v
+
+place-engine: synth-engine
+	@$(RESTART) $(ENGINE_RESULTS) $(ENGINE_STAGES)
+	$(ORFS_ENGINE) place
+	$(MAKE) --no-print-directory check-floorplan-engine
+
+ci-engine: synth-engine
+	@$(RESTART) $(ENGINE_RESULTS) $(ENGINE_STAGES)
+	$(ORFS_ENGINE) $(ENGINE_RESULTS)/3_3_place_gp.odb
+	for mode in func shift; do \
+	  $(ORFS_ENGINE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/ci_check.tcl RUN_LOG_NAME_STEM=ci_check_$$mode \
+	    CI_DATABASE=$(ENGINE_RESULTS)/3_3_place_gp.odb CI_SDC=$(PROJECT_ROOT)/flow/fcg_engine/$$mode.sdc || exit 1; \
+	done
+	$(MAKE) --no-print-directory check-floorplan-engine CHECK_STAGE=3_3_place_gp
+
+views-engine: place-engine
+	$(MAKE) --no-print-directory $(ENGINE_VIEWS)/fcg_engine.lef
+
+$(ENGINE_VIEWS)/fcg_engine.lef: $(ENGINE_RESULTS)/3_place.odb flow/common/abstract.tcl
+	mkdir -p $(ENGINE_VIEWS)
+	for corner in typ fast slow; do \
+	  $(ORFS_ENGINE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner VIEW_DIR=$(ENGINE_VIEWS) VIEW_SOURCE=3_place VIEW_LEF_CORNER=slow || exit 1; \
+	done
+
+# TOP TARGETS
+synth-top: platform views-engine
+	@$(RESTART) $(TOP_RESULTS) 1_2_yosys.v:flow/common/synthesis.mk
+	$(ORFS_TOP) synth
+	$(CHECK_WITHDRAWN) $(TOP_RESULTS)/1_2_yosys.v
+
+place-top: synth-top
+	@$(RESTART) $(TOP_RESULTS) $(TOP_STAGES)
+	$(ORFS_TOP) place
+	$(MAKE) --no-print-directory check-floorplan-top
+
+# CHECKS
+CHECK_STAGE ?= 3_place
+check-floorplan-engine:
+	$(ORFS_ENGINE) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_DATABASE=$(ENGINE_RESULTS)/$(CHECK_STAGE).odb
+
+check-floorplan-top:
+	$(ORFS_TOP) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_DATABASE=$(TOP_RESULTS)/$(CHECK_STAGE).odb
+
+# The withdrawn macro must not reach a final netlist or layout either.
+check-final:
+	$(CHECK_WITHDRAWN) $(wildcard $(ENGINE_RESULTS)/6_final.v $(ENGINE_RESULTS)/6_final.gds \
+	  $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.gds)
+
+# NEGATIVE TESTS
+# Each check must fail on its bad input, for the stated reason.
+expect_failure = out=$$($(1) 2>&1); rc=$$?; echo "$$out" | tail -5; \
+	if [ $$rc -eq 0 ] || ! echo "$$out" | grep -q "$(2)"; then echo "test-checks: $(3) did not fail as expected"; exit 1; fi
+
+test-checks:
+	sed '0,/^ *fakeram_256x64 /s//  fakeram_256x128 /' $(ENGINE_RESULTS)/1_2_yosys.v > $(ENGINE_RESULTS)/1_2_yosys_withdrawn.v
+	@$(call expect_failure,$(CHECK_WITHDRAWN) $(ENGINE_RESULTS)/1_2_yosys_withdrawn.v,FAIL .*instance,check_no_256x128)
+	@$(call expect_failure,$(ORFS_ENGINE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/ci_check.tcl \
+	  RUN_LOG_NAME_STEM=ci_check_bad CI_DATABASE=$(ENGINE_RESULTS)/3_3_place_gp.odb \
+	  CI_SDC=$(PROJECT_ROOT)/tests/cases/engine_bad.sdc,matches nothing,ci_check)
+	$(ORFS_ENGINE) run RUN_SCRIPT=$(PROJECT_ROOT)/tests/cases/spoil_floorplan.tcl RUN_LOG_NAME_STEM=spoil \
+	  SPOIL_SOURCE=$(ENGINE_RESULTS)/3_place.odb SPOIL_TARGET=$(ENGINE_RESULTS)/3_place_spoiled.odb
+	@$(call expect_failure,$(MAKE) --no-print-directory check-floorplan-engine CHECK_STAGE=3_place_spoiled,is rotated,check_floorplan)
+	@echo "test-checks: every check failed on its bad input"
+
+# PICTURES
+pictures:
+	$(ORFS_ENGINE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture \
+	  PICTURE_DATABASE=$(ENGINE_RESULTS)/3_place.odb PICTURE_FILE=$(PROJECT_ROOT)/doc/fcg_engine_placed.png
+	$(ORFS_TOP) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture \
+	  PICTURE_DATABASE=$(TOP_RESULTS)/3_place.odb PICTURE_FILE=$(PROJECT_ROOT)/doc/ebino_fcg_placed.png
+
+clean-engine:
+	rm -rf $(ENGINE_WORK)
+
+clean-top:
+	rm -rf $(TOP_WORK)
