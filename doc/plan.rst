@@ -1,17 +1,18 @@
 Ebino-FCG specification
 =======================
 
-Ebino-FCG generates the 64 complex fading gains of the channel emulator. Eight
+Ebino-FCG generates the complex fading gains of the channel emulator. Eight
 identical engine partitions (``fcg_engine``, instances ``u_engine_0`` to
 ``u_engine_7``) each run ``PROCESSES`` fading processes by the block
-inverse-FFT method. The top (``ebino_fcg``) holds the APB4 slave, the
+inverse-FFT method, six each at the chosen size, so 48 processes in all. The top (``ebino_fcg``) holds the APB4 slave, the
 timebase and the output crossbar. The core clock ``core_clk`` runs at
 1.1 GHz (909 ps) at SS, 0.63 V, 100 C in ASAP7, and the APB clock ``pclk``
 at 100 MHz, asynchronous to it.
 
-The frame memory sits on eight ``fakeram_256x64`` macros per engine, one per
-process. The 256x128 macro of the earlier plan is withdrawn and must not
-appear anywhere in the build.
+The frame memory sits on ``fakeram_256x64`` macros, one per process, so six
+per engine and nine macros per engine with the working store and the
+spectral table (72 in all). The 256x128 macro of the earlier plan is withdrawn
+and must not appear anywhere in the build.
 
 This document is the specification. Ports and registers are listed in
 :doc:`interface`, and the review findings in :doc:`design_review`.
@@ -33,8 +34,25 @@ Sizing
 6 to 8. It sets the number of processes, frame-memory macros and process
 registers in each engine, and the refresh interval of a process, which is P
 cycles. It is chosen after the first synthesis as the value whose engine cell
-count comes nearest to 26,000 (see the run record of the first synthesis).
-The rest of this document is written for P = 8 where a figure depends on it.
+count comes nearest to 26,000.
+
+=============================  ===========  ===========
+engine cells at synthesis      P = 8        P = 6
+=============================  ===========  ===========
+update unit and frame store    23,776       20,507
+frame producer                 26,938       26,830
+of which the IFFT butterfly    15,083       16,182
+config block with divider      7,337        6,030
+engine total                   58,735       54,045
+=============================  ===========  ===========
+
+Neither size comes near the estimate, because every process register needs a
+hold multiplexer (ASAP7 has no enable flop) and the butterfly's four 23 x 16
+multipliers are built as carry-save trees of simple gates. Two processes cost
+about 4,700 cells, so the choice is P = 6 (see the run record of the first
+synthesis).
+The rest of this document is written for P = 6 where a figure depends on
+it. The design and its tests are written for any P from 6 to 8.
 
 Engine data flow
 ----------------
@@ -155,21 +173,23 @@ inside the IFFT, so the producer goes idle between frames.
 A frame takes at most T = 1,400 cycles from the start of its load to its last
 frame-memory write: 256 load cycles, 7 stages of 128 butterflies each with up
 to 10 cycles of drain, and stage 8 at 128 butterflies with one write lost in
-every P cycles to the read phase (147 cycles), which is 1,369 cycles. The
-remaining 31 cycles are margin for the table port, which costs one cycle per
-access during a load (below). The frame producer measures 1,345 to 1,366
-cycles in its unit test.
+every P cycles to the read phase (154 cycles at P = 6), which is 1,376 cycles.
+The remaining 24 cycles are margin for the table port, which costs one cycle
+per access during a load (below). The frame producer measures 1,352 to 1,372
+cycles at P = 6 in its unit test.
 
-Deadline. At ratio 8 with P = 8 each effective sample lasts R * P = 64 cycles
+Deadline. At ratio 8 with P = 6 each effective sample lasts R * P = 48 cycles
 and a frame gives 224 new effective samples, so a process needs a new frame
-every 14,336 cycles. Frame f + 1 of a process becomes eligible at the wrap that
+every 10,752 cycles. Frame f + 1 of a process becomes eligible at the wrap that
 starts the prefetch of effective sample 224f + 32, which is 30 effective
-samples into frame f (1,920 cycles). It must be complete by the wrap that
+samples into frame f (1,440 cycles). It must be complete by the wrap that
 starts the prefetch of effective sample 224(f + 1), which is 222 effective
-samples into frame f (14,208 cycles). The window is 12,288 cycles. With every
-process aligned, the last request waits for P - 1 frames ahead of it and then
-its own, 8 * 1,400 = 11,200 cycles, so it completes 1,088 cycles before its
-deadline. The window falls below the work at T = 1,536, so T is a hard budget.
+samples into frame f (10,656 cycles). The window is 9,216 cycles, or 192R
+cycles per process for any P. With every process aligned, the last request
+waits for P - 1 frames ahead of it and then its own, 6 * 1,400 = 8,400
+cycles, so it completes 816 cycles before its deadline (820 in the model's
+cycle simulation). The window falls below the work at T = 192R = 1,536 for
+every P, so T is a hard budget.
 Round-robin service bounds every wait by P frames whatever the mix of ratios,
 and a higher ratio only widens the window.
 
@@ -211,7 +231,7 @@ using the updated phase and endpoints. The gain is 32 bits with I in [15:0]
 and Q in [31:16]. After the wrap in which x0 becomes E[e], the prefetch fetches
 E[e + 2]. A prefetch needs one frame-memory read, or two at the seam (j < 32 in
 a frame after the first), each in the process's read phase, and it completes
-well inside the 64 cycles to the next wrap at ratio 8.
+well inside the 48 cycles to the next wrap at ratio 8.
 
 Frame eligibility is tied to the update index. Frame f + 1 becomes eligible in
 the update whose wrap starts the prefetch of E[224f + 32]. At that update the

@@ -2,6 +2,7 @@
 import argparse
 import math
 import random
+import re
 import sys
 from collections import deque
 from pathlib import Path
@@ -804,9 +805,18 @@ def run_checks(processes, bad):
     return failed == 0
 
 
+def package_processes():
+    text = (ROOT / "rtl" / "fcg_pkg.sv").read_text()
+    match = re.search(r"localparam\s+int\s+PROCESSES\s*=\s*(\d+)", text)
+    if not match:
+        sys.exit("PROCESSES not found in rtl/fcg_pkg.sv")
+    return int(match.group(1))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Reference model of the fading coefficient generator.")
-    parser.add_argument("--processes", type=int, default=8, choices=range(6, 9), help="PROCESSES")
+    parser.add_argument("--processes", type=int, default=package_processes(), choices=range(6, 9),
+                        help="PROCESSES (default: the value in rtl/fcg_pkg.sv)")
     commands = parser.add_subparsers(dest="command", required=True)
     cases = commands.add_parser("cases", help="write the golden case files to tests/cases")
     cases.add_argument("names", nargs="*", help="cases to write (default all)")

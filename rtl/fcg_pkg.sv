@@ -2,7 +2,7 @@
 package fcg_pkg;
 
   // SIZING
-  localparam int PROCESSES = 8;                       // processes per engine, 6 to 8
+  localparam int PROCESSES = 6;                       // processes per engine, 6 to 8
   localparam int PROCESS_BITS = 3;
   localparam int ENGINES = 8;
 

@@ -32,8 +32,53 @@ sdc = ["flow/ebino_fcg/func.sdc"]
 name = "shift"
 sdc = ["flow/ebino_fcg/shift.sdc"]
 
+[[timing.port]]
+name = ["scan_in[34]", "scan_out[34]"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_in*", "scan_en", "scan_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.27]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.27]
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 1.5]
+load_ff = 10
+
+[[timing.port]]
+name = ["gain_data*", "gain_pid*", "gain_valid*"]
+load_ff = 10
+
+[[timing.port]]
+name = ["prdata*", "pready", "pslverr"]
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, each through its own two-flop synchronizer"
+
+[[mutants.keep]]
+module = "fcg_engine"
+reason = "hardened partition, whose mutants are drawn and caught by its own bench under signoff/fcg_engine.toml"

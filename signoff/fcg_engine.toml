@@ -24,3 +24,19 @@ sdc = ["flow/fcg_engine/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/fcg_engine/shift.sdc"]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.27]
+output_ns = [0.0, 0.27]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 1.5]
+output_ns = [0.0, 1.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5

@@ -77,11 +77,6 @@ set_input_delay {*}$apb_outside -max [expr {0.3 * $apb_period}] [get_ports {scan
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[34]}]
 set_output_delay {*}$apb_outside -max [expr {0.3 * $apb_period}] [get_ports {scan_out[34]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[34]}]
-# scan_out is sampled only while shifting, so functional mode times it
-# against the 5 ns shift period.
-set_multicycle_path 5 -setup -to $core_scan_outputs
-# Hold stays at the launching edge, as for a single-cycle path.
-set_multicycle_path 4 -hold -to $core_scan_outputs
 
 # RESETS
 # Both resets are asynchronous at the pins and enter two-flop synchronizers.

@@ -45,9 +45,3 @@ set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $port_budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# SCAN OUTPUTS
-# scan_out is sampled only while shifting, so functional mode times it
-# against the 5 ns shift period.
-set_multicycle_path 5 -setup -to [get_ports {scan_out[*]}]
-# Hold stays at the launching edge, as for a single-cycle path.
-set_multicycle_path 4 -hold -to [get_ports {scan_out[*]}]
