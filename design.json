@@ -39,7 +39,8 @@
     "data": ["tests/cases"],
     "seconds": 20,
     "plusargs": ["+test=workload", "+test=stalls +seed=2", "+test=stalls +seed=11", "+test=freeze +seed=5",
-                 "+test=epoch +seed=3", "+test=apb +seed=4", "+test=resets +seed=6", "+test=restart +seed=7"]
+                 "+test=epoch +seed=3", "+test=apb +seed=4", "+test=resets +seed=6", "+test=restart +seed=7",
+                 "+test=epochs +seed=8", "+test=crossbar +seed=9"]
   },
   "spec": "doc/plan.rst",
   "model": "model/fcg_model.py",

@@ -176,6 +176,11 @@ module ebino_fcg_tb;
     return int'(map[3*lane +: 3]);
   endfunction
 
+  function automatic int engine_lane(input logic [23:0] map, input int engine);
+    for (int lane = 0; lane < LANES; lane++) if (map_engine(map, lane) == engine) return lane;
+    return 0;
+  endfunction
+
   // APB MASTER
   // Every input changes on a falling edge and every output is sampled on a rising edge. Verilator
   // lets a flop take a value that a bench process writes on the same rising edge.
@@ -761,6 +766,14 @@ module ebino_fcg_tb;
     configure_case();
     start_and_prime();
     for (int episode = 0; episode < 6; episode++) begin
+      // Every engine number inverted for the second half, so each pid bit of each lane takes both values
+      // while the skids fill.
+      if (episode == 3) begin
+        write_ok(REG_MAP, {8'h00, ~case_map});
+        map_shadow = ~case_map;
+        start_and_prime();
+        expect_read(REG_MAP_ACTIVE, {8'h00, ~case_map});
+      end
       arm();
       // Ready bursts while the lanes are still idle must hold no engine.
       ready_all(READY_BURSTS, 400);
@@ -912,6 +925,132 @@ module ebino_fcg_tb;
     expect_read(REG_EPOCHS_DROPPED, 2);
     expect_read(REG_STARTS, 2);
     expect_read(REG_STATUS, 32'h10, 32'h19);
+  endtask
+
+  // CROSSBAR
+  // One start for each rotation of a random map, so every engine passes through every lane.
+  task automatic test_crossbar();
+    logic [23:0] base, map;
+    load_case("top_aligned");
+    reset_all();
+    configure_case();
+    base = random_map();
+    for (int turn = 0; turn < LANES; turn++) begin
+      for (int lane = 0; lane < LANES; lane++) map[3*lane +: 3] = base[3*((lane + turn) % LANES) +: 3];
+      write_ok(REG_MAP, {8'h00, map});
+      map_shadow = map;
+      start_and_prime();
+      expect_read(REG_MAP_ACTIVE, {8'h00, map});
+      arm();
+      release_freeze();
+      ready_mixed();
+      core_cycles(150);
+      freeze_and_drain();
+      check_updates();
+    end
+    expect_read(REG_STARTS, LANES);
+    check_late();
+  endtask
+
+  // COMMIT COUNTS
+  task automatic run_updates(input int count);
+    release_freeze();
+    core_cycles(count);
+    raise_freeze();
+    core_cycles(48);
+  endtask
+
+  task automatic expect_epochs(input int engine, input logic pending, input int committed);
+    expect_read(engine_address(engine, ENGINE_STATUS), pending ? 32'h5 : 32'h1, 32'h7);
+    expect_read(engine_address(engine, ENGINE_EPOCHS), committed, 32'hFFFF);
+  endtask
+
+  task automatic test_epochs();
+    logic [31:0] kept;
+    int accepted = 0;
+    int dropped = 0;
+    longint lag;
+    load_case("top_aligned");
+    reset_all();
+    configure_case();
+    start_and_prime();
+    arm();
+
+    // Frozen epochs at two odd counts, the first with bit 5 of the count clear and the second, 34
+    // updates on, with it set. Each commit is checked one update before its count and two after.
+    run_updates(64 * $urandom_range(1, 3) + 2 * $urandom_range(2, 14) + 1);
+    for (int i = 0; i < 2; i++) begin
+      for (int lane = 1; lane < LANES; lane++)
+        if (run_slots[lane] != run_slots[0]) fatal("the lanes are not aligned before the epoch");
+      pulse_epoch();
+      accepted++;
+      core_cycles(30);
+      expect_read(REG_EPOCHS, accepted);
+      run_updates(31);
+      expect_read(REG_STATUS, 32'h1A, 32'h1F);
+      for (int engine = 0; engine < ENGINES; engine++) expect_epochs(engine, 1, accepted - 1);
+      run_updates(3);
+      expect_read(REG_STATUS, 32'h12, 32'h1F);
+      for (int engine = 0; engine < ENGINES; engine++) expect_epochs(engine, 0, accepted);
+    end
+    expect_read(REG_EPOCHS_DROPPED, 0);
+    close_window();
+    check_updates();
+
+    // Each engine in turn held behind its lane, so the epoch stays pending in that engine alone.
+    // The case runs every process of every engine at one ratio, which the broadcast puts back.
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      int lane = engine_lane(map_active, engine);
+      int other = (engine + 1 + $urandom_range(0, ENGINES - 2)) % ENGINES;
+      int process = $urandom_range(0, processes - 1);
+      arm();
+      ready_mode[lane] = READY_LOW;
+      release_freeze();
+      core_cycles($urandom_range(40, 120));
+      pulse_epoch();
+      accepted++;
+      core_cycles(80);
+      raise_freeze();
+      core_cycles(48);
+      expect_read(REG_STATUS, 32'h1A, 32'h1F);
+      expect_epochs(engine, 1, accepted - 1);
+      expect_epochs(other, 0, accepted);
+
+      // second epoch before the first has committed everywhere
+      pulse_epoch();
+      dropped++;
+      core_cycles(30);
+      expect_read(REG_EPOCHS, accepted);
+      expect_read(REG_EPOCHS_DROPPED, dropped);
+
+      // The held engine refuses the broadcast at once and the others take it after the divider.
+      read_ok(engine_address(engine, 8 * process + RATIO), kept);
+      write_rejected(broadcast_address(8 * process + RATIO), kept + 8, 4'b1111);
+      expect_read(engine_address(engine, 8 * process + RATIO), kept);
+      expect_read(engine_address(other, 8 * process + RATIO), kept + 8);
+
+      // Catch up and commit at the same count, then stall the other lanes for exactly the lag while
+      // they show gains, so every engine is back at one count.
+      lag = run_slots[engine_lane(map_active, other)] - run_slots[lane];
+      if (lag < 32) fatal($sformatf("engine %0d lags by only %0d updates", engine, lag));
+      ready_mode[lane] = READY_HIGH;
+      release_freeze();
+      core_cycles(20);
+      for (int stalled = 0; stalled < LANES; stalled++) if (stalled != lane) ready_mode[stalled] = READY_LOW;
+      core_cycles(int'(lag));
+      ready_all(READY_HIGH);
+      core_cycles(60);
+      freeze_and_drain();
+      for (int aligned = 0; aligned < LANES; aligned++)
+        if (run_slots[aligned] != run_slots[lane]) fatal("the lanes did not realign after the held engine");
+      expect_read(REG_STATUS, 32'h12, 32'h1F);
+      expect_epochs(engine, 0, accepted);
+      write_ok(broadcast_address(8 * process + RATIO), kept);
+      expect_read(engine_address(other, 8 * process + RATIO), kept);
+    end
+    expect_read(REG_EPOCHS_DROPPED, dropped);
+    check_updates();
+    check_late();
   endtask
 
   // REGISTERS OVER APB
@@ -1562,6 +1701,8 @@ module ebino_fcg_tb;
       "apb": watchdog_us = 160;
       "resets": watchdog_us = 400;
       "restart": watchdog_us = 220;
+      "epochs": watchdog_us = 220;
+      "crossbar": watchdog_us = 220;
       default: watchdog_us = 160;
     endcase
     fork
@@ -1579,6 +1720,8 @@ module ebino_fcg_tb;
       "apb": test_apb();
       "resets": test_resets();
       "restart": test_restart();
+      "epochs": test_epochs();
+      "crossbar": test_crossbar();
       default: fatal({"unknown test ", test_name});
     endcase
     finish_run();
