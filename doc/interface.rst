@@ -100,7 +100,8 @@ An access completes with PSLVERR and has no effect when:
   epoch is pending (see below). For a broadcast write the error is the OR of
   the eight engines' errors, and engines without an error take the write.
 
-A read with PSLVERR returns zero data.
+A read with PSLVERR returns zero data. ``prdata`` is defined only in the cycle
+that completes a read (``pready`` high).
 
 Top registers
 -------------
