@@ -53,7 +53,8 @@ TOP_STAGES = \
 	3_4_place_resized:flow/common/place_repair.tcl
 
 .PHONY: platform synth-engine place-engine ci-engine views-engine synth-top place-top \
-        check-floorplan-engine check-floorplan-top check-final test-checks pictures clean-engine clean-top
+        check-floorplan-engine check-floorplan-top check-final test-checks pictures clean-engine clean-top \
+        ci ci-function ci-early model-check
 
 # PLATFORM
 platform: $(PLATFORM_STAMP)
@@ -135,6 +136,23 @@ test-checks:
 	@echo "test-checks: every check failed on its bad input"
 
 # PICTURES
+# CONTINUOUS INTEGRATION
+# Function at both levels, the engine through placement with its holding
+# checks, and the early sign-off of each level.
+SIGNOFF_OUT := build/signoff
+ci: ci-function ci-engine ci-early
+
+ci-function:
+	signoff run signoff/fcg_engine.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_fcg_engine
+	signoff run signoff/ebino_fcg.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_ebino_fcg
+
+ci-early: synth-top
+	signoff run signoff/fcg_engine.toml --early $(ENGINE_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/early_fcg_engine
+	signoff run signoff/ebino_fcg.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/early_ebino_fcg
+
+model-check:
+	$(PYTHON) model/fcg_model.py check
+
 pictures:
 	$(ORFS_ENGINE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture \
 	  PICTURE_DATABASE=$(ENGINE_RESULTS)/3_place.odb PICTURE_FILE=$(PROJECT_ROOT)/doc/fcg_engine_placed.png

@@ -451,21 +451,25 @@ Floorplan
 Engine
 ~~~~~~
 
-The engine is a square. Its eleven macros take 6,541 um2 (eight
+The engine is a square. Its nine macros take 5,136 um2 (six
 ``fakeram_256x64`` of 16.72 x 42.0 um, two ``fakeregfile_128x64`` of
-8.36 x 33.6 um and one ``fakeram7_128x64`` of 16.72 x 21.6 um). With about
-2,900 um2 of cells and a starting utilization of 54% (cells and macros over
-the core), the core is about 132 um on a side. The outline is fixed at RTL
-freeze from the measured synthesis area.
+8.36 x 33.6 um and one ``fakeram7_128x64`` of 16.72 x 21.6 um). The first
+synthesis at P = 6 gives 6,626 um2 of cells, so a starting utilization of 54%
+(cells and macros over the core) needs 21,780 um2 of core, and the flow
+places a core of 147.96 um on a side (150.12 um die). The plan had assumed
+2,900 um2 of cells and a 132 um core. The outline is fixed at RTL freeze from
+the synthesis area of that time.
 
 * All pins sit on one edge, the pin edge, which faces the band at the top.
-* The eight frame macros form a 2 x 4 group (about 87 x 87 um) flush with
-  the edge away from the pins. They stand in pairs, MY and R0, so that the
-  pin edges of a pair face one shared channel, and the two channels hold the
-  read mux and the write-data fanout.
-* The IFFT column (working-store banks, spectral table, butterfly, Gaussian
-  source and shaper) stands beside the group in the remaining 45 um.
-* The pin-side strip of about 43 um holds the interpolator, the output stage
+* The frame macros form a 2 x 3 group (about 76 x 84 um) flush with the
+  edge away from the pins. The first two columns stand MY and R0 so that
+  their pin edges face one shared channel, and the third column (MY) faces a
+  channel of its own. The channels hold the read mux and the write-data
+  fanout.
+* The IFFT column (working-store banks and spectral table against the far
+  side, with the butterfly, Gaussian source and shaper) stands beside the
+  group.
+* The pin-side strip of about 60 um holds the interpolator, the output stage
   and the config block, so data flows toward the pin edge.
 * Macros are never rotated (R0, MY, MX, R180 only), because the M5 straps
   must cross their M4 supply pins. Macro pin channels leave room for about
@@ -487,14 +491,14 @@ edge.
 ======================  ==============================================
 dimension               derivation
 ======================  ==============================================
-width, 614 um           4 x 136 um engines, 3 x 12 um channels, 30 um
-                        west strip, 2 x 2 um margins
-height, 307 um          W = 2H, so 307 um, leaving 2 x 136 um engines,
-                        2 x 2 um margins and a 31 um band
+width, 684.3 um         4 x 150.1 um engines, 3 x 10 um channels, a 30 um
+                        west strip, edge strips and margins
+height, 344.5 um        2 x 150.1 um engines, a 31.3 um band (whole row
+                        pairs) and the margins, which gives W = 1.99 H
 ======================  ==============================================
 
 Lane outputs reach the north pins on M7 over the north-row engines (about
-140 um, 30 ps). The top routes on M1 to M7, with M7 straps joining the
+150 um). The top routes on M1 to M7, with M7 straps joining the
 engines' M6 supply pins and an M8 and M9 mesh fed from a bump array at a
 50 um pitch per rail.
 
@@ -504,8 +508,8 @@ IR-drop budget
 The drops of the two levels add, so the 3% per rail of the specification is
 shared as 0.8% in the engine and 2.2% at the top. The engine's analysis adds
 2.5 mW per ``fakeram_256x64``, 1.6 mW per ``fakeram7_128x64`` and 2.0 mW per
-``fakeregfile_128x64``, 25.6 mW per engine and 204.8 mW over the eight, so
-the top's mesh is sized for about 2 W/mm2. Each bump is given to sign-off as
+``fakeregfile_128x64``, 20.6 mW per engine at P = 6 and 164.8 mW over the
+eight, about 0.7 W/mm2 of macro power over the top's die before the cells. Each bump is given to sign-off as
 source points on the M9 straps under its 16 um pad.
 
 Port environment
