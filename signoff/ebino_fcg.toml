@@ -11,7 +11,7 @@ gds = "build/ebino_fcg/results/asap7/ebino_fcg/base/6_final.gds"
 name = "fcg_engine"
 lef = "build/fcg_engine/views/fcg_engine.lef"
 gds = "build/fcg_engine/results/asap7/fcg_engine/base/6_final.gds"
-lib = { slow = "build/fcg_engine/views/fcg_engine_slow.lib", fast = "build/fcg_engine/views/fcg_engine_fast.lib", typical = "build/fcg_engine/views/fcg_engine_typical.lib" }
+lib = { slow = "build/fcg_engine/views/fcg_engine_slow.lib", fast = "build/fcg_engine/views/fcg_engine_fast.lib", typical = "build/fcg_engine/views/fcg_engine_typ.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
@@ -60,6 +60,31 @@ name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 1.5]
 load_ff = 10
+
+[[timing.port]]
+name = ["gain_data*", "gain_pid*", "gain_valid*"]
+modes = ["shift"]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "gain_ready*"
+modes = ["shift"]
+input_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "seq_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["paddr*", "psel", "penable", "pwrite", "pwdata*", "pstrb*", "pprot*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["prdata*", "pready", "pslverr"]
+modes = ["shift"]
+output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = ["gain_data*", "gain_pid*", "gain_valid*"]

@@ -34,7 +34,7 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = "*"
 modes = ["shift"]
 input_ns = [0.0, 1.5]
 output_ns = [0.0, 1.5]
