@@ -1,6 +1,4 @@
-# Holds a placed level (CHECK_DATABASE) and the flow's settings to the
-# floorplan and scan targets. Run through 'make check-floorplan-engine' or
-# 'make check-floorplan-top', which give it the ORFS environment.
+# FLOORPLAN AND SCAN TARGETS
 set failures {}
 proc fail {message} {
   global failures

@@ -1,7 +1,8 @@
 #!/bin/sh
-# Removes each stage result that is older than one of its files, so that make
-# reruns that stage and every stage after it. A stage without an extension
-# names an .odb.
+# Each stage result keeps a hash of the files that shape it beside it. A stage
+# whose files have changed in content loses its result, so that make reruns it
+# and every stage after it, whatever the files' dates. A stage without an
+# extension names an .odb.
 set -eu
 results=$1
 shift
@@ -12,8 +13,12 @@ for stage in "$@"; do
         *.*) result=$results/$name ;;
         *) result=$results/$name.odb ;;
     esac
-    if [ -f "$result" ] && [ -n "$(find $files -newer "$result")" ]; then
+    stamp=$result.inputs
+    hash=$(cat $files | sha1sum | cut -d' ' -f1)
+    if [ -f "$result" ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" != "$hash" ]; then
         echo "restart from $name"
         rm -f "$result"
     fi
+    mkdir -p "$results"
+    echo "$hash" > "$stamp"
 done

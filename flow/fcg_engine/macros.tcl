@@ -1,8 +1,9 @@
 # MACRO PLACEMENT
-# The frame macros form a 2 x 4 group against the south edge, away from the
-# pins. Columns are paired MY and R0 so that each pair's pins face one shared
+# The frame macros form a group of two rows against the south edge, away from
+# the pins. Columns alternate MY and R0 so that a pair's pins face one shared
 # channel, which holds the read mux, the write-data fanout and the hold
-# buffers of its four macros. The IFFT macros stand against the east edge with
+# buffers of its macros. A last MY column without a partner faces a channel of
+# its own. The IFFT macros stand against the east edge with
 # their pins facing west into the column logic. No macro is rotated, so the
 # M5 straps cross their M4 supply rails.
 proc macros_of {master_name} {
