@@ -1,0 +1,108 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+BENCH = ROOT / "tests/reset_x"
+
+LEVELS = [
+    ("engine", "designs/fcg_engine.json", "engine_reset_tb.sv", "engine_reset_tb"),
+    ("top", "design.json", "top_reset_tb.sv", "top_reset_tb"),
+]
+
+
+def edited_copy(source, target, old, new, reason):
+    text = source.read_text()
+    if text.count(old) != 1:
+        sys.exit(f"check_reset_x: {source.name}: text to edit not found ({reason})")
+    target.write_text(text.replace(old, new))
+    return target
+
+
+# RUN-TIME SOURCES
+def frame_ram_model(build):
+    # The kit model ORs every write into the old word, which the macro does
+    # not do. Its specify block does not parse in Icarus, so it is dropped.
+    source = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/fakeram_256x64.v"
+    path = edited_copy(source, build / "fakeram_256x64.v", "mem[addr_in] <= (wd_in) | (mem[addr_in]);",
+                       "mem[addr_in] <= wd_in;", "write statement")
+    text, count = re.subn(r"\n\s*specify\b.*?\bendspecify\n", "\n", path.read_text(), flags=re.S)
+    if count != 1:
+        sys.exit("check_reset_x: fakeram_256x64 model: specify block not found")
+    path.write_text(text)
+    return path
+
+
+def crossbar_copy(build):
+    # Icarus 13 rejects a variable index into the outer dimension of the
+    # packed select matrix. The copy reads the same bits through a flat
+    # vector, and nothing else changes.
+    path = edited_copy(ROOT / "rtl/fcg_crossbar.sv", build / "fcg_crossbar.sv",
+                       "engine_stalled[e] |= lane_stall[lane] & lane_select[lane][e];",
+                       "engine_stalled[e] |= lane_stall[lane] & lane_select_flat[lane * ENGINES + e];",
+                       "stall return")
+    return edited_copy(path, path, "  logic [ENGINES-1:0] engine_stalled;\n",
+                       "  logic [ENGINES-1:0] engine_stalled;\n"
+                       "  wire  [ENGINES*ENGINES-1:0] lane_select_flat = lane_select;\n",
+                       "stall return declaration")
+
+
+def sources(design, build, replacements):
+    files = []
+    for name in json.loads((ROOT / design).read_text())["files"]:
+        path = ROOT / name
+        if path.name in replacements:
+            path = replacements[path.name]
+        elif path.name == "fcg_crossbar.sv":
+            path = crossbar_copy(build)
+        files.append(path)
+    return files
+
+
+# LEVELS
+def run_level(level, design, bench, top, build, replacements):
+    image = build / f"{level}.vvp"
+    files = ([BENCH / bench, BENCH / "icg_model.v", frame_ram_model(build)]
+             + sorted((ROOT / "models").glob("*.v")) + sources(design, build, replacements))
+    compile_log = build / f"{level}_compile.log"
+    with compile_log.open("w") as log:
+        result = subprocess.run(["iverilog", "-g2012", "-s", top, "-o", str(image)] + [str(f) for f in files],
+                                stdout=log, stderr=subprocess.STDOUT)
+    if result.returncode:
+        print(compile_log.read_text())
+        return False
+    result = subprocess.run(["vvp", "-n", str(image)], capture_output=True, text=True)
+    (build / f"{level}.log").write_text(result.stdout + result.stderr)
+    lines = [line for line in result.stdout.splitlines() if line.startswith((level, "PASS", "FAIL", "NOTE"))]
+    print("\n".join(lines))
+    return result.returncode == 0 and f"PASS {level}" in lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Reset the engine and the top RTL from an unknown state in Icarus.")
+    parser.add_argument("--build", type=Path, default=ROOT / "build/checks/reset_x")
+    parser.add_argument("--replace", type=Path, action="append", default=[],
+                        help="use this file in place of the RTL file of the same name")
+    args = parser.parse_args()
+
+    args.build.mkdir(parents=True, exist_ok=True)
+    replacements = {path.name: path.resolve() for path in args.replace}
+    for name, path in replacements.items():
+        print(f"check_reset_x: {name} replaced by {path}")
+
+    failed = [level for level, design, bench, top in LEVELS
+              if not run_level(level, design, bench, top, args.build, replacements)]
+    if failed:
+        print(f"check_reset_x: FAIL at {' and '.join(failed)}")
+        return 1
+    print("check_reset_x: PASS, no unknown control output after the reset took effect")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
