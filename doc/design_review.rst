@@ -35,8 +35,8 @@ the row. Engine bench runs are written ``engine:NAME`` and top bench runs
        unknown.
      - high
      - The engine's reset holds the gate enable on.
-     - ``engine:gated`` (reset while frozen and gated). The four-state reset
-       check in Icarus is not built yet.
+     - ``engine:gated`` (reset while frozen and gated), ``make check-reset-x``
+       (four-state reset of both levels in Icarus)
    * - DR-3
      - After reset the gate is closed, so ``ctl_start`` reaches only the
        ungated input register, the engine never primes and no gain appears.

@@ -321,7 +321,10 @@ The handshake is built to survive a reset of either side alone:
   access that the core was still performing, which is bounded (below).
 
 An access answered with PSLVERR therefore never takes effect later, and no
-access is replayed. An access cut off by ``presetn`` may or may not have taken
+access is replayed. Note that in a four-state simulation the unreset
+toggles start unknown, so the first APB access never completes there. Silicon
+and the two-state benches start from real values, and the four-state reset
+check watches the control outputs with idle inputs only. An access cut off by ``presetn`` may or may not have taken
 effect, and its answer is lost.
 
 Timebase
