@@ -32,7 +32,7 @@ at both levels: all pass.
 | engine cells (planned) | 52,000, 1.5 times allowed | 54,045 at synthesis | within the allowance |
 | top cells (planned) | 20,000, 1.5 times allowed | 24,311 at synthesis | within the allowance |
 | setup and hold in both modes, SS and FF | met | not run (no clock tree) | open |
-| SLVT share | at most 25% | not measured | open |
+| SLVT share | at most 25% | engine 31.9% placed, top 30.1% at synthesis (`make check-slvt`) | missed, listed in `signoff/pending` |
 | idle power | at most 15% of full load | not measured | open |
 | static IR drop | 0.8% engine, 2.2% top | not run | open |
 | DRC and LVS | clean | not run | open |
