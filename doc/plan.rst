@@ -557,3 +557,10 @@ Verification
   ``FIGURE missed_slots``, and the top's runs also ``FIGURE latency_cycles``.
 * Sign-off is the ``signoff`` command, configured in ``signoff/`` for each
   level.
+* The project's own checks cover what the sign-off command does not: the
+  256x128 absence check on the platform copy and every netlist, the floorplan
+  and scan targets of each placed level (``make check-floorplan-engine``), a
+  four-state reset simulation of both levels (``make check-reset-x``), a scan
+  shift through every chain of the placed engine (``make check-scan-shift``)
+  and the SLVT share of cells (``make check-slvt``). ``make test-checks``
+  shows each of them failing on a bad input.
