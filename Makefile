@@ -54,7 +54,7 @@ TOP_STAGES = \
 
 .PHONY: platform synth-engine place-engine ci-engine views-engine synth-top place-top \
         check-floorplan-engine check-floorplan-top check-final test-checks pictures clean-engine clean-top \
-        ci ci-function ci-early model-check
+        ci ci-function ci-early model-check check-reset-x check-scan-shift check-slvt
 
 # PLATFORM
 platform: $(PLATFORM_STAMP)
@@ -133,7 +133,26 @@ test-checks:
 	$(ORFS_ENGINE) run RUN_SCRIPT=$(PROJECT_ROOT)/tests/cases/spoil_floorplan.tcl RUN_LOG_NAME_STEM=spoil \
 	  SPOIL_SOURCE=$(ENGINE_RESULTS)/3_place.odb SPOIL_TARGET=$(ENGINE_RESULTS)/3_place_spoiled.odb
 	@$(call expect_failure,$(MAKE) --no-print-directory check-floorplan-engine CHECK_STAGE=3_place_spoiled,is rotated,check_floorplan)
+	$(PYTHON) tests/cases/drop_reset_line.py rtl/fcg_config.sv build/checks/reset_x_bad/fcg_config.sv
+	@$(call expect_failure,$(PYTHON) scripts/check_reset_x.py --build build/checks/reset_x_bad \
+	  --replace build/checks/reset_x_bad/fcg_config.sv,FAIL engine,check_reset_x)
+	$(PYTHON) scripts/check_scan_shift.py --netlist-only --build build/checks/scan_shift_cut
+	$(PYTHON) tests/cases/cut_scan_link.py build/checks/scan_shift_cut/engine_placed.v build/checks/scan_shift_cut/engine_cut.v
+	@$(call expect_failure,$(PYTHON) scripts/check_scan_shift.py --netlist build/checks/scan_shift_cut/engine_cut.v \
+	  --build build/checks/scan_shift_cut,FAIL chain 1,check_scan_shift)
+	sed 's/_ASAP7_75t_[LR] /_ASAP7_75t_SL /' $(ENGINE_RESULTS)/1_2_yosys.v > $(ENGINE_RESULTS)/1_2_yosys_slvt.v
+	@$(call expect_failure,$(PYTHON) scripts/check_slvt_share.py $(ENGINE_RESULTS)/1_2_yosys_slvt.v,FAIL .*SLVT 100,check_slvt_share)
 	@echo "test-checks: every check failed on its bad input"
+
+# OWN CHECKS
+check-slvt:
+	$(PYTHON) scripts/check_slvt_share.py $(ENGINE_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.v
+
+check-reset-x:
+	$(PYTHON) scripts/check_reset_x.py
+
+check-scan-shift: place-engine
+	$(PYTHON) scripts/check_scan_shift.py
 
 # PICTURES
 # CONTINUOUS INTEGRATION
@@ -164,3 +183,18 @@ clean-engine:
 
 clean-top:
 	rm -rf $(TOP_WORK)
+
+# ENGINE LAYOUT
+# The stages after placement, outside CI.
+ENGINE_LAYOUT_STAGES = \
+	4_1_cts:flow/fcg_engine/config.mk,flow/common/asap7.mk,flow/common/pre_cts.tcl,flow/common/post_cts.tcl,flow/common/tree_trim.tcl,flow/common/scan_reorder.tcl,flow/common/scan_check.tcl
+
+.PHONY: route-engine final-engine
+
+route-engine: place-engine
+	@$(RESTART) $(ENGINE_RESULTS) $(ENGINE_LAYOUT_STAGES)
+	$(ORFS_ENGINE) route
+
+final-engine: route-engine
+	$(ORFS_ENGINE) finish
+	$(MAKE) --no-print-directory check-final

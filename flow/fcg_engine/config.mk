@@ -35,3 +35,6 @@ export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/release_blockages.tcl
 export SCAN_CHAINS = core_clk:scan_in[0]:scan_out[0] core_clk:scan_in[1]:scan_out[1] \
                      core_clk:scan_in[2]:scan_out[2] core_clk:scan_in[3]:scan_out[3]
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/pre_cts.tcl
