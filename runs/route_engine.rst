@@ -116,3 +116,13 @@ Open points
   which the top's tree must allow for.
 * Not checked: sign-off timing, clock slew and port skew, the shift-mode
   SDC, and IR drop on the routed engine.
+
+Row gap
+-------
+
+The floorplan now stands the two rows of frame macros 0.54 um apart
+(``FRAME_ROW_GAP``), which clears the read pin of each upper macro from the
+obstruction of the macro below. The engine was placed again with it: worst
+slack +85.6 ps at SS (was +88.1 ps), utilization 56%, and ``make ci-engine``
+passes. The tree, routing and GDS have not been run again with the gap, so
+the three spacing errors above still stand until they are.

@@ -310,7 +310,8 @@ proc check_engine {} {
     set box [$inst getBBox]
     set height [um [$box getDY]]
     set bottom [um [$box yMin]]
-    expect {[near $bottom $core_bottom] || [near $bottom [expr {$core_bottom + $height}]]} \
+    set upper [expr {$core_bottom + $height + $::env(FRAME_ROW_GAP)}]
+    expect {[near $bottom $core_bottom] || [near $bottom $upper]} \
       "frame macro [$inst getName] is not in the two rows against the south edge"
     if {[$inst getOrient] eq "R0"} {
       set partner 0

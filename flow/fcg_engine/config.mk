@@ -25,6 +25,7 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/fcg_engine/macros.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.08
 export FRAME_CHANNEL_WIDTH ?= 12.0
+export FRAME_ROW_GAP ?= 0.54
 export PDN_TCL = $(PROJECT_ROOT)/flow/fcg_engine/pdn.tcl
 export MAX_ROUTING_LAYER = M6
 

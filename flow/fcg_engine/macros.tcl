@@ -51,17 +51,22 @@ for {set column 0} {$column < $columns} {incr column} {
   set x [expr {$x + $frame_width + ($column % 2 == 0 ? $channel : 0)}]
 }
 
+# The two rows stand apart by FRAME_ROW_GAP: an upper macro's lowest read pin
+# lies 48 nm above its edge, which breaks M4 spacing to the obstruction of a
+# macro that it abuts.
+set row_pitch [expr {$frame_height + $::env(FRAME_ROW_GAP)}]
+
 set process 0
 foreach name $frame_macros {
   set column [expr {$process / 2}]
   set row [expr {$process % 2}]
   place_macro -macro_name $name \
-    -location [list [lindex $column_x $column] [expr {$core_bottom + $row * $frame_height}]] \
+    -location [list [lindex $column_x $column] [expr {$core_bottom + $row * $row_pitch}]] \
     -orientation [expr {$column % 2 ? "R0" : "MY"}]
   incr process
 }
 set group_right [expr {[lindex $column_x end] + $frame_width}]
-set group_top [expr {$core_bottom + 2 * $frame_height}]
+set group_top [expr {$core_bottom + $row_pitch + $frame_height}]
 
 # IFFT COLUMN
 # Working store banks 0 and 1 from the south edge up, the spectral table on top.

@@ -12,30 +12,34 @@ the ASAP7 platform, and any instance of it fails the build.
 
 ![Placed top level](doc/ebino_fcg_placed.png)
 
-The design is not signed off. It is placed at both levels. Clock tree,
-routing, GDS and the full sign-off run have not been done yet.
+The design is not signed off. Both levels are placed. The engine has also
+been taken through clock tree, routing and GDS (`make final-engine`), with
+three routing errors left, and the top has not. The sign-off command has been
+run only for its function, lock and early checks.
 
 ## Targets and results
 
-Placement figures come from commit 442d0db (the runs in `runs/placement.rst`).
+Placement figures come from commit 442d0db (the runs in `runs/placement.rst`),
+and the engine's tree and routing figures from the runs in
+`runs/clock_tree_engine.rst` and `runs/route_engine.rst`.
 Bench figures come from `make ci-function` at commit 4363a57, which runs the
 sign-off command's function checks (`--only lock,design,bench,coverage,mutants`)
 at both levels: all pass.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock | 909 ps at SS | placed worst slack: engine +88 ps, top -44 ps (one scan output) | placement only |
+| core clock | 909 ps at SS | engine routed: setup +11.0 ps at SS after extraction (flow's timer); top placed: -44 ps on one scan output | engine met in the flow, top open |
 | throughput at ratio 8 | 1,000 permille | 1,000 (both benches) | met in simulation |
 | missed slots | 0 | 0 (every run of both benches) | met in simulation |
 | latency, update slot to pins | at most 14 cycles | 9 with no stall, 11 at most | met in simulation |
 | withdrawn 256x128 macro | absent | absent from the platform copy and both netlists | met |
 | engine cells (planned) | 52,000, 1.5 times allowed | 54,045 at synthesis | within the allowance |
 | top cells (planned) | 20,000, 1.5 times allowed | 24,311 at synthesis | within the allowance |
-| setup and hold in both modes, SS and FF | met | not run (no clock tree) | open |
+| setup and hold in both modes, SS and FF | met | engine, functional mode, flow's timer: setup +11.0 / +370 ps, hold +23.8 / +4.4 ps at SS / FF; shift mode and sign-off timing not run | open |
 | SLVT share | at most 25% | engine 31.9% placed, top 30.1% at synthesis (`make check-slvt`) | missed, listed in `signoff/pending` |
 | idle power | at most 15% of full load | not measured | open |
 | static IR drop | 0.8% engine, 2.2% top | not run | open |
-| DRC and LVS | clean | not run | open |
+| DRC and LVS | clean | engine detailed route: 3 M4 spacing errors where frame macros abut (row gap added in the floorplan since, not yet routed); sign-off DRC and LVS not run | open |
 
 ## Layout of the repository
 
@@ -69,5 +73,6 @@ It runs the function checks of both levels (bench, coverage, mutants), the
 engine through placement with its holding checks (constraints, macros,
 supplies, floorplan and scan targets), and the early sign-off of both levels.
 Other targets: `make place-top` (both levels through placement),
+`make final-engine` (the engine through clock tree, routing and GDS),
 `make test-checks` (each own check failing on its bad input) and
 `make model-check` (schedule, rate, flow control and golden cases).
