@@ -23,13 +23,22 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) PROJECT_ROOT=$(PROJECT_ROOT)
 # ENGINE
 ENGINE_WORK := $(PROJECT_ROOT)/build/fcg_engine
 ENGINE_RESULTS := $(ENGINE_WORK)/results/asap7/fcg_engine/base
+ENGINE_VIEWS_FROM ?= eco
+ifeq ($(ENGINE_VIEWS_FROM),place)
+ENGINE_VIEWS := $(ENGINE_WORK)/views_placed
+TOP_WORK_NAME := ebino_fcg_ci
+else
 ENGINE_VIEWS := $(ENGINE_WORK)/views
+TOP_WORK_NAME := ebino_fcg
+endif
+ENGINE_ECO := $(ENGINE_WORK)/results/asap7/fcg_engine/eco
 ORFS_ENGINE = $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/fcg_engine/config.mk WORK_HOME=$(ENGINE_WORK) \
               NUM_CORES=$(ENGINE_NUM_CORES) ENGINE_VERILOG_FILES="$(ENGINE_VERILOG_FILES)"
 
 # TOP
-TOP_WORK := $(PROJECT_ROOT)/build/ebino_fcg
+TOP_WORK := $(PROJECT_ROOT)/build/$(TOP_WORK_NAME)
 TOP_RESULTS := $(TOP_WORK)/results/asap7/ebino_fcg/base
+TOP_ECO := $(TOP_WORK)/results/asap7/ebino_fcg/eco
 ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/ebino_fcg/config.mk WORK_HOME=$(TOP_WORK) \
            NUM_CORES=$(NUM_CORES) TOP_VERILOG_FILES="$(TOP_VERILOG_FILES)" ENGINE_VIEWS=$(ENGINE_VIEWS)
 
@@ -54,7 +63,7 @@ TOP_STAGES = \
 
 .PHONY: platform synth-engine place-engine ci-engine views-engine synth-top place-top \
         check-floorplan-engine check-floorplan-top check-final test-checks pictures clean-engine clean-top \
-        ci ci-function ci-early model-check check-reset-x check-scan-shift check-slvt
+        ci ci-function ci-early model-check check-idle-power check-reset-x check-scan-shift check-slvt
 
 # PLATFORM
 platform: $(PLATFORM_STAMP)
@@ -83,15 +92,32 @@ ci-engine: synth-engine
 	done
 	$(MAKE) --no-print-directory check-floorplan-engine CHECK_STAGE=3_3_place_gp
 
+# The top is built on the views of the engine after its ECO: routed, with
+# extracted parasitics, one corner per session. CI stops at placement, so its
+# top synthesis, which reads the engine as a black box, takes views of the
+# placed engine, kept apart (ENGINE_VIEWS_FROM = place).
+ifeq ($(ENGINE_VIEWS_FROM),place)
 views-engine: place-engine
 	$(MAKE) --no-print-directory $(ENGINE_VIEWS)/fcg_engine.lef
 
 $(ENGINE_VIEWS)/fcg_engine.lef: $(ENGINE_RESULTS)/3_place.odb flow/common/abstract.tcl
 	mkdir -p $(ENGINE_VIEWS)
 	for corner in typ fast slow; do \
-	  $(ORFS_ENGINE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	  $(ORFS_ENGINE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=views_placed_$$corner \
 	    CORNERS=$$corner VIEW_DIR=$(ENGINE_VIEWS) VIEW_SOURCE=3_place VIEW_LEF_CORNER=slow || exit 1; \
 	done
+else
+views-engine: eco-engine
+	$(MAKE) --no-print-directory $(ENGINE_VIEWS)/fcg_engine.lef
+
+$(ENGINE_VIEWS)/fcg_engine.lef: $(ENGINE_ECO)/6_final.odb flow/common/abstract.tcl
+	mkdir -p $(ENGINE_VIEWS)
+	for corner in typ fast slow; do \
+	  $(ORFS_ENGINE) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/abstract.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEW_DIR=$(ENGINE_VIEWS) VIEW_SOURCE=6_final \
+	    VIEW_LEF_CORNER=slow || exit 1; \
+	done
+endif
 
 # TOP TARGETS
 synth-top: platform views-engine
@@ -142,11 +168,18 @@ test-checks:
 	  --build build/checks/scan_shift_cut,FAIL chain 1,check_scan_shift)
 	sed 's/_ASAP7_75t_[LR] /_ASAP7_75t_SL /' $(ENGINE_RESULTS)/1_2_yosys.v > $(ENGINE_RESULTS)/1_2_yosys_slvt.v
 	@$(call expect_failure,$(PYTHON) scripts/check_slvt_share.py $(ENGINE_RESULTS)/1_2_yosys_slvt.v,FAIL .*SLVT 100,check_slvt_share)
+	@$(call expect_failure,$(PYTHON) scripts/idle_power.py --idle-workload tests/cases/idle_power_no_freeze.args \
+	  --build build/checks/idle_power_no_freeze,FAIL idle share,idle_power)
 	@echo "test-checks: every check failed on its bad input"
 
 # OWN CHECKS
 check-slvt:
 	$(PYTHON) scripts/check_slvt_share.py $(ENGINE_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.v
+
+# Idle power of the routed engine after its ECO, against full load, at SS and TT.
+check-idle-power:
+	$(PYTHON) scripts/idle_power.py --netlist $(ENGINE_ECO)/6_final.v --spef $(ENGINE_ECO)/6_final.spef \
+	  --build build/checks/idle_power
 
 check-reset-x:
 	$(PYTHON) scripts/check_reset_x.py
@@ -159,7 +192,8 @@ check-scan-shift: place-engine
 # Function at both levels, the engine through placement with its holding
 # checks, and the early sign-off of each level.
 SIGNOFF_OUT := build/signoff
-ci: ci-function ci-engine ci-early
+ci: ci-function ci-engine
+	$(MAKE) --no-print-directory ci-early ENGINE_VIEWS_FROM=place
 
 ci-function:
 	signoff run signoff/fcg_engine.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_fcg_engine
@@ -168,6 +202,12 @@ ci-function:
 ci-early: synth-top
 	signoff run signoff/fcg_engine.toml --early $(ENGINE_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/early_fcg_engine
 	signoff run signoff/ebino_fcg.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/early_ebino_fcg
+
+# Sign-off's IR analysis feeds each bump at points on the M9 strap under its
+# pad, read from the routed top.
+bump-sources:
+	$(ORFS_TOP) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/bump_sources.tcl RUN_LOG_NAME_STEM=bump_sources \
+	  BUMP_DATABASE=$(TOP_ECO)/6_final.odb BUMP_FILE=$(PROJECT_ROOT)/signoff/ebino_fcg.bumps.toml
 
 model-check:
 	$(PYTHON) model/fcg_model.py check
@@ -189,7 +229,7 @@ clean-top:
 ENGINE_LAYOUT_STAGES = \
 	4_1_cts:flow/fcg_engine/config.mk,flow/common/asap7.mk,flow/common/pre_cts.tcl,flow/common/post_cts.tcl,flow/common/tree_trim.tcl,flow/common/scan_reorder.tcl,flow/common/scan_check.tcl
 
-.PHONY: route-engine final-engine
+.PHONY: route-engine final-engine eco-engine route-top final-top eco-top
 
 route-engine: place-engine
 	@$(RESTART) $(ENGINE_RESULTS) $(ENGINE_LAYOUT_STAGES)
@@ -197,4 +237,32 @@ route-engine: place-engine
 
 final-engine: route-engine
 	$(ORFS_ENGINE) finish
-	$(MAKE) --no-print-directory check-final
+
+# ECO on the routed database, written as the fill stage of the variant eco,
+# whose final report and GDS ORFS then makes.
+eco-engine: final-engine
+	$(MAKE) --no-print-directory $(ENGINE_ECO)/6_final.odb
+
+$(ENGINE_ECO)/6_final.odb: $(ENGINE_RESULTS)/6_1_fill.odb flow/common/eco.tcl flow/common/vt_recover.tcl
+	$(ORFS_ENGINE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco ECO_DIR=$(ENGINE_ECO)
+	$(ORFS_ENGINE) FLOW_VARIANT=eco do-6_report do-gds
+	$(CHECK_WITHDRAWN) $(ENGINE_ECO)/6_final.v $(ENGINE_ECO)/6_final.gds
+
+# TOP LAYOUT
+TOP_LAYOUT_STAGES = \
+	4_1_cts:flow/ebino_fcg/config.mk,flow/common/asap7.mk,flow/ebino_fcg/pre_cts.tcl,flow/ebino_fcg/post_cts.tcl,flow/ebino_fcg/clock_trunk.tcl,flow/common/pre_cts.tcl,flow/common/post_cts.tcl,flow/common/tree_trim.tcl,flow/common/scan_reorder.tcl,flow/common/scan_check.tcl
+
+route-top: place-top
+	@$(RESTART) $(TOP_RESULTS) $(TOP_LAYOUT_STAGES)
+	$(ORFS_TOP) route
+
+final-top: route-top
+	$(ORFS_TOP) finish
+
+eco-top: final-top
+	$(MAKE) --no-print-directory $(TOP_ECO)/6_final.odb
+
+$(TOP_ECO)/6_final.odb: $(TOP_RESULTS)/6_1_fill.odb flow/common/eco.tcl flow/common/vt_recover.tcl
+	$(ORFS_TOP) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco ECO_DIR=$(TOP_ECO)
+	$(ORFS_TOP) FLOW_VARIANT=eco do-6_report do-gds
+	$(CHECK_WITHDRAWN) $(TOP_ECO)/6_final.v $(TOP_ECO)/6_final.gds

@@ -139,6 +139,23 @@ module fcg_core_regs
   end
 
   // ENGINE RESPONSES
+  // Each engine's answer is registered next to that engine first. The engines
+  // span the die, and one cycle can't carry an answer across it and through
+  // the selection as well.
+  logic [ENGINES-1:0]       answer_ack;
+  logic [ENGINES-1:0]       answer_error;
+  logic [ENGINES-1:0][31:0] answer_rdata;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      answer_ack <= '0;
+    end else begin
+      answer_ack <= cfg_ack;
+    end
+    answer_error <= cfg_error;
+    answer_rdata <= cfg_rdata;
+  end
+
   logic [ENGINES-1:0] target;
   logic [ENGINES-1:0] answered;
   logic [ENGINES-1:0] engine_ack;
@@ -149,7 +166,7 @@ module fcg_core_regs
   always_comb begin
     picked_rdata = '0;
     for (int e = 0; e < ENGINES; e++) begin
-      picked_rdata |= cfg_rdata[e] & {32{target[e] & cfg_ack[e]}};
+      picked_rdata |= answer_rdata[e] & {32{target[e] & answer_ack[e]}};
     end
   end
 
@@ -157,9 +174,9 @@ module fcg_core_regs
     if (rst) begin
       engine_ack <= '0;
     end else begin
-      engine_ack <= cfg_ack & target;
+      engine_ack <= answer_ack & target;
     end
-    engine_error <= cfg_error;
+    engine_error <= answer_error;
     engine_rdata <= picked_rdata;
   end
 

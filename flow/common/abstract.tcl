@@ -20,8 +20,18 @@ close $source
 close $target
 read_sdc $constraints
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# A routed source brings its extracted parasitics, which final_report wrote.
+set spef $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef
+if {[string match 6_* $::env(VIEW_SOURCE)]} {
+  if {![file exists $spef]} {
+    utl::error FLW 941 "views: $spef is missing"
+  }
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 set corner [lindex $::env(CORNERS) 0]

@@ -54,6 +54,11 @@ proc trim_arrival {pin_name corner} {
   return [dict get $times $::trim_clock $corner]
 }
 
+proc trim_on_clock {pin_name} {
+  set pin [sta::find_pin $pin_name]
+  return [dict exists [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $::trim_clock]
+}
+
 set block [ord::get_db_block]
 set corners $::env(CORNERS)
 
@@ -82,6 +87,7 @@ foreach ::trim_clock [lmap clock [all_clocks] {get_name $clock}] {
         [llength [trim_loads $input_net]] == 1} {
       continue
     }
+    if {![trim_on_clock "[$inst getName]/A"]} continue
     set chain [list $inst]
     while {1} {
       set loads [trim_loads [[[lindex $chain end] findITerm Y] getNet]]

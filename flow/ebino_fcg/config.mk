@@ -1,6 +1,11 @@
 export DESIGN_NAME = ebino_fcg
 export DESIGN_NICKNAME = ebino_fcg
 
+# The top's registers take no clock gates. Its gated branches spread over the
+# whole die, and the tree builder balanced them only to about 250 ps, while
+# the top holds about 5% of the chip's flops.
+export CLOCK_GATES = 0
+
 include $(PROJECT_ROOT)/flow/common/asap7.mk
 
 # SOURCES
@@ -48,3 +53,8 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/place_repair.tcl
 export SCAN_CHAINS = core_clk:scan_in[32]:scan_out[32] core_clk:scan_in[33]:scan_out[33] \
                      pclk:scan_in[34]:scan_out[34]
+
+# CLOCK TREE
+# The engines' clock pins get their own trunk, matched to the top's tree.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/ebino_fcg/pre_cts.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/ebino_fcg/post_cts.tcl

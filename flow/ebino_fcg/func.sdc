@@ -22,6 +22,10 @@ if {[info exists ::env(SCAN_PORTS_FREE)]} {
   set_multicycle_path 5 -setup -from [get_ports {scan_en scan_mode scan_in[*]}]
   # Hold stays at the launching edge, as for a single-cycle path.
   set_multicycle_path 4 -hold -from [get_ports {scan_en scan_mode scan_in[*]}]
+  # The scan controls reach the APB registers too. The crossing bound below
+  # would time them against one core period from the core's mean arrival, so
+  # they get the shift period here.
+  set_max_delay [expr {5 * $core_period}] -from [get_ports {scan_en scan_mode}] -to [get_clocks pclk]
 } else {
   # Functional mode: scan shift and test mode are off.
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
