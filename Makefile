@@ -63,7 +63,7 @@ TOP_STAGES = \
 
 .PHONY: platform synth-engine place-engine ci-engine views-engine synth-top place-top \
         check-floorplan-engine check-floorplan-top check-final test-checks pictures clean-engine clean-top \
-        ci ci-function ci-early model-check check-idle-power check-reset-x check-scan-shift check-slvt
+        ci ci-function ci-early signoff bump-sources check-flat-timing check-clock-figures model-check check-idle-power check-reset-x check-scan-shift check-slvt
 
 # PLATFORM
 platform: $(PLATFORM_STAMP)
@@ -142,8 +142,7 @@ check-floorplan-top:
 
 # The withdrawn macro must not reach a final netlist or layout either.
 check-final:
-	$(CHECK_WITHDRAWN) $(wildcard $(ENGINE_RESULTS)/6_final.v $(ENGINE_RESULTS)/6_final.gds \
-	  $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.gds)
+	$(CHECK_WITHDRAWN) $(ENGINE_ECO)/6_final.v $(ENGINE_ECO)/6_final.gds $(TOP_ECO)/6_final.v $(TOP_ECO)/6_final.gds
 
 # NEGATIVE TESTS
 # Each check must fail on its bad input, for the stated reason.
@@ -170,11 +169,34 @@ test-checks:
 	@$(call expect_failure,$(PYTHON) scripts/check_slvt_share.py $(ENGINE_RESULTS)/1_2_yosys_slvt.v,FAIL .*SLVT 100,check_slvt_share)
 	@$(call expect_failure,$(PYTHON) scripts/idle_power.py --idle-workload tests/cases/idle_power_no_freeze.args \
 	  --build build/checks/idle_power_no_freeze,FAIL idle share,idle_power)
+	@$(call expect_failure,$(PYTHON) scripts/flat_timing.py --level fcg_engine --variant eco --corners slow --modes func \
+	  --sdc tests/cases/flat_timing_tight.sdc --out build/checks/flat_timing_tight,negative setup slack,flat_timing)
+	mkdir -p build/checks
+	awk '{print} /^\*END/{exit}' $(ENGINE_ECO)/6_final.spef > build/checks/engine_one_net.spef
+	@$(call expect_failure,$(PYTHON) scripts/flat_timing.py --level fcg_engine --variant eco --corners slow --modes func \
+	  --spef build/checks/engine_one_net.spef --out build/checks/flat_timing_unannotated,did not annotate,flat_timing)
+	@$(call expect_failure,$(PYTHON) scripts/clock_figures.py --level fcg_engine --variant eco --corners slow --modes func \
+	  --sdc tests/cases/engine_virtual_clock.sdc --out build/checks/clock_figures_virtual,reaches no register,clock_figures)
+	@$(call expect_failure,$(PYTHON) scripts/clock_figures.py --level fcg_engine --variant eco --corners slow --modes func \
+	  --sdc tests/cases/engine_clock_slew.sdc --out build/checks/clock_figures_slew,over the transition limit,clock_figures)
+	@$(call expect_failure,$(ORFS_ENGINE) run RUN_SCRIPT=$(PROJECT_ROOT)/tests/cases/vt_recover_miss.tcl \
+	  RUN_LOG_NAME_STEM=vt_recover_miss VT_SHARE_TARGET=1,FLW-0961,vt_recover)
 	@echo "test-checks: every check failed on its bad input"
 
 # OWN CHECKS
 check-slvt:
-	$(PYTHON) scripts/check_slvt_share.py $(ENGINE_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.v
+	$(PYTHON) scripts/check_slvt_share.py $(ENGINE_ECO)/6_final.v $(TOP_ECO)/6_final.v
+
+# Flat timing of both levels' hand-off netlists with each level's SPEF, and
+# the clock figures, at SS and FF in both modes.
+check-flat-timing:
+	$(PYTHON) scripts/flat_timing.py --level fcg_engine --variant eco --out build/checks/flat_timing/fcg_engine
+	$(PYTHON) scripts/flat_timing.py --level ebino_fcg --variant eco --out build/checks/flat_timing/ebino_fcg
+
+check-clock-figures:
+	$(PYTHON) scripts/clock_figures.py --level fcg_engine --variant eco --out build/checks/clock_figures/fcg_engine
+	$(PYTHON) scripts/clock_figures.py --level ebino_fcg --variant eco --engine-views $(ENGINE_VIEWS) \
+	  --out build/checks/clock_figures/ebino_fcg
 
 # Idle power of the routed engine after its ECO, against full load, at SS and TT.
 check-idle-power:
@@ -186,6 +208,21 @@ check-reset-x:
 
 check-scan-shift: place-engine
 	$(PYTHON) scripts/check_scan_shift.py
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command on each, and the
+# project's own checks. Each step runs whatever the one before gave, and the
+# target fails at the end if any of them failed.
+SIGNOFF_CHECKS = check-final check-slvt check-flat-timing check-clock-figures check-idle-power \
+                 check-reset-x check-scan-shift
+
+signoff: eco-engine views-engine eco-top
+	$(MAKE) --no-print-directory bump-sources
+	status=0; \
+	signoff run signoff/fcg_engine.toml --out $(SIGNOFF_OUT)/fcg_engine || status=1; \
+	signoff run signoff/ebino_fcg.toml --out $(SIGNOFF_OUT)/ebino_fcg || status=1; \
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
 
 # PICTURES
 # CONTINUOUS INTEGRATION

@@ -145,6 +145,15 @@ unset -nocomplain ::env(SCAN_PORTS_FREE)
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
+
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which
+# leaves every gated register of shift mode untimed. Shift mode therefore
+# runs with scan_en free under its input delay, so that D and SI paths are
+# both timed at the shift period.
+if {$::env(TIMING_MODE) eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  note "shift mode: scan_en left free, because OpenSTA blocks the clock through an ICG with SE at 1"
+}
 foreach reference [lsort [array names ::clock_arrival::chosen]] {
   note "port budgets of [lindex [split $reference ,] 0] refer to [lindex [split $reference ,] 1]"
 }

@@ -40,3 +40,8 @@ input_ns = [0.0, 1.5]
 output_ns = [0.0, 1.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the engine's resets are synchronous and its clock gate's test enable is scan_en, so test mode changes nothing inside; the port keeps the interface that the top drives to every engine"

@@ -1,12 +1,9 @@
-# SLVT SHARE RECOVERY
-# Synthesis and timing repair reach for SLVT wherever it helps, and SLVT must
-# stay within 25% of the standard cells. SLVT cells go back to their LVT twin,
-# which has the same footprint, in order of the setup slack around them, most
-# slack first, and in batches until the share is down to VT_SHARE_TARGET. A
-# cell that leaves a path below the guard after its batch is swapped back and
-# not tried again. Tree cells and clock gates stay as the tree builder made
-# them. The hook times with the parasitics that the session holds, estimated
-# or extracted.
+# SLVT SHARE
+# SLVT must stay within 25% of the standard cells, and synthesis and timing
+# repair use more. Cells go back to their LVT twin, which has the same
+# footprint, starting with those that have the most setup slack around them,
+# until the share is down to VT_SHARE_TARGET. Tree cells and clock gates are
+# left as the tree builder made them.
 set vt_target [expr {[info exists ::env(VT_SHARE_TARGET)] ? $::env(VT_SHARE_TARGET) : 24.0}]
 set vt_guard [expr {[info exists ::env(VT_SWAP_GUARD_PS)] ? $::env(VT_SWAP_GUARD_PS) : 20.0}]
 set vt_setup_scene slow
@@ -148,15 +145,17 @@ set vt_slvt_before $vt_slvt
 set vt_limit [expr {int(floor($vt_target * $vt_cells / 100.0))}]
 set vt_needed [expr {$vt_slvt - $vt_limit}]
 puts "vt recover: $vt_slvt SLVT of $vt_cells cells, $vt_tree in the clock tree left alone,\
-  [llength $vt_candidates] with an LVT twin, $vt_needed to swap for [format %.1f $vt_target]%"
+  [llength $vt_candidates] with an LVT twin, [expr {max(0, $vt_needed)}] to swap for [format %.1f $vt_target]%"
 
 # RANKING
 # A cell already near a path below the guard would only fail.
 set vt_queue {}
-foreach inst $vt_candidates {
-  set slack [vt_slack $inst]
-  if {$slack >= $vt_guard} {
-    lappend vt_queue [list $inst $slack]
+if {$vt_needed > 0} {
+  foreach inst $vt_candidates {
+    set slack [vt_slack $inst]
+    if {$slack >= $vt_guard} {
+      lappend vt_queue [list $inst $slack]
+    }
   }
 }
 set vt_queue [lsort -real -decreasing -index 1 $vt_queue]
@@ -164,6 +163,7 @@ puts "vt recover: [llength $vt_queue] candidates with [format %.0f $vt_guard] ps
   setup floor [format %.1f $vt_floor] ps"
 
 # BATCHES
+# A cell that leaves a path below the guard goes back and is not tried again.
 set vt_batch_size [expr {max(1, int(ceil(0.05 * $vt_needed)))}]
 set vt_batch 0
 set vt_setup $vt_setup_before
@@ -177,13 +177,19 @@ while {$vt_slvt > $vt_limit && [llength $vt_queue]} {
     vt_flip $inst
   }
 
+  # Every slack is read before any cell goes back, so that timing is updated
+  # once and not after each cell.
   set kept {}
+  set failed {}
   foreach inst $batch {
     if {[vt_slack $inst] < $vt_guard} {
-      vt_flip $inst
+      lappend failed $inst
     } else {
       lappend kept $inst
     }
+  }
+  foreach inst $failed {
+    vt_flip $inst
   }
   set vt_setup [vt_worst -max $vt_setup_scene]
   if {$vt_setup < $vt_floor && [llength $kept]} {
