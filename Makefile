@@ -276,18 +276,24 @@ final-engine: route-engine
 	$(ORFS_ENGINE) finish
 
 # ECO on the routed database, written as the fill stage of the variant eco,
-# whose final report and GDS ORFS then makes.
+# whose final report and GDS ORFS then makes. With ECO_ROUTE = 1 it also
+# buffers bare output ports and repairs hold to a margin of 4 ps, since a
+# block's hold reads a few ps worse in flat timing, and routes the changed
+# nets again.
+ECO_HOLD_MARGIN ?= 4
+ECO_ROUTE ?= 0
 eco-engine: final-engine
 	$(MAKE) --no-print-directory $(ENGINE_ECO)/6_final.odb
 
 $(ENGINE_ECO)/6_final.odb: $(ENGINE_RESULTS)/6_1_fill.odb flow/common/eco.tcl flow/common/vt_recover.tcl
-	$(ORFS_ENGINE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco ECO_DIR=$(ENGINE_ECO)
+	$(ORFS_ENGINE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco ECO_DIR=$(ENGINE_ECO) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE=$(ECO_ROUTE)
 	$(ORFS_ENGINE) FLOW_VARIANT=eco do-6_report do-gds
 	$(CHECK_WITHDRAWN) $(ENGINE_ECO)/6_final.v $(ENGINE_ECO)/6_final.gds
 
 # TOP LAYOUT
 TOP_LAYOUT_STAGES = \
-	4_1_cts:flow/ebino_fcg/config.mk,flow/common/asap7.mk,flow/ebino_fcg/pre_cts.tcl,flow/ebino_fcg/post_cts.tcl,flow/ebino_fcg/clock_trunk.tcl,flow/common/pre_cts.tcl,flow/common/post_cts.tcl,flow/common/tree_trim.tcl,flow/common/scan_reorder.tcl,flow/common/scan_check.tcl
+	4_1_cts:flow/ebino_fcg/config.mk,flow/common/asap7.mk,flow/ebino_fcg/pre_cts.tcl,flow/ebino_fcg/post_cts.tcl,flow/ebino_fcg/leaf_pad.tcl,flow/ebino_fcg/clock_trunk.tcl,flow/common/pre_cts.tcl,flow/common/post_cts.tcl,flow/common/tree_trim.tcl,flow/common/scan_reorder.tcl,flow/common/scan_check.tcl
 
 route-top: place-top
 	@$(RESTART) $(TOP_RESULTS) $(TOP_LAYOUT_STAGES)
@@ -300,6 +306,7 @@ eco-top: final-top
 	$(MAKE) --no-print-directory $(TOP_ECO)/6_final.odb
 
 $(TOP_ECO)/6_final.odb: $(TOP_RESULTS)/6_1_fill.odb flow/common/eco.tcl flow/common/vt_recover.tcl
-	$(ORFS_TOP) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco ECO_DIR=$(TOP_ECO)
+	$(ORFS_TOP) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco ECO_DIR=$(TOP_ECO) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE=$(ECO_ROUTE)
 	$(ORFS_TOP) FLOW_VARIANT=eco do-6_report do-gds
 	$(CHECK_WITHDRAWN) $(TOP_ECO)/6_final.v $(TOP_ECO)/6_final.gds

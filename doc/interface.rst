@@ -213,6 +213,11 @@ branch, and every output comes from a register. In particular:
   ``cfg_ack``, ``ctl_primed`` and ``ctl_issue`` are low. The engine registers
   ``rst_n`` once before its gated units use it.
 
+``ctl_target`` and the config bus are loaded into hold registers in the
+cycle of ``ctl_epoch`` and ``cfg_req``. Synthesis turns those two loads into
+clock gates, so ``ctl_epoch`` and ``cfg_req`` reach the gates' enables
+directly as well as their flags. Both paths lie within the input budget.
+
 Requests that meet
 ------------------
 

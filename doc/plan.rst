@@ -416,6 +416,17 @@ frozen in flight. The gate's test enable is ``scan_en``. The interface
 registers for ``ctl_*``, ``cfg_*`` and ``out_ready`` sit on a short ungated
 branch.
 
+At the top, the engines' clock pins hang from a buffered trunk that runs from
+the west pin along the band's centre line and splits in halves down to one
+tap per engine column, so that every pin sees the same stages and wire. The
+top's own registers take the builder's tree, with short buffer chains ahead
+of its early leaves so that all leaves arrive together, and buffers at the
+early branch's root match the two: the top's registers see the clock when
+the engines' registers do (the engine's insertion delay is the mean of its
+views' shortest and longest clock paths). The top's registers have no clock
+gates, because the builder balanced gated branches that spread over the whole
+die only to about 250 ps.
+
 Resets. Both resets are synchronous inside the design, because no ASAP7 scan
 flop has an asynchronous reset. ``core_rst_n`` and ``presetn`` are asynchronous
 inputs and each passes a two-flop reset synchronizer. The core reset reaches the
@@ -561,6 +572,23 @@ Verification
   256x128 absence check on the platform copy and every netlist, the floorplan
   and scan targets of each placed level (``make check-floorplan-engine``), a
   four-state reset simulation of both levels (``make check-reset-x``), a scan
-  shift through every chain of the placed engine (``make check-scan-shift``)
-  and the SLVT share of cells (``make check-slvt``). ``make test-checks``
-  shows each of them failing on a bad input.
+  shift through every chain of the placed engine (``make check-scan-shift``),
+  the SLVT share of cells in the final netlists (``make check-slvt``), flat
+  timing of the top with its eight engines from both levels' netlists and
+  SPEF at SS and FF in both modes (``make check-flat-timing``), clock
+  insertion, skew and clock pin slew (``make check-clock-figures``) and idle
+  power against full load from gate-level activity at SS and TT (``make
+  check-idle-power``). ``make test-checks`` shows each of them failing on a
+  bad input.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 53b6c77. Its last change registers each engine's
+config answer beside the engine before the top selects it, because the
+answer of an east engine could not cross the die and the selection in one
+cycle after the top's clock tree was built. The engine's RTL has not changed
+since its first synthesis at P = 6, so the engine's outline above (21,780 um2
+of core from 6,626 um2 of cells at 54%) stands, and the top's outline follows
+from it. Any later RTL change needs a reason from a report, a review finding
+or a failing test, named in its commit.

@@ -65,7 +65,7 @@ def run_session(arguments, corner, mode, libraries, blocks, threads):
                        TIMING_DESIGN=arguments.level, TIMING_CORNER=corner, TIMING_MODE=mode,
                        TIMING_LIBS=" ".join(libraries[corner]), TIMING_BLOCKS=" ".join(blocks),
                        TIMING_NETLIST=str(arguments.netlist), TIMING_SPEF=str(arguments.spef),
-                       TIMING_SDC=str(sdc))
+                       TIMING_SDC=str(sdc), TIMING_OUT=str(arguments.out.resolve()))
     if arguments.level == TOP:
         environment.update(TIMING_ENGINE_NETLIST=str(arguments.engine_netlist),
                            TIMING_ENGINE_SPEF=str(arguments.engine_spef))

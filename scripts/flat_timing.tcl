@@ -143,17 +143,30 @@ trace add execution source leave patch_clock_arrival
 # The flow's hold-repair variant of the SDC must not apply here.
 unset -nocomplain ::env(SCAN_PORTS_FREE)
 set ::clock_tree_built 1
-read_sdc $::env(TIMING_SDC)
-set_propagated_clock [all_clocks]
-
 # OpenSTA passes no rising edge through an ICG whose SE is held at 1, which
 # leaves every gated register of shift mode untimed. Shift mode therefore
 # runs with scan_en free under its input delay, so that D and SI paths are
-# both timed at the shift period.
+# both timed at the shift period. The constant comes out of a copy of the SDC
+# before it is read, so that the port budgets' reference register is chosen
+# from every register.
+set constraints $::env(TIMING_SDC)
 if {$::env(TIMING_MODE) eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
+  set channel [open $constraints]
+  set text [read $channel]
+  close $channel
+  set count [regsub -all {set_case_analysis 1 \[get_ports \{scan_en scan_mode\}\]} $text \
+    {set_case_analysis 1 [get_ports {scan_mode}]} text]
+  if {$count != 1} {
+    error "flat timing: no scan_en constant found in $constraints"
+  }
+  set constraints [file join $::env(TIMING_OUT) shift_scan_en_free.sdc]
+  set channel [open $constraints w]
+  puts $channel $text
+  close $channel
   note "shift mode: scan_en left free, because OpenSTA blocks the clock through an ICG with SE at 1"
 }
+read_sdc $constraints
+set_propagated_clock [all_clocks]
 foreach reference [lsort [array names ::clock_arrival::chosen]] {
   note "port budgets of [lindex [split $reference ,] 0] refer to [lindex [split $reference ,] 1]"
 }

@@ -107,3 +107,9 @@ reason = "asynchronous reset pins, each through its own two-flop synchronizer"
 [[mutants.keep]]
 module = "fcg_engine"
 reason = "hardened partition, whose mutants are drawn and caught by its own bench under signoff/fcg_engine.toml"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan, and the chains are stitched by location after placement and ordered by clock leaf after the tree"

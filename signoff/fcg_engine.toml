@@ -45,3 +45,9 @@ load_ff = 5
 what = "unread_input"
 names = ["scan_mode"]
 reason = "the engine's resets are synchronous and its clock gate's test enable is scan_en, so test mode changes nothing inside; the port keeps the interface that the top drives to every engine"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan, and the chains are stitched by location after placement and ordered by clock leaf after the tree"

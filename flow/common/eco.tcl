@@ -4,17 +4,15 @@ load_design 6_1_fill.odb 6_1_fill.sdc
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# One extraction, read for each scene, so that the fast scene gets its own
-# delays from it rather than the slow scene's.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(OBJECTS_DIR)/eco.spef
-write_spef $spef
+# The final report's extraction of this routing, read for each scene, so that
+# the fast scene gets its own delays. Extracting here would drop the router's
+# patches from the database that this stage writes.
 foreach scene $::env(CORNERS) {
-  read_spef -corner $scene $spef
+  read_spef -corner $scene $::env(RESULTS_DIR)/6_final.spef
 }
 
 proc report_eco_timing {label} {
+  sta::find_requireds
   foreach scene $::env(CORNERS) {
     puts [format "eco timing, %s, %s: setup %.1f ps, TNS %.1f ps, hold %.1f ps, hold TNS %.1f ps" \
       $label $scene [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
@@ -25,9 +23,80 @@ report_eco_timing "routed"
 
 # THRESHOLD VOLTAGE
 # LVT and SLVT twins share their layout but for the implant, so the swap
-# needs no routing, only a new GDS.
+# needs no routing.
 source [file join [file dirname [info script]] vt_recover.tcl]
 report_eco_timing "after the swap"
+
+# PORT BUFFERS AND HOLD
+# Timing repair after the tree can take out the buffer between a scan chain's
+# last flop and its output port, and sign-off wants one on every port. The
+# hold repair gets a small margin, because a block's hold reads a few ps
+# worse in flat timing. Cells already placed are locked, so that only the new
+# buffers move, and only their nets are routed again. This part runs only with
+# ECO_ROUTE = 1: on the engine its detailed route started from about 600
+# violations on M1 and M2 and had not converged after two iterations.
+if {$::env(ECO_ROUTE)} {
+  set block [ord::get_db_block]
+  set port_buffer [get_lib_cells -quiet */BUFx4_ASAP7_75t_L]
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend placed $inst
+    }
+  }
+  remove_fillers
+  proc eco_net_pins {net} {
+    set pins [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+    return [lsort $pins]
+  }
+  set old_nets {}
+  foreach net [$block getNets] {
+    dict set old_nets [$net getName] [eco_net_pins $net]
+  }
+
+  set added 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+    set driver [[$bterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    insert_buffer -buffer_cell [lindex $port_buffer 0] -net [get_nets [[$bterm getNet] getName]] \
+      -buffer_name eco_port_[incr added]
+  }
+  puts "eco: $added output ports buffered"
+
+  foreach inst $placed {
+    $inst setPlacementStatus LOCKED
+  }
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal
+  detailed_placement
+  foreach inst $placed {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  report_eco_timing "after hold repair"
+
+  # ROUTING OF THE CHANGED NETS
+  set changed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $old_nets $name] && [dict get $old_nets $name] eq [eco_net_pins $net]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+  puts "eco: $changed nets to route again"
+  if {$changed} {
+    global_route -start_incremental
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+}
 
 # RESULT
 file mkdir $::env(ECO_DIR)
