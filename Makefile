@@ -206,8 +206,10 @@ check-idle-power:
 check-reset-x:
 	$(PYTHON) scripts/check_reset_x.py
 
-check-scan-shift: place-engine
-	$(PYTHON) scripts/check_scan_shift.py
+# The four engine chains of the final netlist, with the lengths that the
+# stitching logged (the reorder after the tree keeps them).
+check-scan-shift:
+	$(PYTHON) scripts/check_scan_shift.py --netlist $(ENGINE_ECO)/6_final.v --build build/checks/scan_shift_final
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each, and the
@@ -251,9 +253,9 @@ model-check:
 
 pictures:
 	$(ORFS_ENGINE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture \
-	  PICTURE_DATABASE=$(ENGINE_RESULTS)/3_place.odb PICTURE_FILE=$(PROJECT_ROOT)/doc/fcg_engine_placed.png
+	  PICTURE_DATABASE=$(ENGINE_ECO)/6_final.odb PICTURE_FILE=$(PROJECT_ROOT)/doc/fcg_engine_routed.png
 	$(ORFS_TOP) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture \
-	  PICTURE_DATABASE=$(TOP_RESULTS)/3_place.odb PICTURE_FILE=$(PROJECT_ROOT)/doc/ebino_fcg_placed.png
+	  PICTURE_DATABASE=$(TOP_ECO)/6_final.odb PICTURE_FILE=$(PROJECT_ROOT)/doc/ebino_fcg_routed.png
 
 clean-engine:
 	rm -rf $(ENGINE_WORK)

@@ -29,7 +29,7 @@ def run_session(arguments, corner, mode, libraries, blocks, threads):
                        TIMING_DESIGN=arguments.level, TIMING_CORNER=corner, TIMING_MODE=mode,
                        TIMING_LIBS=" ".join(corner_libraries), TIMING_BLOCKS=" ".join(blocks),
                        TIMING_NETLIST=str(arguments.netlist), TIMING_SPEF=str(arguments.spef),
-                       TIMING_SDC=str(sdc))
+                       TIMING_SDC=str(sdc), TIMING_OUT=str(arguments.out.resolve()))
     log = arguments.out / f"{corner}_{mode}.log"
     command = ["sta", "-no_init", "-no_splash", "-threads", str(threads), "-exit",
                str(ROOT / "scripts/clock_figures.tcl")]

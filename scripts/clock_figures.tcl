@@ -63,7 +63,25 @@ trace add execution set_max_transition enter record_slew_limit
 source /opt/signoff/sdc.tcl
 unset -nocomplain ::env(SCAN_PORTS_FREE)
 set ::clock_tree_built 1
-read_sdc $::env(TIMING_SDC)
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so
+# shift mode is read with scan_en free, from a copy of its SDC.
+set constraints $::env(TIMING_SDC)
+if {$::env(TIMING_MODE) eq "shift"} {
+  set channel [open $constraints]
+  set text [read $channel]
+  close $channel
+  set count [regsub -all {set_case_analysis 1 \[get_ports \{scan_en scan_mode\}\]} $text \
+    {set_case_analysis 1 [get_ports {scan_mode}]} text]
+  if {$count != 1} {
+    error "clock figures: no scan_en constant found in $constraints"
+  }
+  set constraints [file join $::env(TIMING_OUT) shift_scan_en_free_$::env(TIMING_CORNER).sdc]
+  set channel [open $constraints w]
+  puts $channel $text
+  close $channel
+  note "shift mode: scan_en left free, because OpenSTA blocks the clock through an ICG with SE at 1"
+}
+read_sdc $constraints
 set_propagated_clock [all_clocks]
 
 # REGISTER INSERTION

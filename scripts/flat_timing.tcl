@@ -159,7 +159,7 @@ if {$::env(TIMING_MODE) eq "shift"} {
   if {$count != 1} {
     error "flat timing: no scan_en constant found in $constraints"
   }
-  set constraints [file join $::env(TIMING_OUT) shift_scan_en_free.sdc]
+  set constraints [file join $::env(TIMING_OUT) shift_scan_en_free_$::env(TIMING_CORNER).sdc]
   set channel [open $constraints w]
   puts $channel $text
   close $channel

@@ -22,8 +22,14 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[$master isFiller] || [string match TAPCELL* [$master getName]]} continue
-  set name [$inst getName]
-  set unit [expr {[string first / $name] > 0 ? [lindex [split $name /] 0] : "top"}]
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^(clkbuf|delaybuf|clk_)} $name]} {
+    set unit clock_tree
+  } elseif {[string first / $name] > 0} {
+    set unit [lindex [split $name /] 0]
+  } else {
+    set unit top
+  }
   puts $out "cell [box_words [$inst getBBox]] $unit"
 }
 foreach bterm [$block getBTerms] {
