@@ -40,7 +40,8 @@ TOP_WORK := $(PROJECT_ROOT)/build/$(TOP_WORK_NAME)
 TOP_RESULTS := $(TOP_WORK)/results/asap7/ebino_fcg/base
 TOP_ECO := $(TOP_WORK)/results/asap7/ebino_fcg/eco
 ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/ebino_fcg/config.mk WORK_HOME=$(TOP_WORK) \
-           NUM_CORES=$(NUM_CORES) TOP_VERILOG_FILES="$(TOP_VERILOG_FILES)" ENGINE_VIEWS=$(ENGINE_VIEWS)
+           NUM_CORES=$(NUM_CORES) TOP_VERILOG_FILES="$(TOP_VERILOG_FILES)" ENGINE_VIEWS=$(ENGINE_VIEWS) \
+           ENGINE_GDS=$(ENGINE_ECO)/6_final.gds
 
 # STAGE RESTARTS
 # ORFS tracks its stage databases but not our hooks and settings.

@@ -109,8 +109,11 @@ the row. Engine bench runs are written ``engine:NAME`` and top bench runs
      - Engine 0.8% and top 2.2%. Each bump is given as source points under its
        16 um pad. The frame group sits on the far edge with the IFFT column
        beside it and the interpolator strip on the pin edge.
-     - Engine placement and its layout picture. IR at both levels is not run
-       yet.
+     - Engine placement and its layout picture. Sign-off IR of the engine,
+       fed at its M6 pins: 0.96% on VDD, over the 0.8% share (listed in
+       ``signoff/pending``). Sign-off IR of the top with the bump points
+       that ``scripts/bump_sources.tcl`` writes into
+       ``signoff/ebino_fcg.bumps.toml``.
    * - R2-1
      - An epoch lands in the middle of a frame load, so the frame mixes old
        and new amplitude and profile, and a stall shifts the load against the

@@ -21,10 +21,29 @@ P = 6                         top     placement     -43.9     -43.9     n/a     
 trimmed tree, P = 6           engine  clock tree    +1.2      0         +14.6      n/a       n/a  22,536              :doc:`clock_tree_engine`
 P = 6                         engine  global route  +0.6      0         +14.7      0         n/a  22,536              :doc:`route_engine`
 P = 6                         engine  final         +11.0     0         +4.4       n/a       3    22,536              :doc:`route_engine`
+row gap                       engine  global route  +1.9      0         n/a        0         n/a  22,536              :doc:`engine_eco`
+row gap                       engine  final         +18.8     0         -6.5       n/a       0    22,536              :doc:`engine_eco`
+SLVT recovery ECO             engine  ECO           +18.8     0         +1.3       n/a       0    22,536              :doc:`engine_eco`
+sign-off command              engine  sign-off      +18.8     0         -0.6       n/a       0    22,536              :doc:`engine_eco`
+stock tree, engines as sinks  top     clock tree    -1,088    -223,886  -401       n/a       n/a  235,751             :doc:`top_clock_tree`
+trunk, gated top              top     clock tree    -528.9    n/a       -49.8      n/a       n/a  235,751             :doc:`top_clock_tree`
+trunk, no top gates           top     clock tree    -232.1    -84,346   -92.3      n/a       n/a  235,751             :doc:`top_clock_tree`
+leaves padded                 top     clock tree    -173.2    -40,602   -49.8      n/a       n/a  235,751             :doc:`top_clock_tree`
+answer registers              top     clock tree    -89.4     -40,076   -29.9      n/a       n/a  235,751             :doc:`top_clock_tree`
+answer registers              top     global route  -170.7    -21,223   -84.0      0         n/a  235,751             :doc:`top_route`
+first full run                top     ECO           -141.8    -35,722   -13.9      n/a       0    235,751             :doc:`top_route`
+sign-off command              top     sign-off      -366.2    -46,640   -4.9       n/a       0    235,751             :doc:`top_route`
 ============================  ======  ============  ========  ========  =========  ========  ===  ==================  ========================
 
 The P = 8 runs were made at commit 52f5a28, the P = 6 placements at commit
 442d0db, and the engine's tree and routing with the hooks committed next to
-their records. Hold is the worse of SS and FF; the final row is read after
-extraction, one SPEF per corner, with the flow's own timer, not the sign-off
-command.
+their records. Hold is the worse of SS and FF. The first final row is read
+after extraction with the flow's own timer, one SPEF per corner; the row-gap
+final row with the flow's final report, which reads one SPEF for both
+corners; the ECO row with one read per corner; and the sign-off row with the
+sign-off command, one corner a session. The engine's row-gap and ECO runs
+were made at commits 53b6c77 to e1becb9, and its sign-off row at e1becb9.
+The top's trials ran on scratch copies of its placement with the scripts of
+commit 53b6c77 and the changes that their record names; setup and hold are
+read after the tree's repair with placement parasitics, and at global route
+with its parasitics.

@@ -104,6 +104,33 @@ from = ["core_rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, each through its own two-flop synchronizer"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.request_toggle", "u_core_regs.acknowledge_toggle"]
+reason = "request and acknowledge toggles of the APB access, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_reset"]
+reason = "the core's reset state, shown to the APB side through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.request_write", "u_apb_slave.request_word", "u_apb_slave.request_wdata", "u_apb_slave.request_region"]
+to = ["u_core_regs.command_write", "u_core_regs.command_word", "u_core_regs.command_wdata", "u_core_regs.command_region"]
+reason = "the APB request is held stable from its toggle until the acknowledge returns, and the core takes it when the synchronized request toggle differs from its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.response_error", "u_core_regs.response_rdata"]
+to = ["u_apb_slave.prdata", "u_apb_slave.pslverr"]
+reason = "the core's answer is held stable from the acknowledge toggle on, and the APB side takes it when the synchronized acknowledge arrives"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "pprot"]
+reason = "accesses are whole words, so the byte address bits below the word are ignored, and the protection attributes are ignored (see the interface's APB access)"
+
 [[mutants.keep]]
 module = "fcg_engine"
 reason = "hardened partition, whose mutants are drawn and caught by its own bench under signoff/fcg_engine.toml"

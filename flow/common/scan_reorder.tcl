@@ -41,18 +41,25 @@ proc reorder_head_net {block port} {
   }
 }
 
-# The port or buffer input that takes the last QN of a chain.
+# The port or buffer input that takes the last QN of a chain. The walk back
+# from the port goes only through buffers whose output serves the port alone:
+# repair can put a buffer between the last flop and both the port and logic,
+# and moving that buffer's input would move the logic to the new last flop.
 proc reorder_tail_load {block port} {
   set load [$block findBTerm $port]
   set net [$load getNet]
   while {1} {
     set driver ""
+    set sinks 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
+      } else {
+        incr sinks
       }
     }
-    if {$driver eq "" || ![reorder_is_buffer $driver]} {
+    incr sinks [llength [$net getBTerms]]
+    if {$driver eq "" || ![reorder_is_buffer $driver] || $sinks > 1} {
       return $load
     }
     set load [$driver findITerm A]

@@ -21,6 +21,7 @@ export BLOCK_LEFS = $(ENGINE_VIEWS)/fcg_engine.lef
 export SLOW_BLOCK_LIBS = $(ENGINE_VIEWS)/fcg_engine_slow.lib
 export FAST_BLOCK_LIBS = $(ENGINE_VIEWS)/fcg_engine_fast.lib
 export TYP_BLOCK_LIBS = $(ENGINE_VIEWS)/fcg_engine_typ.lib
+export ADDITIONAL_GDS = $(ENGINE_GDS)
 
 # The engine's sources are read along with the top's, and their memories must
 # resolve as black boxes too, although no memory stands at this level.
@@ -58,3 +59,6 @@ export SCAN_CHAINS = core_clk:scan_in[32]:scan_out[32] core_clk:scan_in[33]:scan
 # The engines' clock pins get their own trunk, matched to the top's tree.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/ebino_fcg/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/ebino_fcg/post_cts.tcl
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/ebino_fcg/pre_final_report.tcl

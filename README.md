@@ -10,36 +10,48 @@ core cycle at 1.1 GHz. The frame memory sits on `fakeram_256x64` macros, one
 per process. The withdrawn 256x128 macro is removed from the build's copy of
 the ASAP7 platform, and any instance of it fails the build.
 
-![Placed top level](doc/ebino_fcg_placed.png)
+![Top level after routing, eight engines in two rows around the band](doc/ebino_fcg_routed.png)
 
-The design is not signed off. Both levels are placed. The engine has also
-been taken through clock tree, routing and GDS (`make final-engine`), with
-three routing errors left, and the top has not. The sign-off command has been
-run only for its function, lock and early checks.
+The design is not signed off. Both levels have been taken from RTL to GDS
+once and the sign-off command has run in full on each. The engine is routed
+clean and meets setup, LVS, DRC, equivalence, gate-level simulation, power,
+coverage and mutants; it misses 0.6 ps of hold on one scan input, the port
+buffers on its four scan outputs, port register skew, static IR drop and the
+register match against the RTL. The top is routed clean and passes DRC and LVS, but
+its timing, slew, port skew and IR drop are open, and its final netlist has
+a fault in two lane registers that the flow's scan reorder made. That fault
+is fixed in the flow and the fixed tree stage proves equal to synthesis; the
+top has not been routed again with the fix. Every miss stands in
+`signoff/pending` with its figure. The RTL is frozen at commit 53b6c77.
 
 ## Targets and results
 
-Placement figures come from commit 442d0db (the runs in `runs/placement.rst`),
-and the engine's tree and routing figures from the runs in
-`runs/clock_tree_engine.rst` and `runs/route_engine.rst`.
-Bench figures come from `make ci-function` at commit 4363a57, which runs the
-sign-off command's function checks (`--only lock,design,bench,coverage,mutants`)
-at both levels: all pass.
+Engine figures come from the sign-off command on the engine after its ECO
+(`runs/engine_eco.rst`, flow of commit e1becb9). Top figures come from the
+sign-off command on the top's first full run (`runs/top_route.rst`), made
+with the flow of commit 53b6c77 and finished with the final-report and GDS
+settings of the commit that records it; flat timing comes from
+`make check-flat-timing` on the same databases. Bench figures come from
+the sign-off command's function checks at both levels.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock | 909 ps at SS | engine routed: setup +11.0 ps at SS after extraction (flow's timer); top placed: -44 ps on one scan output | engine met in the flow, top open |
+| core clock, setup | 909 ps at SS | engine +18.8 ps; top -366 ps at SS on 832 of 8,338 endpoints (46.6 ns in all), flat -366.2 ps | engine met, top open |
+| hold | met at SS and FF | engine -0.6 ps at SS on 1 endpoint; top -4.9 ps at FF on 11; flat -7.3 ps at FF | open |
 | throughput at ratio 8 | 1,000 permille | 1,000 (both benches) | met in simulation |
 | missed slots | 0 | 0 (every run of both benches) | met in simulation |
 | latency, update slot to pins | at most 14 cycles | 9 with no stall, 11 at most | met in simulation |
-| withdrawn 256x128 macro | absent | absent from the platform copy and both netlists | met |
-| engine cells (planned) | 52,000, 1.5 times allowed | 54,045 at synthesis | within the allowance |
-| top cells (planned) | 20,000, 1.5 times allowed | 24,311 at synthesis | within the allowance |
-| setup and hold in both modes, SS and FF | met | engine, functional mode, flow's timer: setup +11.0 / +370 ps, hold +23.8 / +4.4 ps at SS / FF; shift mode and sign-off timing not run | open |
-| SLVT share | at most 25% | engine 31.9% placed, top 30.1% at synthesis (`make check-slvt`) | missed, listed in `signoff/pending` |
-| idle power | at most 15% of full load | not measured | open |
-| static IR drop | 0.8% engine, 2.2% top | not run | open |
-| DRC and LVS | clean | engine detailed route: 3 M4 spacing errors where frame macros abut (row gap added in the floorplan since, not yet routed); sign-off DRC and LVS not run | open |
+| withdrawn 256x128 macro | absent | absent from the platform copy, both final netlists and both GDS | met |
+| SLVT share | at most 25% | engine 24.0% of 58,051 cells, top 19.0% of 42,906 | met |
+| idle power | at most 15% of full load | engine 13.2% at SS, 5.0% at TT (gate-level activity, routed netlist with SPEF); top not measured | engine met |
+| static IR drop | 0.8% engine, 2.2% top | engine 0.96% VDD, 0.97% VSS; top 7.9% VDD, 8.6% VSS | open |
+| DRC and LVS | clean | routing, DRC and LVS pass at both levels (ASAP7 has no device-level LVS deck: sign-off traces metal and vias to the cells' pins) | met |
+| port register skew | 5% of the period | engine 54.5 ps, top 76.8 ps at SS (limit 45.5) | open |
+| equivalence | final netlist equals RTL | engine equals synthesis; top: two lane 7 registers differ (scan reorder fault, fixed in the flow) | open |
+| coverage | 90% of lines and branches | engine 99.3% lines, 98.8% branches; top passes | met |
+| power at full load | none set | engine 71.4 mW, top 589 mW with its engines (sign-off workload at 909 ps, macros included) | measured |
+| engine die | from synthesis at 54% | 150.12 um square, core 147.96 um | as planned |
+| top die | from the engine | 684.3 x 344.5 um | as planned |
 
 ## Layout of the repository
 
@@ -71,8 +83,24 @@ The test command, which CI runs:
 
 It runs the function checks of both levels (bench, coverage, mutants), the
 engine through placement with its holding checks (constraints, macros,
-supplies, floorplan and scan targets), and the early sign-off of both levels.
-Other targets: `make place-top` (both levels through placement),
-`make final-engine` (the engine through clock tree, routing and GDS),
-`make test-checks` (each own check failing on its bad input) and
-`make model-check` (schedule, rate, flow control and golden cases).
+supplies, floorplan and scan targets), and the early sign-off of both levels
+on the placed engine and the top's netlist. It takes about 14 minutes.
+
+`make signoff` builds both levels from the sources to GDS, with the ECO stage
+of each (SLVT recovery on the routed database, `flow/common/eco.tcl`), runs
+the sign-off command on each level and then the project's own checks:
+`check-final` (no 256x128 in the final netlists and GDS), `check-slvt`,
+`check-flat-timing` (the top with its eight engines in `sta`, both levels'
+netlists and SPEF, SS and FF, both modes), `check-clock-figures` (insertion,
+skew, port register skew and clock pin slew), `check-idle-power`,
+`check-reset-x` (four-state reset of both levels) and `check-scan-shift`. It
+takes several hours. `make test-checks` shows each own check failing on a bad
+input, and `make model-check` runs the reference model's checks (schedule,
+rate, flow control and golden cases). Stages restart when the content of
+their scripts and settings changes (`flow/common/restart_stages.sh`).
+
+Known gaps of the own checks: the scan shift check covers the engine's four
+chains, not the top's three; the idle power check runs on the engine, and the
+top's own logic is not measured; flat timing in shift mode leaves `scan_en`
+free, because OpenSTA passes no clock edge through an ICG whose test enable
+is held at 1.
