@@ -3,8 +3,10 @@ Routing the top
 
 We took the top from its placement through the clock tree described in
 Clock tree at the top, global and detailed route, the final report and the
-ECO stage, on the views of the routed engine, 8 threads. It is the first
-full pass and its timing is not closed.
+ECO stage, on the views of the routed engine, 8 threads, with the flow of
+commit 53b6c77. The final report and GDS ran with the two settings added in
+commit 073323c (below). It is the first full pass and its timing is not
+closed.
 
 Global route
 ------------

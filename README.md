@@ -71,7 +71,8 @@ the sign-off command's function checks at both levels.
 ## Tools
 
 The build needs OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
-`read_slang`, OpenROAD, Verilator, Python 3 with NumPy, and the machine's
+`read_slang`, OpenROAD and its `sta`, KLayout, Verilator, Icarus Verilog,
+Python 3 with NumPy, and the machine's
 `signoff` command, which is the project's sign-off: only its SIGNOFF PASS
 counts as signed off.
 
