@@ -33,6 +33,7 @@ answer registers              top     clock tree    -89.4     -40,076   -29.9   
 answer registers              top     global route  -170.7    -21,223   -84.0      0         n/a  235,751             :doc:`top_route`
 first full run                top     ECO           -141.8    -35,722   -13.9      n/a       0    235,751             :doc:`top_route`
 sign-off command              top     sign-off      -366.2    -46,640   -4.9       n/a       0    235,751             :doc:`top_route`
+fixed scan reorder            top     sign-off      -365.8    -41,710   -15.1      0         0    235,751             :doc:`top_route`
 ============================  ======  ============  ========  ========  =========  ========  ===  ==================  ========================
 
 The P = 8 runs were made at commit 52f5a28, the P = 6 placements at commit

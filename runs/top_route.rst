@@ -125,9 +125,30 @@ which join their M6 pins, and the drop is largest where the bumps' M9
 straps are furthest from an engine's middle. A denser M7 and M8 over the
 engines is the next change to the grid.
 
+Second run with the fixed reorder
+---------------------------------
+
+We ran the top again from its tree stage with the fixed reorder (same
+placement, 8 threads). Global route repair again stopped at -170.7 ps of
+setup and -84.0 ps of hold (5 hold buffers kept), and detailed route ended
+with no violation in iteration 6. The ECO stage read::
+
+    eco timing, routed, slow: setup -149.3 ps, TNS -32940.8 ps, hold 10.6 ps
+    eco timing, routed, fast: setup 95.8 ps, TNS 0.0 ps, hold -25.9 ps, hold TNS -947.5 ps
+
+The sign-off command ran on it with every check but DRC, the RTL match and
+the function checks, whose inputs are unchanged:
+
+* equiv and gatesim pass (20 of 20 gate-level runs), so the lane 7 fault is
+  gone;
+* structure, crossings, routing, LVS, power, grid and sdc pass;
+* slack: setup -366 ps at SS on 714 of 8,338 endpoints (41.7 ns in all),
+  hold -15.1 ps at FF on 25 endpoints (``gain_ready`` into the lanes);
+* slew 64 pins over, port skew 77.2 ps, IR 7.9% and 8.6%, as before.
+
 Not done
 --------
 
-The top has not been routed again with the fixed reorder. The scan shift
-check covers the engine's chains only, and the idle power check the engine
-only.
+DRC, the RTL match, flat timing and the clock figures were not run again on
+the second run. The scan shift check covers the engine's chains only, and
+the idle power check the engine only.

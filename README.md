@@ -13,41 +13,42 @@ the ASAP7 platform, and any instance of it fails the build.
 ![Top level after routing, eight engines in two rows around the band](doc/ebino_fcg_routed.png)
 
 The design is not signed off. Both levels have been taken from RTL to GDS
-once and the sign-off command has run in full on each. The engine is routed
-clean and meets setup, LVS, DRC, equivalence, gate-level simulation, power,
+and the sign-off command has run in full on each. The engine is routed clean
+and meets setup, LVS, DRC, equivalence, gate-level simulation, power,
 coverage and mutants; it misses 0.6 ps of hold on one scan input, the port
 buffers on its four scan outputs, port register skew, static IR drop and the
-register match against the RTL. The top is routed clean and passes DRC and LVS, but
-its timing, slew, port skew and IR drop are open, and its final netlist has
-a fault in two lane registers that the flow's scan reorder made. That fault
-is fixed in the flow and the fixed tree stage proves equal to synthesis; the
-top has not been routed again with the fix. Every miss stands in
-`signoff/pending` with its figure. The RTL is frozen at commit 53b6c77.
+register match against the RTL. The top is routed clean and passes DRC and
+LVS, but its timing, slew, port skew and IR drop are open. Its first full run
+had a fault in two lane registers that the flow's scan reorder made; the
+flow is fixed, and on the second run the sign-off command's equivalence and
+gate-level checks pass (all checks but DRC, RTL match and the function
+checks were run again). Every miss stands in `signoff/pending` with its
+figure. The RTL is frozen at commit 53b6c77.
 
 ## Targets and results
 
 Engine figures come from the sign-off command on the engine after its ECO
 (`runs/engine_eco.rst`, flow of commit e1becb9). Top figures come from the
-sign-off command on the top's first full run (`runs/top_route.rst`), made
-with the flow of commit 53b6c77 and finished with the final-report and GDS
-settings of the commit that records it; flat timing comes from
-`make check-flat-timing` on the same databases. Bench figures come from
+sign-off command on the top's second run, with the fixed scan reorder of
+commit 073323c (`runs/top_route.rst`); DRC and the RTL match come from the
+first run, whose layout differs only in the scan tail, and flat timing from
+`make check-flat-timing` on the first run's databases. Bench figures come from
 the sign-off command's function checks at both levels.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock, setup | 909 ps at SS | engine +18.8 ps; top -366 ps at SS on 832 of 8,338 endpoints (46.6 ns in all), flat -366.2 ps | engine met, top open |
-| hold | met at SS and FF | engine -0.6 ps at SS on 1 endpoint; top -4.9 ps at FF on 11; flat -7.3 ps at FF | open |
+| core clock, setup | 909 ps at SS | engine +18.8 ps; top -366 ps at SS on 714 of 8,338 endpoints (41.7 ns in all), flat -366.2 ps | engine met, top open |
+| hold | met at SS and FF | engine -0.6 ps at SS on 1 endpoint; top -15.1 ps at FF on 25; flat -7.3 ps at FF | open |
 | throughput at ratio 8 | 1,000 permille | 1,000 (both benches) | met in simulation |
 | missed slots | 0 | 0 (every run of both benches) | met in simulation |
 | latency, update slot to pins | at most 14 cycles | 9 with no stall, 11 at most | met in simulation |
 | withdrawn 256x128 macro | absent | absent from the platform copy, both final netlists and both GDS | met |
-| SLVT share | at most 25% | engine 24.0% of 58,051 cells, top 19.0% of 42,906 | met |
+| SLVT share | at most 25% | engine 24.0% of 58,051 cells, top 18.9% of 42,908 | met |
 | idle power | at most 15% of full load | engine 13.2% at SS, 5.0% at TT (gate-level activity, routed netlist with SPEF); top not measured | engine met |
 | static IR drop | 0.8% engine, 2.2% top | engine 0.96% VDD, 0.97% VSS; top 7.9% VDD, 8.6% VSS | open |
 | DRC and LVS | clean | routing, DRC and LVS pass at both levels (ASAP7 has no device-level LVS deck: sign-off traces metal and vias to the cells' pins) | met |
-| port register skew | 5% of the period | engine 54.5 ps, top 76.8 ps at SS (limit 45.5) | open |
-| equivalence | final netlist equals RTL | engine equals synthesis; top: two lane 7 registers differ (scan reorder fault, fixed in the flow) | open |
+| port register skew | 5% of the period | engine 54.5 ps, top 77.2 ps at SS (limit 45.5) | open |
+| equivalence | final netlist equals synthesis and RTL | both levels equal synthesis (the top on its second run); RTL match fails on register names at both levels | open |
 | coverage | 90% of lines and branches | engine 99.3% lines, 98.8% branches; top passes | met |
 | power at full load | none set | engine 71.4 mW, top 589 mW with its engines (sign-off workload at 909 ps, macros included) | measured |
 | engine die | from synthesis at 54% | 150.12 um square, core 147.96 um | as planned |
