@@ -166,10 +166,17 @@ test-checks:
 	$(PYTHON) tests/cases/cut_scan_link.py build/checks/scan_shift_cut/engine_placed.v build/checks/scan_shift_cut/engine_cut.v
 	@$(call expect_failure,$(PYTHON) scripts/check_scan_shift.py --netlist build/checks/scan_shift_cut/engine_cut.v \
 	  --build build/checks/scan_shift_cut,FAIL chain 1,check_scan_shift)
+	$(PYTHON) tests/cases/cut_scan_link.py $(TOP_ECO)/6_final.v build/checks/scan_shift_top_cut/top_cut.v --chain 33
+	@$(call expect_failure,$(PYTHON) scripts/check_scan_shift.py --level ebino_fcg \
+	  --netlist build/checks/scan_shift_top_cut/top_cut.v --log $(TOP_WORK)/logs/asap7/ebino_fcg/base/3_3_place_gp.log \
+	  --engine-netlist $(ENGINE_ECO)/6_final.v --engine-log $(ENGINE_WORK)/logs/asap7/fcg_engine/base/3_3_place_gp.log \
+	  --build build/checks/scan_shift_top_cut,FAIL chain 33,check_scan_shift top)
 	sed 's/_ASAP7_75t_[LR] /_ASAP7_75t_SL /' $(ENGINE_RESULTS)/1_2_yosys.v > $(ENGINE_RESULTS)/1_2_yosys_slvt.v
 	@$(call expect_failure,$(PYTHON) scripts/check_slvt_share.py $(ENGINE_RESULTS)/1_2_yosys_slvt.v,FAIL .*SLVT 100,check_slvt_share)
 	@$(call expect_failure,$(PYTHON) scripts/idle_power.py --idle-workload tests/cases/idle_power_no_freeze.args \
 	  --build build/checks/idle_power_no_freeze,FAIL idle share,idle_power)
+	@$(call expect_failure,$(PYTHON) scripts/idle_power.py --level ebino_fcg --idle-workload tests/cases/idle_power_top_no_freeze.args \
+	  --build build/checks/idle_power_top_no_freeze,FAIL idle share,idle_power top)
 	@$(call expect_failure,$(PYTHON) scripts/flat_timing.py --level fcg_engine --variant eco --corners slow --modes func \
 	  --sdc tests/cases/flat_timing_tight.sdc --out build/checks/flat_timing_tight,negative setup slack,flat_timing)
 	mkdir -p build/checks
@@ -199,18 +206,25 @@ check-clock-figures:
 	$(PYTHON) scripts/clock_figures.py --level ebino_fcg --variant eco --engine-views $(ENGINE_VIEWS) \
 	  --out build/checks/clock_figures/ebino_fcg
 
-# Idle power of the routed engine after its ECO, against full load, at SS and TT.
+# Idle power against full load at SS and TT, of the routed engine after its
+# ECO, and of the whole chip: the top's own cells with eight engines.
 check-idle-power:
 	$(PYTHON) scripts/idle_power.py --netlist $(ENGINE_ECO)/6_final.v --spef $(ENGINE_ECO)/6_final.spef \
 	  --build build/checks/idle_power
+	$(PYTHON) scripts/idle_power.py --level ebino_fcg --netlist $(TOP_ECO)/6_final.v --spef $(TOP_ECO)/6_final.spef \
+	  --engine-views $(ENGINE_VIEWS) --build build/checks/idle_power_top
 
 check-reset-x:
 	$(PYTHON) scripts/check_reset_x.py
 
-# The four engine chains of the final netlist, with the lengths that the
-# stitching logged (the reorder after the tree keeps them).
+# Every chain of the final engine, then all 35 of the final top simulated flat
+# with the final engine, with the lengths that the stitching logged (the
+# reorder after the tree keeps them). The top takes about 14 minutes.
 check-scan-shift:
 	$(PYTHON) scripts/check_scan_shift.py --netlist $(ENGINE_ECO)/6_final.v --build build/checks/scan_shift_final
+	$(PYTHON) scripts/check_scan_shift.py --level ebino_fcg --netlist $(TOP_ECO)/6_final.v \
+	  --log $(TOP_WORK)/logs/asap7/ebino_fcg/base/3_3_place_gp.log --engine-netlist $(ENGINE_ECO)/6_final.v \
+	  --engine-log $(ENGINE_WORK)/logs/asap7/fcg_engine/base/3_3_place_gp.log --build build/checks/scan_shift_top
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each, and the

@@ -8,10 +8,26 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
 BENCH = ROOT / "tests/scan_shift"
-RESULTS = ROOT / "build/fcg_engine/results/asap7/fcg_engine/base"
-LOGS = ROOT / "build/fcg_engine/logs/asap7/fcg_engine/base"
-CHAINS = 4
 PATTERN_CYCLES = 400
+
+
+def flow_dirs(level):
+    work = ROOT / "build" / level
+    return work / f"results/asap7/{level}", work / f"logs/asap7/{level}/base"
+
+
+ENGINE_RESULTS, ENGINE_LOGS = flow_dirs("fcg_engine")
+TOP_RESULTS, TOP_LOGS = flow_dirs("ebino_fcg")
+
+# Chains 0 to 31 of the top pass through the engines, four each, in the
+# order of the RTL port connections. The stitching log of a level lists only
+# its own chains.
+LEVELS = {
+    "fcg_engine": {"bench": "scan_shift_tb", "chains": 4, "own_from": 0, "cycles": {"core_clk": "cycles"}},
+    "ebino_fcg": {"bench": "scan_shift_top_tb", "chains": 35, "own_from": 32,
+                  "cycles": {"core_clk": "core_cycles", "pclk": "apb_cycles"}},
+}
+ENGINE_CHAINS = 4
 
 CELL_FILES = [
     "asap7sc7p5t_AO_RVT_TT_201020.v",
@@ -23,8 +39,13 @@ CELL_FILES = [
 ]
 
 
-def write_netlist(odb, build):
-    netlist = build / "engine_placed.v"
+def fail(message):
+    print(f"check_scan_shift: FAIL, {message}")
+    sys.exit(1)
+
+
+def write_netlist(odb, build, name):
+    netlist = build / name
     script = build / "write_netlist.tcl"
     script.write_text(f"read_db {odb}\nwrite_verilog {netlist}\nexit\n")
     subprocess.run(["openroad", "-no_init", "-exit", str(script)], check=True,
@@ -50,19 +71,20 @@ def cell_models(build):
 
 
 # CHAIN LENGTHS FROM THE STITCHING LOG
-def stitched_lengths(log):
-    lengths = {}
-    pattern = re.compile(r"scan stitch: scan_in\[(\d+)\] to scan_out\[(\d+)\] on \S+, (\d+) flops")
+def stitched_chains(log, chains):
+    """Map chain number to (clock, flops) for every stitching line of the log."""
+    found = {}
+    pattern = re.compile(r"scan stitch: scan_in\[(\d+)\] to scan_out\[(\d+)\] on (\S+), (\d+) flops")
     for line in log.read_text().splitlines():
         match = pattern.search(line)
         if match:
-            chain, out, count = (int(group) for group in match.groups())
+            chain, out, clock, count = match.groups()
             if chain != out:
-                sys.exit(f"stitching log: scan_in[{chain}] ends at scan_out[{out}]")
-            lengths[chain] = count
-    if sorted(lengths) != list(range(CHAINS)):
-        sys.exit(f"stitching log {log}: found chains {sorted(lengths)}, expected 0 to {CHAINS - 1}")
-    return lengths
+                fail(f"stitching log {log}: scan_in[{chain}] ends at scan_out[{out}]")
+            found[int(chain)] = (clock, int(count))
+    if sorted(found) != list(chains):
+        fail(f"stitching log {log}: found chains {sorted(found)}, expected {chains[0]} to {chains[-1]}")
+    return found
 
 
 # CHAIN TRACE IN THE NETLIST
@@ -71,60 +93,113 @@ def net_name(text):
 
 
 def drivers_of(netlist):
+    """Map each net to its driving cell. A block instance drives its scan_out bits."""
     text = netlist.read_text()
     drivers = {}
     for match in re.finditer(r"^ (\w+) (\S+)\s+\((.*?)\);", text, re.M | re.S):
         cell, inst, body = match.groups()
         pins = {pin: net_name(net) for pin, net in re.findall(r"\.(\w+)\(([^(){}]*)\)", body)}
+        for pin, bus in re.findall(r"\.(\w+)\(\{(.*?)\}\)", body, re.S):
+            bits = bus.split(",")
+            for index, net in enumerate(bits):
+                pins[f"{pin}[{len(bits) - 1 - index}]"] = net_name(net)
         for output in ("Y", "QN", "H", "L"):
             if output in pins:
                 drivers[pins[output]] = (cell, inst, pins)
+        for pin, net in pins.items():
+            if pin.startswith("scan_out["):
+                drivers[net] = (cell, inst, pins)
     aliases = {net_name(left): net_name(right)
                for left, right in re.findall(r"^ assign (\S+(?: \[\d+\])?) = (.*?);", text, re.M)}
     return drivers, aliases
 
 
-def trace_chain(drivers, aliases, chain):
-    """Walk back from scan_out to scan_in. Returns (flops, inversions, problem)."""
-    net = aliases.get(f"scan_out[{chain}]", f"scan_out[{chain}]")
-    flops = inversions = 0
+def scan_flop_count(netlist):
+    return len(re.findall(r"^ SDFH\w* ", netlist.read_text(), re.M))
+
+
+class Trace:
+    """Walk of one chain from scan_out back to its scan_in port."""
+
+    def __init__(self):
+        self.flops = 0
+        self.inversions = 0
+        self.own_flops = 0  # outside any engine
+        self.through = []
+        self.problem = None
+        self.start = None
+
+
+def walk(drivers, aliases, port, engine=None):
+    """Walk back from the output port. An engine instance is crossed with the
+    engine's own trace of the same chain bit."""
+    trace = Trace()
+    net = aliases.get(port, port)
     seen = set()
-    while net != f"scan_in[{chain}]":
+    while not re.fullmatch(r"scan_in\[\d+\]", net):
         if net in seen or net not in drivers:
-            return flops, inversions, f"net {net} has no buffer, inverter or scan flop driver"
+            trace.problem = f"net {net} has no buffer, inverter, scan flop or engine driver"
+            return trace
         seen.add(net)
         cell, inst, pins = drivers[net]
         if cell.startswith("SDFH"):
-            flops += 1
-            inversions += 1
+            trace.flops += 1
+            trace.inversions += 1
+            trace.own_flops += 1
             net = pins["SI"]
         elif cell.startswith(("BUF", "HB")):
             net = pins["A"]
         elif cell.startswith("INV"):
-            inversions += 1
+            trace.inversions += 1
             net = pins["A"]
+        elif engine is not None and cell == "fcg_engine":
+            pin = next(pin for pin, pin_net in pins.items() if pin.startswith("scan_out[") and pin_net == net)
+            bit = int(pin[len("scan_out["):-1])
+            inner = engine(bit)
+            trace.through.append(f"{inst}/{bit}")
+            trace.flops += inner.flops
+            trace.inversions += inner.inversions
+            if inner.problem or inner.start != f"scan_in[{bit}]":
+                trace.problem = f"inside {inst}: {inner.problem or f'scan_out[{bit}] comes from {inner.start}'}"
+                return trace
+            net = pins.get(f"scan_in[{bit}]", "")
         else:
-            return flops, inversions, f"net {net} is driven by {cell} {inst}"
-    return flops, inversions, None
+            trace.problem = f"net {net} is driven by {cell} {inst}"
+            return trace
+    trace.start = net
+    return trace
 
 
 # SHIFT SIMULATION
-def simulate(netlist, build, cycles):
+def simulate(level, netlists, build, cycles):
+    bench = LEVELS[level]["bench"]
     image = build / "scan_shift.vvp"
     trace = build / "scan_shift.trace"
-    sources = [BENCH / "scan_shift_tb.sv", BENCH / "macro_stubs.v", netlist] + cell_models(build)
+    sources = [BENCH / f"{bench}.sv", BENCH / "macro_stubs.v"] + netlists + cell_models(build)
     compile_log = build / "compile.log"
     with compile_log.open("w") as log:
-        result = subprocess.run(["iverilog", "-g2012", "-s", "scan_shift_tb", "-o", str(image)] + [str(s) for s in sources],
+        result = subprocess.run(["iverilog", "-g2012", "-s", bench, "-o", str(image)] + [str(s) for s in sources],
                                 stdout=log, stderr=subprocess.STDOUT)
     if result.returncode:
-        sys.exit(f"iverilog failed, see {compile_log}")
-    subprocess.run(["vvp", "-n", str(image), f"+cycles={cycles}", f"+trace={trace}"],
-                   check=True, stdout=subprocess.DEVNULL)
-    rows = []
+        fail(f"iverilog failed, see {compile_log}")
+    if trace.exists():
+        trace.unlink()
+    plusargs = [f"+trace={trace}"]
+    plusargs += [f"+{LEVELS[level]['cycles'][clock]}={count}" for clock, count in cycles.items()]
+    result = subprocess.run(["vvp", "-n", str(image)] + plusargs, stdout=subprocess.DEVNULL)
+    if result.returncode or not trace.exists():
+        fail(f"vvp failed with status {result.returncode}")
+
+    # The engine bench writes no clock name, it shifts on core_clk only.
+    rows = {clock: [] for clock in cycles}
     for line in trace.read_text().splitlines():
-        _, outputs, inputs = line.split()
-        rows.append((outputs[::-1], inputs[::-1]))
+        fields = line.split()
+        clock = fields[0] if len(fields) == 4 else "core_clk"
+        outputs, inputs = fields[-2:]
+        rows.setdefault(clock, []).append((outputs[::-1], inputs[::-1]))
+    for clock, count in cycles.items():
+        if len(rows[clock]) != count:
+            fail(f"trace holds {len(rows[clock])} {clock} cycles, expected {count}")
     return rows
 
 
@@ -149,62 +224,137 @@ def measured_delay(rows, chain, longest):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of the placed engine.")
-    parser.add_argument("--odb", type=Path, default=RESULTS / "3_place.odb")
-    parser.add_argument("--log", type=Path, default=LOGS / "3_3_place_gp.log", help="log with the stitching lines")
-    parser.add_argument("--netlist", type=Path, help="simulate this netlist instead of the one written from --odb")
+    parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of the engine or the top.")
+    parser.add_argument("--level", choices=sorted(LEVELS), default="fcg_engine")
+    parser.add_argument("--odb", type=Path, help="write the netlist from this database (engine default: placed)")
+    parser.add_argument("--log", type=Path, help="log with the stitching lines of the level")
+    parser.add_argument("--netlist", type=Path, help="simulate this netlist instead of one written from --odb")
+    parser.add_argument("--engine-netlist", type=Path, default=ENGINE_RESULTS / "eco/6_final.v",
+                        help="engine netlist under the top")
+    parser.add_argument("--engine-log", type=Path, default=ENGINE_LOGS / "3_3_place_gp.log",
+                        help="engine log with the stitching lines, for the top")
     parser.add_argument("--build", type=Path, default=ROOT / "build/checks/scan_shift")
     parser.add_argument("--netlist-only", action="store_true", help="write the netlist from --odb and stop")
     args = parser.parse_args()
 
+    level = args.level
+    top = level == "ebino_fcg"
+    chains = LEVELS[level]["chains"]
+    if top:
+        args.log = args.log or TOP_LOGS / "3_3_place_gp.log"
+        if not args.odb and not args.netlist:
+            args.netlist = TOP_RESULTS / "eco/6_final.v"
+    else:
+        args.log = args.log or ENGINE_LOGS / "3_3_place_gp.log"
+        args.odb = args.odb or ENGINE_RESULTS / "base/3_place.odb"
+    placed_name = "top_placed.v" if top else "engine_placed.v"
+
     args.build.mkdir(parents=True, exist_ok=True)
     if args.netlist_only:
-        print(f"netlist {write_netlist(args.odb, args.build)}")
+        print(f"netlist {write_netlist(args.odb, args.build, placed_name)}")
         return 0
 
-    lengths = stitched_lengths(args.log)
-    netlist = args.netlist or write_netlist(args.odb, args.build)
+    inputs = [args.log] + ([args.engine_log, args.engine_netlist] if top else [])
+    inputs += [args.netlist] if args.netlist else [args.odb]
+    missing = [str(path) for path in inputs if not path.exists()]
+    if missing:
+        fail(f"missing {', '.join(missing)}")
+
+    # EXPECTED LENGTHS
+    stitched = stitched_chains(args.log, list(range(LEVELS[level]["own_from"], chains)))
+    netlist = args.netlist or write_netlist(args.odb, args.build, placed_name)
     print(f"netlist {netlist}")
 
+    # A stitching log written after the netlist belongs to a later run of the
+    # flow, whose lengths need not hold for this netlist.
+    pairs = [(args.log, netlist)] + ([(args.engine_log, args.engine_netlist)] if top else [])
+    for log, design in pairs:
+        if log.stat().st_mtime > design.stat().st_mtime:
+            fail(f"stitching log {log} is newer than {design}, they come from different runs")
+
+    # CHAIN TRACES
     drivers, aliases = drivers_of(netlist)
-    longest = max(lengths.values())
-    rows = simulate(netlist, args.build, longest + PATTERN_CYCLES)
+    netlist_flops = scan_flop_count(netlist)
+    netlists = [netlist]
+
+    engine = None
+    if top:
+        engine_stitched = stitched_chains(args.engine_log, list(range(ENGINE_CHAINS)))
+        engine_drivers, engine_aliases = drivers_of(args.engine_netlist)
+        print(f"engine netlist {args.engine_netlist}")
+        netlists.append(args.engine_netlist)
+        engine_traces = {}
+
+        def engine(bit):
+            if bit not in engine_traces:
+                engine_traces[bit] = walk(engine_drivers, engine_aliases, f"scan_out[{bit}]")
+            return engine_traces[bit]
+
+    traces = {chain: walk(drivers, aliases, f"scan_out[{chain}]", engine) for chain in range(chains)}
+    expected = {}
+    for chain in range(chains):
+        if chain in stitched:
+            expected[chain] = stitched[chain]
+        else:
+            clock, flops = engine_stitched[chain % ENGINE_CHAINS]
+            expected[chain] = (clock, flops + traces[chain].own_flops)
+
+    # SIMULATION, ONE PHASE PER SCAN CLOCK
+    cycles = {}
+    for clock, flops in expected.values():
+        cycles[clock] = max(cycles.get(clock, 0), flops + PATTERN_CYCLES)
+    rows = simulate(level, netlists, args.build, cycles)
 
     failures = 0
-    print("chain  stitched  traced  inversions  first known  delay  polarity  result")
-    for chain in range(CHAINS):
-        length = lengths[chain]
-        flops, inversions, problem = trace_chain(drivers, aliases, chain)
-        known = next((cycle for cycle, row in enumerate(rows) if row[0][chain] in "01"), None)
-        found = measured_delay(rows, chain, longest + PATTERN_CYCLES // 2)
+    print("chain  clock     through       stitched  traced  inversions  first known  delay  polarity  result")
+    for chain in range(chains):
+        clock, length = expected[chain]
+        trace = traces[chain]
+        phase = rows[clock]
+        known = next((cycle for cycle, row in enumerate(phase) if row[0][chain] in "01"), None)
+        found = measured_delay(phase, chain, cycles[clock] - PATTERN_CYCLES // 2)
 
         reasons = []
-        if problem:
-            reasons.append(f"trace stops after {flops} flops: {problem}")
-        elif flops != length:
-            reasons.append(f"netlist holds {flops} flops, the log {length}")
+        through = ",".join(trace.through) or "-"
+        if chain not in stitched and through != f"u_engine_{chain // ENGINE_CHAINS}/{chain % ENGINE_CHAINS}":
+            reasons.append(f"passes {through}, not engine chain {chain % ENGINE_CHAINS} of u_engine_{chain // ENGINE_CHAINS}")
+        if trace.problem:
+            reasons.append(f"trace stops after {trace.flops} flops: {trace.problem}")
+        elif trace.start != f"scan_in[{chain}]":
+            reasons.append(f"trace from scan_out[{chain}] arrives at {trace.start}")
+        elif trace.flops != length:
+            reasons.append(f"netlist holds {trace.flops} flops, the logs {length}")
         if found is None:
             reasons.append("scan_out never follows scan_in")
         else:
             delay, invert = found
             if delay != length:
                 reasons.append(f"scan_out follows scan_in after {delay} cycles, not {length}")
-            if not problem and invert != bool(inversions % 2):
-                reasons.append(f"polarity {'inverted' if invert else 'true'} against {inversions} inversions")
+            if not trace.problem and invert != bool(trace.inversions % 2):
+                reasons.append(f"polarity {'inverted' if invert else 'true'} against {trace.inversions} inversions")
 
         delay_text = f"{found[0]}" if found else "-"
         polarity = ("inverted" if found[1] else "true") if found else "-"
-        traced = "-" if problem else f"{flops}"
+        traced = "-" if trace.problem else f"{trace.flops}"
         result = "FAIL" if reasons else "ok"
-        print(f"{chain:5}  {length:8}  {traced:>6}  {inversions:10}  {str(known):>11}  {delay_text:>5}  {polarity:>8}  {result}")
+        print(f"{chain:5}  {clock:8}  {through:12}  {length:8}  {traced:>6}  {trace.inversions:10}  "
+              f"{str(known):>11}  {delay_text:>5}  {polarity:>8}  {result}")
         for reason in reasons:
             print(f"FAIL chain {chain}: {reason}")
         failures += bool(reasons)
 
-    if failures:
-        print(f"check_scan_shift: FAIL, {failures} of {CHAINS} chains broken")
+    # Every scan flop of the netlist must sit on one of its chains. A broken
+    # trace already fails its chain.
+    on_chains = sum(trace.own_flops for trace in traces.values())
+    unchained = netlist_flops != on_chains and not any(trace.problem for trace in traces.values())
+    if unchained:
+        print(f"FAIL flops: the netlist holds {netlist_flops} scan flops, its chains {on_chains}")
+
+    if failures or unchained:
+        print(f"check_scan_shift: FAIL, {failures} of {chains} chains broken")
         return 1
-    print(f"check_scan_shift: PASS, {CHAINS} chains shift {PATTERN_CYCLES} cycles of pattern with the stitched lengths")
+    shifted = ", ".join(f"{count} {clock}" for clock, count in cycles.items())
+    print(f"check_scan_shift: PASS, {chains} chains shift with the stitched lengths ({shifted} cycles)")
     return 0
 
 

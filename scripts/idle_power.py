@@ -1,21 +1,26 @@
 #!/usr/bin/env python3
 import argparse
 import gzip
+import json
 import os
 import re
 import subprocess
 import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
+from dataclasses import dataclass
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
 HELPERS = ROOT / "scripts/idle_power"
 BENCH = ROOT / "tests/idle_power/idle_power_tb.sv"
 RESULTS = ROOT / "build/fcg_engine/results/asap7/fcg_engine/base"
+TOP_ECO = ROOT / "build/ebino_fcg/results/asap7/ebino_fcg/eco"
+ENGINE_VIEWS = ROOT / "build/fcg_engine/views"
 LIBRARY = ROOT / "build/platform/asap7/lib/NLDM"
 MACROS = ["fakeram_256x64", "fakeram7_128x64", "fakeregfile_128x64"]
 LIMIT_PERCENT = 15.0
+ENGINES = 8
 COVERAGE_PERCENT = 90.0
 
 # Run cycles count from the rise of ctl_run. One window is a whole frame
@@ -27,6 +32,35 @@ WORKLOADS = {
     "idle": ["+freeze_at=1000", "+window_at=2500"],
 }
 
+# At the top, run cycles count from the fall of seq_freeze, and the full-load
+# window must end inside the 4,096 golden gains per engine of its case. The
+# top's own logic has no frame period, so a shorter window will do.
+TOP_WINDOW = 3072
+TOP_WORKLOADS = {
+    "full": ["+window_at=1000"],
+    "idle": ["+freeze_at=1000", "+window_at=2500"],
+}
+
+
+@dataclass
+class Level:
+    design: str
+    bench: Path
+    module: str
+    window: int
+    workloads: dict
+    counted: str                                     # bench wording of the gains or updates in the window
+    per_cycle: int                                   # of those at full load
+    sdc: Path
+
+
+LEVELS = {
+    "fcg_engine": Level("fcg_engine", BENCH, "idle_power_tb", WINDOW, WORKLOADS, "updates issued", 1,
+                        HELPERS / "power.sdc"),
+    "ebino_fcg": Level("ebino_fcg", ROOT / "tests/idle_power/idle_power_top_tb.sv", "idle_power_top_tb",
+                       TOP_WINDOW, TOP_WORKLOADS, "gains delivered", 8, HELPERS / "power_top.sdc"),
+}
+
 CORNERS = {
     "ss": ["AO_{vt}_SS_nldm_211120.lib.gz", "INVBUF_{vt}_SS_nldm_220122.lib.gz", "OA_{vt}_SS_nldm_211120.lib.gz",
            "SEQ_{vt}_SS_nldm_220123.lib", "SIMPLE_{vt}_SS_nldm_211120.lib.gz"],
@@ -34,6 +68,7 @@ CORNERS = {
            "SEQ_{vt}_TT_nldm_220123.lib", "SIMPLE_{vt}_TT_nldm_211120.lib.gz"],
 }
 VT_NAMES = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
+CORNER_VIEWS = {"ss": "slow", "tt": "typ"}
 
 
 class CheckError(Exception):
@@ -212,8 +247,8 @@ def netlist_cells(netlist):
     return sorted(set(re.findall(r"^\s*(\w+_ASAP7_75t_(?:L|R|SL))\s", text, re.M)))
 
 
-def write_cell_models(netlist, build):
-    names = netlist_cells(netlist)
+def write_cell_models(netlist, build, extra=()):
+    names = sorted(set(netlist_cells(netlist)) | set(extra))
     vts = {name.rsplit("_", 1)[1] for name in names}
     cells = liberty_cells(library_files("tt", vts), set(names))
     missing = sorted(set(names) - set(cells))
@@ -282,12 +317,30 @@ def flat_copies(netlist, spef, build):
 
 
 # SIMULATION
-def build_simulator(netlist, build, threads):
-    models, names = write_cell_models(netlist, build)
-    sources = [BENCH, models, frame_ram_model(build), ROOT / "models/fakeram7_128x64.v",
-               ROOT / "models/fakeregfile_128x64.v", netlist]
+# The top runs with the engines' RTL in place of their netlists. It matches
+# the engine netlist cycle for cycle at the pins and simulates far faster,
+# and its gains are checked against the golden file. The engine's submodules
+# and macros stay out of the activity file, because the power analysis sees
+# each engine as a black box, but its own module is traced for its pins.
+def untraced_engine(engine, macros, build):
+    path = build / "engine_untraced.vlt"
+    lines = ["`verilator_config"]
+    lines += [f'tracing_off -file "{source}"' for source in engine + macros if source.name != "fcg_engine.sv"]
+    path.write_text("\n".join(lines) + "\n")
+    return path
+
+
+def build_simulator(netlist, build, threads, level):
+    macros = [frame_ram_model(build), ROOT / "models/fakeram7_128x64.v", ROOT / "models/fakeregfile_128x64.v"]
+    if level.design == "fcg_engine":
+        models, names = write_cell_models(netlist, build)
+        sources = [level.bench, models] + macros + [netlist]
+    else:
+        models, names = write_cell_models(netlist, build, ["ICGx1_ASAP7_75t_R"])
+        engine = [ROOT / name for name in json.loads((ROOT / "designs/fcg_engine.json").read_text())["files"]]
+        sources = [untraced_engine(engine, macros, build), level.bench, models] + macros + engine + [netlist]
     directory = build / "simulator"
-    command = ["verilator", "--binary", "--trace-saif", "--top-module", "idle_power_tb",
+    command = ["verilator", "--binary", "--trace-saif", "--top-module", level.module,
                "--trace-underscore", "--timescale", "1ns/1ps", "--x-assign", "0", "--x-initial", "0",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT",
                "-j", str(threads), "--Mdir", str(directory), "-o", "idle_power_sim"]
@@ -300,17 +353,17 @@ def build_simulator(netlist, build, threads):
     return directory / "idle_power_sim", len(names)
 
 
-def simulate(binary, build, name, plusargs):
+def simulate(binary, build, name, plusargs, level):
     """Run up to the window and through it, and keep the difference of the two."""
     runs = {}
     for part, extra in (("before", ["+stop_at_window"]), ("through", [])):
         saif = build / f"{name}_{part}.saif"
         log = build / f"{name}_{part}_sim.log"
-        command = [str(binary), f"+cases={ROOT / 'tests/cases'}", f"+saif={saif}", f"+window={WINDOW}"]
+        command = [str(binary), f"+cases={ROOT / 'tests/cases'}", f"+saif={saif}", f"+window={level.window}"]
         result = subprocess.run(command + plusargs + extra, capture_output=True, text=True, cwd=build)
         log.write_text(result.stdout + result.stderr)
-        lines = [line for line in result.stdout.splitlines() if line.startswith("idle_power_tb")]
-        if result.returncode or not lines or lines[-1] != "idle_power_tb: PASS" or not saif.exists():
+        lines = [line for line in result.stdout.splitlines() if line.startswith(level.module + ":")]
+        if result.returncode or not lines or lines[-1] != f"{level.module}: PASS" or not saif.exists():
             raise CheckError(f"simulation of the {name} workload failed, see {log}:\n  " + "\n  ".join(lines[-6:]))
         runs[part] = (saif, result.stdout)
     opened = [re.search(r"window opens in cycle (\d+) at (\d+)", runs[part][1]) for part in runs]
@@ -320,7 +373,7 @@ def simulate(binary, build, name, plusargs):
     window_saif(runs["before"][0], runs["through"][0], saif)
     for part in runs:
         runs[part][0].unlink()
-    updates = int(re.search(r"with (\d+) updates issued", runs["through"][1]).group(1))
+    updates = int(re.search(rf"with (\d+) {level.counted}", runs["through"][1]).group(1))
     gains = int(re.search(r"(\d+) gains checked", runs["through"][1]).group(1))
     cycles = int(re.search(r"closes in cycle (\d+)", runs["through"][1]).group(1))
     return {"saif": saif, "updates": updates, "gains": gains, "cycles": cycles}
@@ -367,13 +420,18 @@ def window_saif(before, through, target):
 
 
 # POWER
-def power(netlist, spef, saif, corner, vts, build, name):
+# At the top the engines are macros from their own views, which carry no
+# power, so the macro group stays at zero and the cells are the top's own.
+def power(netlist, spef, saif, corner, vts, build, name, level, engine_views):
     report = build / f"{name}_{corner}.power"
     libraries = [str(path) for path in library_files(corner, vts)]
-    libraries += [str(LIBRARY / f"{macro}.lib") for macro in MACROS]
+    if level.design == "fcg_engine":
+        libraries += [str(LIBRARY / f"{macro}.lib") for macro in MACROS]
+    else:
+        libraries.append(str(engine_views / f"fcg_engine_{CORNER_VIEWS[corner]}.lib"))
     environment = dict(os.environ, POWER_LIBRARIES=" ".join(libraries), POWER_NETLIST=str(netlist),
-                       POWER_SPEF=str(spef or ""), POWER_SAIF=str(saif), POWER_SCOPE="idle_power_tb/dut",
-                       POWER_SDC=str(HELPERS / "power.sdc"), POWER_REPORT=str(report))
+                       POWER_DESIGN=level.design, POWER_SPEF=str(spef or ""), POWER_SAIF=str(saif),
+                       POWER_SCOPE=f"{level.module}/dut", POWER_SDC=str(level.sdc), POWER_REPORT=str(report))
     log = build / f"{name}_{corner}_sta.log"
     with log.open("w") as handle:
         result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(HELPERS / "power.tcl")],
@@ -408,41 +466,67 @@ def parse_power(report, log):
 
 
 # SUMMARY
+def engine_figures(summary):
+    """Standard-cell watts of one engine by corner and workload, from its summary."""
+    if summary is None or not summary.exists():
+        raise CheckError(f"engine summary not found: {summary}")
+    figures = {}
+    row = re.compile(r"^(\w+)\s+(full|idle)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s")
+    for line in summary.read_text().splitlines():
+        match = row.match(line)
+        if match and match.group(1) in CORNERS:
+            figures[(match.group(1), match.group(2))] = float(match.group(6)) * 1e-3
+    if "idle_power: PASS" not in summary.read_text() and "idle_power: FAIL" not in summary.read_text():
+        raise CheckError(f"{summary}: the engine's run did not finish")
+    missing = [key for key in ((corner, name) for corner in CORNERS for name in ("full", "idle")) if key not in figures]
+    if missing:
+        raise CheckError(f"{summary}: no figures for {missing}")
+    return figures
+
+
 def milliwatts(watts):
     return f"{watts * 1e3:.3f}"
 
 
-def run_check(args, workloads, lines):
+def run_check(args, level, workloads, lines):
     """Returns the list of failures. A step that cannot run raises CheckError."""
     began = time.time()
     if not args.netlist.exists() or (args.spef and not args.spef.exists()):
         raise CheckError("netlist or parasitics file not found")
+    if level.design == "ebino_fcg":
+        views = [args.engine_views / f"fcg_engine_{view}.lib" for view in CORNER_VIEWS.values()]
+        if not all(view.exists() for view in views):
+            raise CheckError(f"engine views not found in {args.engine_views}")
     netlist, spef = flat_copies(args.netlist, args.spef, args.build)
-    binary, cell_types = build_simulator(netlist, args.build, args.threads)
+    binary, cell_types = build_simulator(netlist, args.build, args.threads, level)
     built = time.time()
 
     with ThreadPoolExecutor(max_workers=min(2, args.threads)) as pool:
-        runs = {name: pool.submit(simulate, binary, args.build, name, plusargs) for name, plusargs in workloads.items()}
+        runs = {name: pool.submit(simulate, binary, args.build, name, plusargs, level)
+                for name, plusargs in workloads.items()}
         simulations = {name: run.result() for name, run in runs.items()}
     simulated = time.time()
 
     vts = {name.rsplit("_", 1)[1] for name in netlist_cells(netlist)}
     jobs = [(name, corner) for corner in CORNERS for name in workloads]
     with ThreadPoolExecutor(max_workers=args.threads) as pool:
-        runs = {job: pool.submit(power, netlist, spef, simulations[job[0]]["saif"], job[1], vts, args.build, job[0])
+        runs = {job: pool.submit(power, netlist, spef, simulations[job[0]]["saif"], job[1], vts, args.build, job[0],
+                                 level, args.engine_views)
                 for job in jobs}
         results = {job: run.result() for job, run in runs.items()}
     finished = time.time()
 
     failures = []
     lines.append(f"cell models     {cell_types} cell types from the liberty functions")
-    lines.append(f"window          {WINDOW} cycles of 909 ps")
+    lines.append(f"window          {level.window} cycles of 909 ps")
     for name, simulation in simulations.items():
         lines.append(f"{name:16}{' '.join(workloads[name])}: {simulation['cycles']} cycles simulated, "
                      f"{simulation['gains']} gains equal to the golden file, "
-                     f"{simulation['updates']} updates in the window")
-    if simulations["full"]["updates"] != WINDOW:
-        failures.append(f"full load issues {simulations['full']['updates']} updates in {WINDOW} cycles, not one a cycle")
+                     f"{simulation['updates']} {level.counted.split()[0]} in the window")
+    expected = level.per_cycle * level.window
+    if simulations["full"]["updates"] != expected:
+        failures.append(f"full load gives {simulations['full']['updates']} {level.counted} in {level.window} cycles, "
+                        f"not {expected}")
 
     lines += ["", "corner  workload  sequential  combinational   clock   cells   macros  annotated pins",
               "                        (mW)           (mW)    (mW)    (mW)     (mW)"]
@@ -457,33 +541,67 @@ def run_check(args, workloads, lines):
             failures.append(f"{name} at {corner}: activity on {coverage:.1f}% of pins, below {COVERAGE_PERCENT:.0f}%")
 
     lines.append("")
-    for corner in CORNERS:
-        full = results[("full", corner)]["cells"]
-        idle = results[("idle", corner)]["cells"]
-        share = 100.0 * idle / full if full > 0 else float("inf")
-        lines.append(f"{corner} idle share {share:.2f}% of full-load standard-cell power "
-                     f"(limit {LIMIT_PERCENT:.0f}%) {'ok' if share <= LIMIT_PERCENT else 'FAIL'}")
-        if share > LIMIT_PERCENT:
-            failures.append(f"idle share at {corner} is {share:.2f}%, above {LIMIT_PERCENT:.0f}%")
+    if level.design == "fcg_engine":
+        for corner in CORNERS:
+            full = results[("full", corner)]["cells"]
+            idle = results[("idle", corner)]["cells"]
+            share = 100.0 * idle / full if full > 0 else float("inf")
+            lines.append(f"{corner} idle share {share:.2f}% of full-load standard-cell power "
+                         f"(limit {LIMIT_PERCENT:.0f}%) {'ok' if share <= LIMIT_PERCENT else 'FAIL'}")
+            if share > LIMIT_PERCENT:
+                failures.append(f"idle share at {corner} is {share:.2f}%, above {LIMIT_PERCENT:.0f}%")
+    else:
+        # The limit holds for the whole chip: the top's own cells and its eight
+        # engines, whose figures come from the engine's own run of this check.
+        engine = engine_figures(args.engine_summary)
+        for corner in CORNERS:
+            full = results[("full", corner)]["cells"]
+            idle = results[("idle", corner)]["cells"]
+            own = 100.0 * idle / full if full > 0 else float("inf")
+            chip_full = ENGINES * engine[(corner, "full")] + full
+            chip_idle = ENGINES * engine[(corner, "idle")] + idle
+            share = 100.0 * chip_idle / chip_full
+            lines.append(f"{corner} top's own cells: idle {own:.2f}% of full load")
+            lines.append(f"{corner} idle share {share:.2f}% of full-load standard-cell power of the chip, "
+                         f"{milliwatts(chip_idle)} of {milliwatts(chip_full)} mW with {ENGINES} engines "
+                         f"(limit {LIMIT_PERCENT:.0f}%) {'ok' if share <= LIMIT_PERCENT else 'FAIL'}")
+            if share > LIMIT_PERCENT:
+                failures.append(f"idle share of the chip at {corner} is {share:.2f}%, above {LIMIT_PERCENT:.0f}%")
     lines.append(f"runtime {built - began:.0f} s netlist and simulator build, {simulated - built:.0f} s simulation, "
                  f"{finished - simulated:.0f} s power")
     return failures
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Idle against full-load standard-cell power of the engine netlist.")
-    parser.add_argument("--netlist", type=Path, default=RESULTS / "1_2_yosys.v")
+    parser = argparse.ArgumentParser(description="Idle against full-load standard-cell power of the engine netlist, "
+                                                 "or of the top's own cells.")
+    parser.add_argument("--level", choices=sorted(LEVELS), default="fcg_engine")
+    parser.add_argument("--netlist", type=Path, help="default: the engine's synthesis netlist, or the top's "
+                                                     "final netlist with its parasitics")
     parser.add_argument("--spef", type=Path, help="parasitics of the netlist, for a routed netlist")
+    parser.add_argument("--engine-views", type=Path, default=ENGINE_VIEWS, help="engine liberty views, for the top")
+    parser.add_argument("--engine-summary", type=Path, default=ROOT / "build/checks/idle_power/summary.txt",
+                        help="the engine's run of this check, for the chip's share")
     parser.add_argument("--idle-workload", type=Path, help="file of bench plusargs that replaces the idle workload")
-    parser.add_argument("--build", type=Path, default=ROOT / "build/checks/idle_power")
+    parser.add_argument("--build", type=Path)
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
+    level = LEVELS[args.level]
+    if args.netlist is None and level.design == "ebino_fcg":
+        args.netlist = TOP_ECO / "6_final.v"
+        args.spef = args.spef or TOP_ECO / "6_final.spef"
+    elif args.netlist is None:
+        args.netlist = RESULTS / "1_2_yosys.v"
+    if args.build is None:
+        args.build = ROOT / "build/checks" / ("idle_power" if level.design == "fcg_engine" else "idle_power_top")
     args.build = args.build.absolute()
     args.netlist = args.netlist.absolute()
     args.spef = args.spef and args.spef.absolute()
+    args.engine_views = args.engine_views.absolute()
+    args.engine_summary = args.engine_summary.absolute()
 
     args.build.mkdir(parents=True, exist_ok=True)
-    workloads = dict(WORKLOADS)
+    workloads = dict(level.workloads)
     if args.idle_workload:
         workloads["idle"] = args.idle_workload.read_text().split()
 
@@ -496,8 +614,11 @@ def main():
         # lower activity on its pins than the simulation gave.
         lines.append("parasitics      none, pin loads only. The clock nets are not buffered yet, so the "
                      "clock-pin power at full load is understated.")
+    if level.design == "ebino_fcg":
+        lines.append(f"engines         RTL in the simulation, black boxes from {args.engine_views} in the power "
+                     f"analysis")
     try:
-        failures = run_check(args, workloads, lines)
+        failures = run_check(args, level, workloads, lines)
     except CheckError as error:
         failures = [str(error)]
 

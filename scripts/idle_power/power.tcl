@@ -3,7 +3,7 @@ foreach library $::env(POWER_LIBRARIES) {
   read_liberty $library
 }
 read_verilog $::env(POWER_NETLIST)
-link_design fcg_engine
+link_design $::env(POWER_DESIGN)
 read_sdc $::env(POWER_SDC)
 
 if {$::env(POWER_SPEF) ne ""} {

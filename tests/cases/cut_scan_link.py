@@ -9,7 +9,7 @@ from check_scan_shift import drivers_of  # noqa: E402
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Copy an engine netlist with the SI pin of one chain flop tied low.")
+    parser = argparse.ArgumentParser(description="Copy a netlist with the SI pin of one chain flop tied low.")
     parser.add_argument("netlist", type=Path)
     parser.add_argument("output", type=Path)
     parser.add_argument("--chain", type=int, default=1)
@@ -23,14 +23,18 @@ def main():
     net = aliases.get(f"scan_out[{args.chain}]", f"scan_out[{args.chain}]")
     flops = 0
     while True:
+        if net not in drivers:
+            sys.exit(f"cut_scan_link: chain {args.chain} ends at {net} after {flops} flops")
         cell, inst, pins = drivers[net]
         if cell.startswith("SDFH"):
             flops += 1
             if flops == args.position:
                 break
             net = pins["SI"]
-        else:
+        elif "A" in pins:
             net = pins["A"]
+        else:
+            sys.exit(f"cut_scan_link: chain {args.chain} reaches {cell} {inst}, not a buffer or scan flop")
 
     # TIE ITS SCAN INPUT LOW OR SKIP A FLOP
     # A skipped flop leaves the chain one shorter with every link intact.
@@ -48,6 +52,7 @@ def main():
     text, count = block.subn(lambda match: f"{match.group(1)}.SI({source})", text, count=1)
     if count != 1:
         sys.exit(f"cut_scan_link: SI of {inst} not found")
+    args.output.parent.mkdir(parents=True, exist_ok=True)
     args.output.write_text(text)
     action = f"now driven by {source.strip()}, one flop skipped" if args.skip else "tied low"
     print(f"cut_scan_link: chain {args.chain}, SI of {inst} ({flops} flops from scan_out) {action}")
