@@ -75,7 +75,7 @@ $(PLATFORM_STAMP): scripts/make_platform.sh
 
 # ENGINE TARGETS
 synth-engine: platform
-	@$(RESTART) $(ENGINE_RESULTS) 1_2_yosys.v:flow/common/synthesis.mk
+	@$(RESTART) $(ENGINE_RESULTS) 1_2_yosys.v:flow/common/synthesis.mk,flow/common/synth.tcl,flow/common/clock_gates.tcl
 	$(ORFS_ENGINE) synth
 	$(CHECK_WITHDRAWN) $(ENGINE_RESULTS)/1_2_yosys.v
 
@@ -122,7 +122,7 @@ endif
 
 # TOP TARGETS
 synth-top: platform views-engine
-	@$(RESTART) $(TOP_RESULTS) 1_2_yosys.v:flow/common/synthesis.mk
+	@$(RESTART) $(TOP_RESULTS) 1_2_yosys.v:flow/common/synthesis.mk,flow/common/synth.tcl,flow/common/clock_gates.tcl
 	$(ORFS_TOP) synth
 	$(CHECK_WITHDRAWN) $(TOP_RESULTS)/1_2_yosys.v
 

@@ -42,6 +42,23 @@ proc drive_scan_output {block name net} {
       odb::dbNet_destroy $old
     }
   }
+
+  # Port buffer (SCAN_OUT_BUFFER), placed at the pin. Port buffering ran
+  # before the stitch, while the port still had its tie, so the last flop
+  # would otherwise drive the pin and its own logic together.
+  if {[info exists ::env(SCAN_OUT_BUFFER)] && $::env(SCAN_OUT_BUFFER) ne ""} {
+    set stem [string map {[ _ ] {}} $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)] "${stem}_buffer"]
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    foreach supply {VDD VSS} {
+      [$buffer findITerm $supply] connect [$block findNet $supply]
+    }
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "${stem}_buffered"]
+    [$buffer findITerm Y] connect $net
+  }
   $bterm connect $net
 }
 

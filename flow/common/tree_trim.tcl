@@ -3,10 +3,12 @@
 # ahead of the ungated branch and of some clock gates, and overshoots: the
 # registers behind them arrive 40 to 60 ps after the mean, which shows as hold
 # misses on every input port and scan link that reaches them. Each chain loses
-# as many whole buffers as its registers' excess over the mean arrival holds at
-# every corner, so that no group is pulled ahead of the mean, where it would
-# cause hold misses of its own. Chains nearer the root go first, and what they
-# remove is counted before the chains below them are judged.
+# the whole number of buffers nearest to its registers' excess over the mean
+# arrival, taken at the corner where that is fewest. A group then ends at most
+# half a buffer ahead of the mean, which the hold repair after the trim
+# covers; trimming only whole excesses left the ungated branch's port
+# registers 54 ps late after routing. Chains nearer the root go first, and
+# what they remove is counted before the chains below them are judged.
 proc trim_is_tree_cell {inst} {
   return [regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]
 }
@@ -123,7 +125,7 @@ foreach ::trim_clock [lmap clock [all_clocks] {get_name $clock}] {
                                     [trim_arrival "[$first getName]/A" $corner]) / [llength $chain]}]
       set ratio [expr {min($ratio, $excess / [llength $sinks] / [dict get $delay $corner])}]
     }
-    set count [expr {min([llength $chain], int(floor($ratio)))}]
+    set count [expr {min([llength $chain], int(floor($ratio + 0.5)))}]
     if {$count <= 0} continue
 
     foreach inst [lrange $chain end-[expr {$count - 1}] end] {

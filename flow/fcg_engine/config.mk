@@ -37,5 +37,10 @@ export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/release_blockages.tcl
 export SCAN_CHAINS = core_clk:scan_in[0]:scan_out[0] core_clk:scan_in[1]:scan_out[1] \
                      core_clk:scan_in[2]:scan_out[2] core_clk:scan_in[3]:scan_out[3]
 
+# The scan outputs get their port buffers at the stitch, and repair must not
+# take out the port buffers.
+export SCAN_OUT_BUFFER = BUFx4_ASAP7_75t_L
+export SKIP_BUFFER_REMOVAL = 1
+
 # CLOCK TREE
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/pre_cts.tcl

@@ -45,3 +45,8 @@ set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $port_budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
+# The scan inputs' hold paths come out a few ps short after routing, so the
+# flow repairs them against a 25 ps earlier arrival.
+if {[info exists ::env(SCAN_PORTS_FREE)]} {
+  set_input_delay {*}$outside -min -25 [get_ports {scan_in[*]}]
+}
