@@ -1,9 +1,10 @@
 # BUMP ARRAY
-# Each rail has bumps at a 50 um pitch, VSS offset by 37.5 um in x and 25 um
+# Each rail has bumps at a 50 um pitch, VSS offset by 28.125 um in x and 25 um
 # in y from VDD, each on a 16 um pad over an M9 strap of its own net. The
 # pads' feed reaches the strap along its length under the pad, so each bump
 # is given to sign-off as four points on that strap, not one.
 set bump_pitch 50.0
+set vss_offset 28.125
 set pad_size 16.0
 set point_offsets {-6.0 -2.0 2.0 6.0}
 
@@ -35,15 +36,28 @@ if {[llength $vdd_straps] < 2 || [llength $vss_straps] < 2} {
 }
 
 # COLUMNS AND ROWS
-set columns {VDD {} VSS {}}
-for {set index 0} {$index < [llength $vdd_straps]} {incr index 2} {
-  set vdd_box [lindex $vdd_straps $index]
-  dict lappend columns VDD $vdd_box
-  set target [expr {[box_centre_x $vdd_box] + 0.75 * $bump_pitch}]
-  foreach vss_box $vss_straps {
-    if {abs([box_centre_x $vss_box] - $target) < 0.5} {
-      dict lappend columns VSS $vss_box
+# VDD columns start at the first VDD strap and repeat at the bump pitch.
+proc strap_at {straps x} {
+  foreach box $straps {
+    if {abs([box_centre_x $box] - $x) < 0.5} {
+      return $box
     }
+  }
+  return ""
+}
+
+set columns {VDD {} VSS {}}
+set first [box_centre_x [lindex $vdd_straps 0]]
+set last [box_centre_x [lindex $vdd_straps end]]
+for {set x $first} {$x <= $last + 0.5} {set x [expr {$x + $bump_pitch}]} {
+  set vdd_box [strap_at $vdd_straps $x]
+  if {$vdd_box eq ""} {
+    utl::error FLW 953 "bump sources: no VDD strap at x = [format %.3f $x] um"
+  }
+  dict lappend columns VDD $vdd_box
+  set vss_box [strap_at $vss_straps [expr {$x + $vss_offset}]]
+  if {$vss_box ne ""} {
+    dict lappend columns VSS $vss_box
   }
 }
 

@@ -67,6 +67,82 @@ proc reorder_tail_load {block port} {
   }
 }
 
+# Buffers that repair put on a scan port's net follow the stitched route to
+# the old chain end. Folded chains end elsewhere, so every buffer but the one
+# at the port is taken out, and the tree stage's repair buffers the new route.
+proc reorder_drop_buffers {buffers} {
+  foreach inst $buffers {
+    set output_net [[$inst findITerm Y] getNet]
+    foreach iterm [list [$inst findITerm A] [$inst findITerm Y]] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $inst
+    if {$output_net ne "NULL" && [llength [$output_net getITerms]] == 0 && [llength [$output_net getBTerms]] == 0} {
+      odb::dbNet_destroy $output_net
+    }
+  }
+  return [llength $buffers]
+}
+
+# The port buffer's output net, with the buffers behind it taken out.
+proc reorder_short_head {block port} {
+  set net [[$block findBTerm $port] getNet]
+  set buffers {}
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        set next ""
+        break
+      }
+      if {[$iterm isInputSignal] && [reorder_is_buffer [$iterm getInst]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+        lappend buffers [$iterm getInst]
+      }
+    }
+    if {$next eq ""} break
+    set net $next
+  }
+  if {![llength $buffers]} {
+    return [list [[$block findBTerm $port] getNet] 0]
+  }
+  set head [[[lindex $buffers 0] findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      $iterm disconnect
+    }
+  }
+  return [list $head [reorder_drop_buffers [lrange $buffers 1 end]]]
+}
+
+# The port buffer's input, with the buffers between it and the chain's last
+# flop taken out. The walk stops at a buffer that serves logic too.
+proc reorder_short_tail {block port} {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set buffers {}
+  while {1} {
+    set driver ""
+    set sinks [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr sinks
+      }
+    }
+    if {$driver eq "" || ![reorder_is_buffer $driver] || $sinks > 1} break
+    lappend buffers $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  if {![llength $buffers]} {
+    return [list $bterm 0]
+  }
+  set input [[lindex $buffers 0] findITerm A]
+  $input disconnect
+  return [list $input [reorder_drop_buffers [lrange $buffers 1 end]]]
+}
+
 proc reorder_output_net {block inst} {
   set output [$inst findITerm QN]
   set net [$output getNet]
@@ -77,12 +153,12 @@ proc reorder_output_net {block inst} {
   return $net
 }
 
-proc reorder_serpentine {items band} {
+proc reorder_serpentine {items band {first_row 0}} {
   set keyed {}
   foreach item $items {
     lassign $item x y
     set row [expr {int($y / $band)}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $item]
+    lappend keyed [list $row [expr {($row - $first_row) % 2 ? -$x : $x}] $item]
   }
   set ordered {}
   foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
@@ -131,9 +207,16 @@ dict for {clock ports} $chains_of {
     set size [llength $members]
     lappend centres [list [expr {$x / $size}] [expr {$y / $size}] $leaf]
   }
+  # Folded chains start and end on the first row, which runs from the west,
+  # where the scan pins are.
+  set fold [expr {[info exists ::env(SCAN_FOLD)] && $::env(SCAN_FOLD)}]
+  set first_row 0
+  if {$fold} {
+    set first_row [tcl::mathfunc::min {*}[lmap centre $centres {expr {int([lindex $centre 1] / $band)}}]]
+  }
   set flops {}
   set previous ""
-  foreach centre [reorder_serpentine $centres $band] {
+  foreach centre [reorder_serpentine $centres $band $first_row] {
     set left [dict get $groups [lindex $centre 2]]
     while {[llength $left]} {
       set best 0
@@ -156,10 +239,20 @@ dict for {clock ports} $chains_of {
   # OLD LINKS
   set heads {}
   set tails {}
+  set dropped 0
   foreach pair $ports {
     lassign $pair scan_in scan_out
-    lappend heads [reorder_head_net $block $scan_in]
-    lappend tails [reorder_tail_load $block $scan_out]
+    if {$fold} {
+      lassign [reorder_short_head $block $scan_in] head count
+      lappend heads $head
+      incr dropped $count
+      lassign [reorder_short_tail $block $scan_out] tail count
+      lappend tails $tail
+      incr dropped $count
+    } else {
+      lappend heads [reorder_head_net $block $scan_in]
+      lappend tails [reorder_tail_load $block $scan_out]
+    }
   }
   foreach inst $flops {
     set scan_input [$inst findITerm SI]
@@ -176,6 +269,25 @@ dict for {clock ports} $chains_of {
   for {set chain 0} {$chain < $count} {incr chain} {
     lassign [lindex $ports $chain] scan_in scan_out
     set members [lrange $flops [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+    if {$fold} {
+      # Folded chains: each runs out along every other flop of its strand of
+      # the leaf order and comes back along the rest, so that both of its ends
+      # stay near the first leaves, next to the scan pins.
+      set length [llength $members]
+      set strands [expr {2 * $count}]
+      set outward {}
+      set inward {}
+      for {set index [expr {2 * $chain}]} {$index < $total} {incr index $strands} {
+        lappend outward [lindex $flops $index]
+        if {$index + 1 < $total} {
+          lappend inward [lindex $flops [expr {$index + 1}]]
+        }
+      }
+      set members [concat $outward [lreverse $inward]]
+      if {[llength $members] != $length} {
+        utl::error FLW 934 "scan reorder: folded chain on $scan_in has [llength $members] flops, $length stitched"
+      }
+    }
 
     set out_box [[$block findBTerm $scan_out] getBBox]
     lassign [[lindex $members 0] getLocation] x0 y0
@@ -225,5 +337,5 @@ dict for {clock ports} $chains_of {
     }
   }
   puts "scan reorder: $clock, $links flops on [dict size $groups] leaves, $crossings links between leaves,\
-    $removed unused nets removed"
+    $removed unused nets removed, $dropped port route buffers removed"
 }

@@ -54,6 +54,15 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/place_repair.tcl
 export SCAN_CHAINS = core_clk:scan_in[32]:scan_out[32] core_clk:scan_in[33]:scan_out[33] \
                      pclk:scan_in[34]:scan_out[34]
+# The scan pins stand at the south-west corner, and a chain that ends across
+# the die misses its port budget in functional mode, so the chains fold back.
+export SCAN_FOLD = 1
+
+# Long nets between the band and the lanes came out of detailed route with
+# slews up to 785 ps, after repair at global route had met the 320 ps limit
+# on its own estimate, so repair keeps a margin.
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 20
 
 # CLOCK TREE
 # The engines' clock pins get their own trunk, matched to the top's tree.
