@@ -47,6 +47,17 @@ in every cycle in which its ``gain_valid`` and ``gain_ready`` are both high.
 ``gain_ready`` low. ``gain_valid`` is low while the core is in reset.
 ``scan_en`` and ``scan_mode`` are low in functional mode.
 
+Scan shifts at a 5 ns period on each clock. The chains are:
+
+=================  ==========  ===========================================
+chain              clock       path
+=================  ==========  ===========================================
+0 to 31            core_clk    ``scan_in[4e+k]`` through chain k of engine
+                               e to ``scan_out[4e+k]``
+32, 33             core_clk    the top's own ``core_clk`` registers
+34                 pclk        the top's ``pclk`` registers
+=================  ==========  ===========================================
+
 Lane output
 -----------
 
