@@ -110,10 +110,11 @@ the row. Engine bench runs are written ``engine:NAME`` and top bench runs
        16 um pad. The frame group sits on the far edge with the IFFT column
        beside it and the interpolator strip on the pin edge.
      - Engine placement and its layout picture. Sign-off IR of the engine,
-       fed at its M6 pins: 0.96% on VDD, over the 0.8% share (listed in
-       ``signoff/pending``). Sign-off IR of the top with the bump points
-       that ``scripts/bump_sources.tcl`` writes into
-       ``signoff/ebino_fcg.bumps.toml``.
+       fed at its M6 pins: 0.53% on VDD and 0.63% on VSS. Sign-off IR of the
+       top with the bump points that ``scripts/bump_sources.tcl`` writes
+       into ``signoff/ebino_fcg.bumps.toml``, the engines at 70.9 mW each:
+       1.79% on VDD and 1.64% on VSS (run records "The top's power grid" and
+       "Top, third pass").
    * - R2-1
      - An epoch lands in the middle of a frame load, so the frame mixes old
        and new amplitude and profile, and a stall shifts the load against the

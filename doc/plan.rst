@@ -467,12 +467,14 @@ Engine
 
 The engine is a square. Its nine macros take 5,136 um2 (six
 ``fakeram_256x64`` of 16.72 x 42.0 um, two ``fakeregfile_128x64`` of
-8.36 x 33.6 um and one ``fakeram7_128x64`` of 16.72 x 21.6 um). The first
-synthesis at P = 6 gives 6,626 um2 of cells, so a starting utilization of 54%
-(cells and macros over the core) needs 21,780 um2 of core, and the flow
-places a core of 147.96 um on a side (150.12 um die). The plan had assumed
-2,900 um2 of cells and a 132 um core. The outline is fixed at RTL freeze from
-the synthesis area of that time.
+8.36 x 33.6 um and one ``fakeram7_128x64`` of 16.72 x 21.6 um). The flow sizes
+the core from the synthesized area at a starting utilization of 54% (cells and
+macros over the core), rounded up to whole row pairs. The frozen RTL gives
+6,400 um2 of cells after the scan swap, so the core is 146.34 um on a side
+(148.5 um die). The first synthesis at P = 6 gave 6,626 um2 and a 147.96 um
+core; the synthesis now maps the RTL's arrays to flip-flops before the coarse
+passes, so that the registers keep their RTL names, and that came out 3%
+smaller. The plan had assumed 2,900 um2 of cells and a 132 um core.
 
 * All pins sit on one edge, the pin edge, which faces the band at the top.
 * The frame macros form a 2 x 3 group (about 76 x 84 um) flush with the
@@ -488,9 +490,9 @@ the synthesis area of that time.
 * Macros are never rotated (R0, MY, MX, R180 only), because the M5 straps
   must cross their M4 supply pins. Macro pin channels leave room for about
   five hold buffers per macro input.
-* Signals route on M1 to M6. The grid has M1 and M2 rails and M5 and M6
-  straps, the M5 straps crossing the macros' M4 supply pins, and the supply
-  pins on M6.
+* Signals route on M1 to M6. The grid has M1 and M2 rails, M5 straps every
+  2.7 um and M6 straps every 5.4 um, the M5 straps crossing the macros' M4
+  supply pins, and the supply pins on M6.
 
 Top
 ~~~
@@ -505,16 +507,18 @@ edge.
 ======================  ==============================================
 dimension               derivation
 ======================  ==============================================
-width, 684.3 um         4 x 150.1 um engines, 3 x 10 um channels, a 30 um
+width, 677.8 um         4 x 148.5 um engines, 3 x 10 um channels, a 30 um
                         west strip, edge strips and margins
-height, 344.5 um        2 x 150.1 um engines, a 31.3 um band (whole row
+height, 341.3 um        2 x 148.5 um engines, a 31.3 um band (whole row
                         pairs) and the margins, which gives W = 1.99 H
 ======================  ==============================================
 
 Lane outputs reach the north pins on M7 over the north-row engines (about
-150 um). The top routes on M1 to M7, with M7 straps joining the
-engines' M6 supply pins and an M8 and M9 mesh fed from a bump array at a
-50 um pitch per rail.
+150 um). The top routes on M1 to M7. Its grid has M7 straps every 1.8 um
+joining the engines' M6 supply pins, and an M8 and M9 mesh of 1.8 um straps
+every 6 um and 6.25 um, fed from a bump array at a 50 um pitch per rail with
+the VSS bumps 28.125 um east and 25 um north of the VDD bumps. The sizes come
+from a drop study in the run record on the top's power grid.
 
 IR-drop budget
 ~~~~~~~~~~~~~~
@@ -523,8 +527,12 @@ The drops of the two levels add, so the 3% per rail of the specification is
 shared as 0.8% in the engine and 2.2% at the top. The engine's analysis adds
 2.5 mW per ``fakeram_256x64``, 1.6 mW per ``fakeram7_128x64`` and 2.0 mW per
 ``fakeregfile_128x64``, 20.6 mW per engine at P = 6 and 164.8 mW over the
-eight, about 0.7 W/mm2 of macro power over the top's die before the cells. Each bump is given to sign-off as
-source points on the M9 straps under its 16 um pad.
+eight, about 0.7 W/mm2 of macro power over the top's die before the cells.
+With its cells an engine draws about 71 mW at the sign-off workload, so the
+top's grid carries about 3.2 W/mm2 over the engines. Each bump is given to
+sign-off as four source points on the M9 strap under its 16 um pad. The
+sign-off analysis feeds an engine at the centre of each of its M6 supply
+pins, which is why the top's M7 straps are dense over the engines.
 
 Port environment
 ~~~~~~~~~~~~~~~~
@@ -554,7 +562,8 @@ top                                            10,000
 The Vt mix is LVT by default, SLVT only on paths that need it and at most 25%
 of cells, and RVT where slack allows. Idle power (all processes frozen, clocks
 running) must stay within 15% of full-load standard-cell power, measured at SS
-and TT on the same netlist.
+and TT on the same netlist. The limit holds for the chip: the eight engines
+and the top's own cells together. Each engine is also held to it alone.
 
 Verification
 ------------
@@ -572,13 +581,14 @@ Verification
   256x128 absence check on the platform copy and every netlist, the floorplan
   and scan targets of each placed level (``make check-floorplan-engine``), a
   four-state reset simulation of both levels (``make check-reset-x``), a scan
-  shift through every chain of the placed engine (``make check-scan-shift``),
+  shift through every chain of the final engine and through all 35 chains of
+  the final top with its engines (``make check-scan-shift``),
   the SLVT share of cells in the final netlists (``make check-slvt``), flat
   timing of the top with its eight engines from both levels' netlists and
   SPEF at SS and FF in both modes (``make check-flat-timing``), clock
   insertion, skew and clock pin slew (``make check-clock-figures``) and idle
-  power against full load from gate-level activity at SS and TT (``make
-  check-idle-power``). ``make test-checks`` shows each of them failing on a
+  power against full load from gate-level activity at SS and TT, of the engine
+  and of the chip (``make check-idle-power``). ``make test-checks`` shows each of them failing on a
   bad input.
 
 RTL freeze
@@ -588,7 +598,9 @@ The RTL is frozen at commit 53b6c77. Its last change registers each engine's
 config answer beside the engine before the top selects it, because the
 answer of an east engine could not cross the die and the selection in one
 cycle after the top's clock tree was built. The engine's RTL has not changed
-since its first synthesis at P = 6, so the engine's outline above (21,780 um2
-of core from 6,626 um2 of cells at 54%) stands, and the top's outline follows
-from it. Any later RTL change needs a reason from a report, a review finding
-or a failing test, named in its commit.
+since its first synthesis at P = 6. The engine's outline is derived again by
+the flow from each synthesis, so the early memory mapping in synthesis, which
+keeps the register names for the sign-off command's RTL match, moved it from
+147.96 um to 146.34 um of core, and the top's outline follows from it. Any
+later RTL change needs a reason from a report, a review finding or a failing
+test, named in its commit.

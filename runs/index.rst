@@ -34,6 +34,12 @@ answer registers              top     global route  -170.7    -21,223   -84.0   
 first full run                top     ECO           -141.8    -35,722   -13.9      n/a       0    235,751             :doc:`top_route`
 sign-off command              top     sign-off      -366.2    -46,640   -4.9       n/a       0    235,751             :doc:`top_route`
 fixed scan reorder            top     sign-off      -365.8    -41,710   -15.1      0         0    235,751             :doc:`top_route`
+second pass                   engine  sign-off      +6.8      0         +6.1       0         0    22,052              :doc:`engine_second_pass`
+scan output buffers           engine  sign-off      +10.3     0         +5.4       0         0    22,052              :doc:`engine_second_pass`
+dense grid                    top     global route  -201.1    -20,967   -15.9      0         n/a  235,751             :doc:`top_third_pass`
+dense grid                    top     sign-off      -446.9    -47,570   -6.1       0         0    235,751             :doc:`top_third_pass`
+third pass                    top     global route  +0.1      0         -278.4     0         n/a  231,322             :doc:`top_third_pass`
+third pass                    top     sign-off      -62.2     -5,917    -197.7     0         0    231,322             :doc:`top_third_pass`
 ============================  ======  ============  ========  ========  =========  ========  ===  ==================  ========================
 
 The P = 8 runs were made at commit 52f5a28, the P = 6 placements at commit
@@ -47,4 +53,9 @@ were made at commits 53b6c77 to e1becb9, and its sign-off row at e1becb9.
 The top's trials ran on scratch copies of its placement with the scripts of
 commit 53b6c77 and the changes that their record names; setup and hold are
 read after the tree's repair with placement parasitics, and at global route
-with its parasitics.
+with its parasitics. The engine's second-pass rows were made with the flow of commit
+449e96b (the first without the scan output buffers), the top's dense-grid
+rows with the flow of commit febef09 before the fold's port routes were cut
+back, and its third-pass rows with the flow of commit febef09. The
+sign-off rows of this session read the sign-off command; the top's
+dense-grid sign-off ran the timing and layout checks only.

@@ -12,47 +12,46 @@ the ASAP7 platform, and any instance of it fails the build.
 
 ![Top level after routing, eight engines in two rows around the band](doc/ebino_fcg_routed.png)
 
-The design is not signed off. Both levels have been taken from RTL to GDS
-and the sign-off command has run in full on each. The engine is routed clean
-and meets setup, LVS, DRC, equivalence, gate-level simulation, power,
-coverage and mutants; it misses 0.6 ps of hold on one scan input, the port
-buffers on its four scan outputs, port register skew, static IR drop and the
-register match against the RTL. The top is routed clean and passes DRC and
-LVS, but its timing, slew, port skew and IR drop are open. Its first full run
-had a fault in two lane registers that the flow's scan reorder made; the
-flow is fixed, and on the second run the sign-off command's equivalence and
-gate-level checks pass (all checks but DRC, RTL match and the function
-checks were run again). Every miss stands in `signoff/pending` with its
+The engine is signed off: the sign-off command passes all of its checks on
+the routed engine (SIGNOFF PASS). The top is not signed off. It is routed
+clean on a power grid that meets its share of the drop, and it passes DRC,
+LVS, equivalence, the RTL match and gate-level simulation (20 of 20 runs), but
+setup misses 62 ps at SS on the lane ready inputs, hold misses up to 198 ps
+at FF, port register skew and clock pin slew are over their limits because
+one lane register's clock comes through a buffer on a long wire, six pins
+exceed the slew limit, and idle power of the whole chip is 19.9% of full
+load at SS against 15%. Every miss stands in `signoff/pending` with its
 figure. The RTL is frozen at commit 53b6c77.
 
 ## Targets and results
 
-Engine figures come from the sign-off command on the engine after its ECO
-(`runs/engine_eco.rst`, flow of commit e1becb9). Top figures come from the
-sign-off command on the top's second run, with the fixed scan reorder of
-commit 073323c (`runs/top_route.rst`); DRC and the RTL match come from the
-first run, whose layout differs only in the scan tail, and flat timing from
-`make check-flat-timing` on the first run's databases. Bench figures come from
-the sign-off command's function checks at both levels.
+Engine figures come from the sign-off command on the engine built with the
+flow of commit 449e96b (`runs/engine_second_pass.rst`). Top figures come
+from the sign-off command on the top built from synthesis with the flow of
+commit febef09 on those engine views (`runs/top_third_pass.rst`). Own checks
+ran on the same databases (`make check-*` commands, run by hand). Bench
+figures come from the sign-off command's function checks at both levels.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock, setup | 909 ps at SS | engine +18.8 ps; top -366 ps at SS on 714 of 8,338 endpoints (41.7 ns in all), flat -366.2 ps | engine met, top open |
-| hold | met at SS and FF | engine -0.6 ps at SS on 1 endpoint; top -15.1 ps at FF on 25; flat -7.3 ps at FF | open |
+| core clock, setup | 909 ps at SS | engine +10.3 ps; top -62.2 ps at SS on 283 of 8,338 endpoints (5.9 ns in all), 247 of them from `gain_ready` into the lanes' skid entries; flat -196.0 ps at SS on 305 endpoints (`scan_in[23]` into engine 5's first scan input) | engine met, top open |
+| hold | met at SS and FF | engine +5.4 ps at SS, +6.8 ps at FF; top -182.7 ps at SS on 1 endpoint, -197.7 ps at FF on 117 (1.64 ns); flat -197.7 ps at FF on 130 endpoints | engine met, top open |
 | throughput at ratio 8 | 1,000 permille | 1,000 (both benches) | met in simulation |
 | missed slots | 0 | 0 (every run of both benches) | met in simulation |
 | latency, update slot to pins | at most 14 cycles | 9 with no stall, 11 at most | met in simulation |
 | withdrawn 256x128 macro | absent | absent from the platform copy, both final netlists and both GDS | met |
-| SLVT share | at most 25% | engine 24.0% of 58,051 cells, top 18.9% of 42,908 | met |
-| idle power | at most 15% of full load | engine 13.2% at SS, 5.0% at TT (gate-level activity, routed netlist with SPEF); top not measured | engine met |
-| static IR drop | 0.8% engine, 2.2% top | engine 0.96% VDD, 0.97% VSS; top 7.9% VDD, 8.6% VSS | open |
+| SLVT share | at most 25% | engine 24.0% of 55,200 cells, top 17.9% of 42,370 cells | met |
+| idle power | at most 15% of full load | chip (8 engines and the top's own cells) 19.85% at SS, 12.95% at TT; engine alone 12.56% at SS, 4.57% at TT; the top's own cells idle at 66% of their full load, having no clock gates | open at SS |
+| static IR drop | 0.8% engine, 2.2% top | engine 0.53% VDD, 0.63% VSS; top 1.79% VDD, 1.64% VSS, with the engines at their sign-off power of 70.9 mW each | met |
 | DRC and LVS | clean | routing, DRC and LVS pass at both levels (ASAP7 has no device-level LVS deck: sign-off traces metal and vias to the cells' pins) | met |
-| port register skew | 5% of the period | engine 54.5 ps, top 77.2 ps at SS (limit 45.5) | open |
-| equivalence | final netlist equals synthesis and RTL | both levels equal synthesis (the top on its second run); RTL match fails on register names at both levels | open |
+| port register skew | 5% of the period (45.5 ps) | engine 31.0 ps; top 324.4 ps at SS from one lane register, 217 of 1,887 over | engine met, top open |
+| clock pin slew | 60 ps at TT | engine 24.3 ps; top 136.9 ps on the six registers behind that buffer | engine met, top open |
+| signal slew | 320 ps | engine met; top 6 pins over at SS, worst 761 ps | engine met, top open |
+| equivalence | final netlist equals synthesis and RTL | both levels prove equal to synthesis and to the RTL (engine 6,249 registers) | met |
 | coverage | 90% of lines and branches | engine 99.3% lines, 98.8% branches; top passes | met |
-| power at full load | none set | engine 71.4 mW, top 589 mW with its engines (sign-off workload at 909 ps, macros included) | measured |
-| engine die | from synthesis at 54% | 150.12 um square, core 147.96 um | as planned |
-| top die | from the engine | 684.3 x 344.5 um | as planned |
+| power at full load | none set | engine 70.9 mW, top 585 mW with its engines (sign-off workload at 909 ps, macros included) | measured |
+| engine die | from synthesis at 54% | 148.5 um square, core 146.34 um | as planned |
+| top die | from the engine | 677.8 x 341.3 um | as planned |
 
 ## Layout of the repository
 
@@ -94,15 +93,18 @@ the sign-off command on each level and then the project's own checks:
 `check-final` (no 256x128 in the final netlists and GDS), `check-slvt`,
 `check-flat-timing` (the top with its eight engines in `sta`, both levels'
 netlists and SPEF, SS and FF, both modes), `check-clock-figures` (insertion,
-skew, port register skew and clock pin slew), `check-idle-power`,
-`check-reset-x` (four-state reset of both levels) and `check-scan-shift`. It
-takes several hours. `make test-checks` shows each own check failing on a bad
+skew, port register skew and clock pin slew), `check-idle-power` (the engine
+alone and the whole chip), `check-reset-x` (four-state reset of both levels)
+and `check-scan-shift` (the engine's 4 chains, then all 35 of the top with
+its engines). It takes several hours. `make test-checks` shows each own check failing on a bad
 input, and `make model-check` runs the reference model's checks (schedule,
 rate, flow control and golden cases). Stages restart when the content of
 their scripts and settings changes (`flow/common/restart_stages.sh`).
 
-Known gaps of the own checks: the scan shift check covers the engine's four
-chains, not the top's three; the idle power check runs on the engine, and the
-top's own logic is not measured; flat timing in shift mode leaves `scan_en`
+Known gaps of the own checks: flat timing in shift mode leaves `scan_en`
 free, because OpenSTA passes no clock edge through an ICG whose test enable
-is held at 1.
+is held at 1; the scan shift simulation has no delays and shifts the two
+clocks' chains one clock at a time; the chip's idle share adds the engine's
+own run (its bench and window) to the top's, with the engines as black boxes
+in the top's power analysis. `check-scan-shift` takes about 15 minutes for
+the top.
