@@ -21,7 +21,9 @@ at FF, port register skew and clock pin slew are over their limits because
 one lane register's clock comes through a buffer on a long wire, six pins
 exceed the slew limit, and idle power of the whole chip is 19.9% of full
 load at SS against 15%. Every miss stands in `signoff/pending` with its
-figure. The RTL is frozen at commit 53b6c77.
+figure, and the sign-off command's verdict on the top is SIGNOFF OPEN (27
+checks pass; slack, clocks and electrical are open). The RTL is frozen at
+commit 53b6c77.
 
 ## Targets and results
 
