@@ -115,6 +115,19 @@ the row. Engine bench runs are written ``engine:NAME`` and top bench runs
        into ``signoff/ebino_fcg.bumps.toml``, the engines at 70.9 mW each:
        1.79% on VDD and 1.64% on VSS (run records "The top's power grid" and
        "Top, third pass").
+   * - DR-11
+     - The skid buffer shifts every entry down by one on a pop, so
+       ``gain_ready`` reaches the enables of all 228 entry flops of its lane
+       through about five levels of fanout. On the routed top it misses
+       setup at SS on 247 of 283 endpoints.
+     - high
+     - The skid is a six-entry circular buffer. Each entry is written only
+       by a push at the write pointer, and ``gain_ready`` moves only the read
+       pointer, the occupancy, the output select and the stall register.
+     - ``top:stalls``, ``top:crossbar``, and ``tests/units/lane`` (old and
+       new lane side by side under random ready, valid, flush and map). The
+       setup result waits for the next routed top (run record "Top, third
+       pass").
    * - R2-1
      - An epoch lands in the middle of a frame load, so the frame mixes old
        and new amplitude and profile, and a stall shifts the load against the

@@ -43,6 +43,8 @@ module ebino_fcg
   logic               core_rst_n_sync;
   logic               core_rst_n_stage;
   logic               core_reset;
+  logic [ENGINES-1:0] band_reset;
+  logic [ENGINES-1:0] lane_reset;
   logic [ENGINES-1:0] engine_rst_n;
   logic               presetn_sync;
   logic               apb_reset;
@@ -55,8 +57,29 @@ module ebino_fcg
 
   always_ff @(posedge core_clk) begin
     core_rst_n_stage <= core_rst_n_sync;
-    core_reset <= !core_rst_n_stage;
     engine_rst_n <= {ENGINES{core_rst_n_stage}};
+  end
+
+  // Each engine's band registers and each lane take their own copy of
+  // core_reset, so that placement can put every copy beside the flops it
+  // clears. Synthesis merges registers with the same input unless each one
+  // is kept, core_reset included, and read_slang passes the attribute to the
+  // register only from its always block.
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    core_reset <= !core_rst_n_stage;
+  end
+
+  for (genvar e = 0; e < ENGINES; e++) begin : reset_copies
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      band_reset[e] <= !core_rst_n_stage;
+    end
+
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      lane_reset[e] <= !core_rst_n_stage;
+    end
   end
 
   fcg_sync u_apb_reset_sync (
@@ -175,7 +198,8 @@ module ebino_fcg
 
   fcg_crossbar u_crossbar (
     .clk        (core_clk),
-    .rst        (core_reset),
+    .band_rst   (band_reset),
+    .lane_rst   (lane_reset),
     .flush      (flush),
     .map_apply  (start_pulse),
     .map_shadow (map_shadow),

@@ -3,7 +3,8 @@ module fcg_crossbar
   import fcg_pkg::*;
 (
   input  logic                                 clk,
-  input  logic                                 rst,
+  input  logic [ENGINES-1:0]                   band_rst,       // one copy per engine band
+  input  logic [ENGINES-1:0]                   lane_rst,       // one copy per lane
 
   // timebase and map
   input  logic                                 flush,
@@ -34,22 +35,29 @@ module fcg_crossbar
   assign take = out_valid & ready_sent;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      band_flush <= '0;
-      ready_sent <= '1;
-      band_valid <= '0;
-    end else begin
-      band_flush <= {ENGINES{flush}};
-      ready_sent <= out_ready;
-      band_valid <= take & ~band_flush;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (band_rst[e]) begin
+        band_flush[e] <= 1'b0;
+        ready_sent[e] <= 1'b1;
+        band_valid[e] <= 1'b0;
+      end else begin
+        band_flush[e] <= flush;
+        ready_sent[e] <= out_ready[e];
+        band_valid[e] <= take[e] && !band_flush[e];
+      end
     end
   end
 
-  // Loaded in every cycle without an enable, because band_valid qualifies
-  // the data and the engine output register only moves when it advances.
+  // Loaded only with out_valid, so the data holds while the engine is idle.
+  // Every reader qualifies it by band_valid, which follows a cycle with
+  // out_valid high.
   always_ff @(posedge clk) begin
-    band_gain <= out_gain;
-    band_proc <= out_proc;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (out_valid[e]) begin
+        band_gain[e] <= out_gain[e];
+        band_proc[e] <= out_proc[e];
+      end
+    end
   end
 
   // LANES
@@ -61,7 +69,7 @@ module fcg_crossbar
       .LANE (lane)
     ) u_lane (
       .clk        (clk),
-      .rst        (rst),
+      .rst        (lane_rst[lane]),
       .flush      (flush),
       .map_apply  (map_apply),
       .map_source (map_shadow[3*lane +: 3]),
@@ -92,10 +100,12 @@ module fcg_crossbar
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      out_ready <= '1;
-    end else begin
-      out_ready <= ~engine_stalled;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (band_rst[e]) begin
+        out_ready[e] <= 1'b1;
+      end else begin
+        out_ready[e] <= !engine_stalled[e];
+      end
     end
   end
 

@@ -28,6 +28,7 @@ module fcg_lane
 
   localparam int SKID_DEPTH = 6;
   localparam int PID_BITS = 3 + PROCESS_BITS;
+  localparam int OCCUPANCY_BITS = $clog2(SKID_DEPTH + 1);
 
   // ACTIVE SOURCE
   logic [2:0] source;
@@ -75,70 +76,73 @@ module fcg_lane
   end
 
   // SKID BUFFER
-  // Entry 0 is the head and drives the pins. A pop shifts every entry down by
-  // one, so the pin registers never go through a read pointer mux.
-  logic [SKID_DEPTH-1:0] entry_valid;
-  logic [31:0]           entry_gain [SKID_DEPTH];
-  logic [PID_BITS-1:0]   entry_pid  [SKID_DEPTH];
-  logic                  push;
-  logic                  pop;
-  logic [SKID_DEPTH:0]   valid_above;
-  logic [SKID_DEPTH-1:0] write_slot;
+  // Circular buffer. A push writes only the entry at the write pointer and no
+  // entry ever moves, so gain_ready reaches the read pointer, the occupancy,
+  // the pin select and the stall but no entry enable.
+  logic [SKID_DEPTH-1:0]           write_pointer;  // one-hot
+  logic [SKID_DEPTH-1:0]           read_pointer;   // one-hot
+  logic [OCCUPANCY_BITS-1:0]       occupancy;
+  logic [31:0]                     entry_gain [SKID_DEPTH];
+  logic [PID_BITS-1:0]             entry_pid  [SKID_DEPTH];
+  logic                            push;
+  logic                            pop;
 
   assign push = lane_valid && !lane_flush;
-  assign pop = entry_valid[0] && gain_ready;
-  assign valid_above = {1'b0, entry_valid};
-
-  always_comb begin
-    for (int i = 0; i < SKID_DEPTH; i++) begin
-      if (pop) begin
-        write_slot[i] = push && entry_valid[i] && !valid_above[i + 1];
-      end else if (i == 0) begin
-        write_slot[i] = push && !entry_valid[0];
-      end else begin
-        write_slot[i] = push && !entry_valid[i] && entry_valid[i - 1];
-      end
-    end
-  end
+  assign pop = gain_valid && gain_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      entry_valid <= '0;
+      write_pointer <= SKID_DEPTH'(1);
+      read_pointer <= SKID_DEPTH'(1);
+      occupancy <= '0;
+      gain_valid <= 1'b0;
     end else begin
-      for (int i = 0; i < SKID_DEPTH; i++) begin
-        entry_valid[i] <= (pop ? valid_above[i + 1] : entry_valid[i]) || write_slot[i];
+      if (push) begin
+        write_pointer <= {write_pointer[SKID_DEPTH-2:0], write_pointer[SKID_DEPTH-1]};
       end
+      if (pop) begin
+        read_pointer <= {read_pointer[SKID_DEPTH-2:0], read_pointer[SKID_DEPTH-1]};
+      end
+      if (push && !pop) begin
+        occupancy <= occupancy + 1'b1;
+      end else if (pop && !push) begin
+        occupancy <= occupancy - 1'b1;
+      end
+      gain_valid <= push || occupancy > 1 || (occupancy == 1 && !pop);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < SKID_DEPTH; i++) begin
-      if (write_slot[i]) begin
+      if (push && write_pointer[i]) begin
         entry_gain[i] <= lane_gain;
         entry_pid[i] <= lane_pid;
-      end else if (pop && i < SKID_DEPTH - 1) begin
-        entry_gain[i] <= entry_gain[(i + 1) % SKID_DEPTH];
-        entry_pid[i] <= entry_pid[(i + 1) % SKID_DEPTH];
       end
     end
   end
 
-  assign gain_data = entry_gain[0];
-  assign gain_pid = entry_pid[0];
-  assign gain_valid = entry_valid[0];
+  always_comb begin
+    gain_data = '0;
+    gain_pid = '0;
+    for (int i = 0; i < SKID_DEPTH; i++) begin
+      gain_data |= entry_gain[i] & {32{read_pointer[i]}};
+      gain_pid |= entry_pid[i] & {PID_BITS{read_pointer[i]}};
+    end
+  end
 
   // STALL
   always_ff @(posedge clk) begin
     if (rst) begin
       stall <= 1'b0;
     end else begin
-      stall <= entry_valid[0] && !gain_ready;
+      stall <= gain_valid && !gain_ready;
     end
   end
 
   // CHECKS
-  // The check waits for the first reset, because the skid holds random
-  // state at power-up.
+  // A push into a full buffer without a pop would overwrite the head. The
+  // check waits for the first reset, because the skid holds random state at
+  // power-up.
   logic reset_seen;
 
   always_ff @(posedge clk) begin
@@ -147,7 +151,7 @@ module fcg_lane
 
   always @(posedge clk) begin
     if (reset_seen && !rst) begin
-      skid_overflow: assert (!(push && !pop && entry_valid[SKID_DEPTH-1]));
+      skid_overflow: assert (!(push && !pop && occupancy == OCCUPANCY_BITS'(SKID_DEPTH)));
     end
   end
 
