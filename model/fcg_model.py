@@ -25,6 +25,7 @@ RATIO_MIN = 8
 RATIO_MAX = 1 << 20
 BIN_LIMIT = 1 << 22                     # 23-bit signed working word
 END_ADDRESS = 0xFFFFFFFF
+EPOCH_MARK = 0xFFFFFFFE                 # divides the shadow writes of successive epochs
 IDENTITY_MAP = 0xFAC688
 
 # ENGINE REGISTER WORDS
@@ -183,15 +184,16 @@ def interpolate(x0, x1, fraction):
     return clipped
 
 
-def process_gains(table, start, epoch, process, processes, count):
+def process_gains(table, start, epochs, process, processes, count):
     """Gains of one process for its first `count` updates.
 
-    `start` holds the settings applied by the start. `epoch` is None or a
-    tuple (commit count, settings, seed written) for this process.
+    `start` holds the settings applied by the start. `epochs` lists a tuple
+    (commit count, settings, seed written) for this process for each epoch,
+    in commit order.
     """
     settings = dict(start)
     reseed = False
-    committed = epoch is None
+    epochs = list(epochs)
     frames = Frames(table)
     frames.request(settings["amplitude"], settings["profile"], True, settings["seed"])
 
@@ -201,11 +203,11 @@ def process_gains(table, start, epoch, process, processes, count):
     gains = []
     for k in range(count):
         update = process + processes * k
-        if not committed and update >= epoch[0]:
-            settings = dict(epoch[1])
+        while epochs and update >= epochs[0][0]:
+            _, committed, written = epochs.pop(0)
+            settings = dict(committed)
             step = step_of(settings["ratio"])
-            reseed = reseed or epoch[2]
-            committed = True
+            reseed = reseed or written
 
         total = phase + step
         phase = total & PHASE_MASK
@@ -280,10 +282,11 @@ class Engine:
         self.seed_written = [False] * self.processes
         return committed
 
-    def run(self, active, epoch, count):
-        """Gains of engine updates 0 to count-1, in update order."""
+    def run(self, active, epochs, count):
+        """Gains of engine updates 0 to count-1, in update order, with the
+        results of epoch() for each epoch in `epochs`."""
         per_process = -(-count // self.processes)
-        columns = [process_gains(self.table, active[p], epoch[p] if epoch else None, p, self.processes,
+        columns = [process_gains(self.table, active[p], [epoch[p] for epoch in epochs], p, self.processes,
                                  per_process) for p in range(self.processes)]
         return [columns[n % self.processes][n // self.processes] for n in range(count)]
 
@@ -361,6 +364,9 @@ def case_seed(*keys):
 ENGINE_CASE_UPDATES = 16384
 TOP_CASE_UPDATES = 4096
 TOP_COMMIT = 2048 + 32
+TOP_SEAM_COMMIT = 1024 + 32
+FULL_SCALE = 0xFFFF
+FLAT_PROFILE = 3
 
 
 def engine_address(word):
@@ -375,23 +381,30 @@ def broadcast_address(word):
     return BROADCAST_REGION << 12 | word << 2
 
 
-def engine_case(processes, ratios, epoch_writes, commit):
+def engine_case(processes, ratios, epochs, full_scale=False, seed_flip=0):
+    """`epochs` lists (shadow writes, commit count) in commit order. With
+    `full_scale` every process runs at full amplitude on the flat profile, and
+    `seed_flip` is XORed into every start seed."""
     table = spectral_table()
     writes = table_writes(table, engine_address)
     for p in range(processes):
-        writes += process_writes(engine_address, p, ratios.get(p, 8), 12000 + 4000 * p, p % 4,
-                                 case_seed(0, p))
+        amplitude, profile = (FULL_SCALE, FLAT_PROFILE) if full_scale else (12000 + 4000 * p, p % 4)
+        writes += process_writes(engine_address, p, ratios.get(p, 8), amplitude, profile,
+                                 case_seed(0, p) ^ seed_flip)
     engine = Engine(processes)
     for address, data in writes:
         assert not engine.write(address, data)
     active = engine.start()
-    epoch = None
-    if epoch_writes:
-        for address, data in epoch_writes:
+    committed = []
+    epoch_writes = []
+    for number, (shadow_writes, commit) in enumerate(epochs):
+        for address, data in shadow_writes:
             assert not engine.write(address, data)
-        epoch = engine.epoch(commit)
-    gains = engine.run(active, epoch, ENGINE_CASE_UPDATES)
-    info = [ENGINE_CASE_UPDATES, commit if epoch_writes else END_ADDRESS, processes, 1, IDENTITY_MAP]
+        committed.append(engine.epoch(commit))
+        epoch_writes += ([(EPOCH_MARK, 0)] if number else []) + shadow_writes
+    gains = engine.run(active, committed, ENGINE_CASE_UPDATES)
+    commits = [commit for _, commit in epochs] or [END_ADDRESS]
+    info = [ENGINE_CASE_UPDATES, commits[0], processes, 1, IDENTITY_MAP] + commits[1:]
     return writes, epoch_writes, info, gains
 
 
@@ -401,11 +414,74 @@ def engine_epoch_writes():
             (engine_address(8 * 4 + SEED_LO), 0x0BAD5EED), (engine_address(8 * 4 + SEED_HI), 0x600DF00D)]
 
 
+# Ratios at which the phase lands close to a boundary. At 10 * 2^16 - 1 and
+# 15 * 2^16 - 1 it passes every tenth or fifteenth fraction step by 6,544 or
+# 4,364 LSB more each time, and at 9 and 10 it stops 1 or 6 LSB further short
+# of 2^48 before each wrap.
+def phase_ratios(processes):
+    ratios = [655359, 9, 10, 983039, 9, 10, 8, 12]
+    return {p: ratios[p] for p in range(processes)}
+
+
+# Two epochs, both of which change every process. The first commits before
+# frame 1 is requested and writes new amplitudes and seeds, whole, low half
+# only or high half only. The second commits after the frame 1 requests at
+# ratio 8 (process p at engine update 239 P + p) and before the update one
+# effective sample later (247 P), and changes every shadow again, with ratio 9
+# or 10.
+def frame_epochs(processes):
+    first = []
+    second = []
+    for p in range(processes):
+        seed = case_seed(2, p)
+        first.append((engine_address(8 * p + AMPLITUDE), 41000 - 3000 * p))
+        if p % 3 != 1:
+            first.append((engine_address(8 * p + SEED_LO), seed & 0xFFFFFFFF))
+        if p % 3 != 0:
+            first.append((engine_address(8 * p + SEED_HI), seed >> 32))
+        seed = case_seed(4, p)
+        second += [(engine_address(8 * p + RATIO), 9 + p % 2), (engine_address(8 * p + AMPLITUDE), 7000 + 5000 * p),
+                   (engine_address(8 * p + PROFILE), (p + 2) % 4),
+                   (engine_address(8 * p + SEED_LO), seed & 0xFFFFFFFF), (engine_address(8 * p + SEED_HI), seed >> 32)]
+    return [(first, 1024), (second, 244 * processes)]
+
+
 def top_map():
     return sum(((3 * lane + 1) % 8) << (3 * lane) for lane in range(8))
 
 
-def top_case(processes, with_epoch):
+def top_epoch_writes(processes):
+    last = processes - 1
+    return [
+        (broadcast_address(8 * last + RATIO), 12),
+        (broadcast_address(8 * (last - 1) + AMPLITUDE), 30000),
+        (broadcast_address(8 * (last - 2) + PROFILE), 3),
+        (apb_address(0)(8 * 0 + RATIO), 16),
+        (apb_address(3)(8 * 1 + RATIO), 9),
+        (apb_address(5)(8 * 2 + RATIO), 1044525),
+        (apb_address(2)(8 * 3 + AMPLITUDE), 7000),
+        (apb_address(6)(8 * 4 + SEED_LO), 0x5EED0006),
+        (apb_address(6)(8 * 4 + SEED_HI), 0x00C0FFEE),
+    ]
+
+
+# Ratio 8 throughout. The epoch changes amplitude and profile of every
+# process, and the seed of one process in each engine and of the last process
+# in all of them.
+def seam_epoch_writes(processes):
+    writes = []
+    for p in range(processes):
+        writes += [(broadcast_address(8 * p + AMPLITUDE), 36000 - 2500 * p),
+                   (broadcast_address(8 * p + PROFILE), (p + 1) % 4)]
+    for e in range(8):
+        seed = case_seed(3, e)
+        writes += [(apb_address(e)(8 * (e % processes) + SEED_LO), seed & 0xFFFFFFFF),
+                   (apb_address(e)(8 * (e % processes) + SEED_HI), seed >> 32)]
+    writes.append((broadcast_address(8 * (processes - 1) + SEED_LO), 0x5EA45EA4))
+    return writes
+
+
+def top_case(processes, epoch_writes, commit=TOP_COMMIT, updates=TOP_CASE_UPDATES):
     table = spectral_table()
     writes = table_writes(table, broadcast_address)
     for e in range(8):
@@ -417,40 +493,32 @@ def top_case(processes, with_epoch):
     for address, data in writes:
         assert not top.write(address, data)
     active = [engine.start() for engine in top.engines]
+    for address, data in epoch_writes:
+        assert not top.write(address, data)
 
-    epoch_writes = []
-    if with_epoch:
-        last = processes - 1
-        epoch_writes = [
-            (broadcast_address(8 * last + RATIO), 12),
-            (broadcast_address(8 * (last - 1) + AMPLITUDE), 30000),
-            (broadcast_address(8 * (last - 2) + PROFILE), 3),
-            (apb_address(0)(8 * 0 + RATIO), 16),
-            (apb_address(3)(8 * 1 + RATIO), 9),
-            (apb_address(5)(8 * 2 + RATIO), 1044525),
-            (apb_address(2)(8 * 3 + AMPLITUDE), 7000),
-            (apb_address(6)(8 * 4 + SEED_LO), 0x5EED0006),
-            (apb_address(6)(8 * 4 + SEED_HI), 0x00C0FFEE),
-        ]
-        for address, data in epoch_writes:
-            assert not top.write(address, data)
     gains = []
     for engine, settings in zip(top.engines, active):
-        epoch = engine.epoch(TOP_COMMIT) if with_epoch else None
-        gains += engine.run(settings, epoch, TOP_CASE_UPDATES)
-    info = [TOP_CASE_UPDATES, TOP_COMMIT if with_epoch else END_ADDRESS, processes, 8, top.map]
+        epochs = [engine.epoch(commit)] if epoch_writes else []
+        gains += engine.run(settings, epochs, updates)
+    info = [updates, commit if epoch_writes else END_ADDRESS, processes, 8, top.map]
     return writes, epoch_writes, info, gains
 
 
 def case_list(processes):
     mixed = {0: 128, 1: 1048576, 2: 1044525, 3: 10}
     return {
-        "eng_aligned": lambda: engine_case(processes, {}, [], None),
-        "eng_mixed": lambda: engine_case(processes, mixed, [], None),
-        "eng_epoch": lambda: engine_case(processes, {}, engine_epoch_writes(), 4128),
-        "eng_epoch_early": lambda: engine_case(processes, {}, engine_epoch_writes(), 1024),
-        "top_aligned": lambda: top_case(processes, False),
-        "top_epoch": lambda: top_case(processes, True),
+        "eng_aligned": lambda: engine_case(processes, {}, []),
+        "eng_mixed": lambda: engine_case(processes, mixed, []),
+        "eng_epoch": lambda: engine_case(processes, {}, [(engine_epoch_writes(), 4128)]),
+        "eng_epoch_early": lambda: engine_case(processes, {}, [(engine_epoch_writes(), 1024)]),
+        "eng_phase": lambda: engine_case(processes, phase_ratios(processes), [], full_scale=True, seed_flip=MASK64),
+        "eng_epoch_frame": lambda: engine_case(processes, {}, frame_epochs(processes)),
+        "top_aligned": lambda: top_case(processes, []),
+        "top_epoch": lambda: top_case(processes, top_epoch_writes(processes)),
+        # Through the seam of frame 1, whose crossfade ends at effective sample 256, with the epoch
+        # committed before frame 1 is requested.
+        "top_seam": lambda: top_case(processes, seam_epoch_writes(processes), TOP_SEAM_COMMIT,
+                                     (2048 + 64) * processes),
     }
 
 

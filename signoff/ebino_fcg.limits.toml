@@ -71,3 +71,9 @@ max = 0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 14
+
+# Top outline at RTL freeze: the 2:1 rectangle that the frozen engine outline
+# gives with two rows of four engines.
+[[goal]]
+figure = "die_area_um2"
+max = 231330

@@ -35,3 +35,10 @@ min = 1000
 [[goal]]
 figure = "bench_max_missed_slots"
 max = 0
+
+# Engine outline fixed at RTL freeze: a 148.5 um square die, from the frozen
+# synthesis at 54% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 22050
+max = 22055

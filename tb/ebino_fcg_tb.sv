@@ -5,7 +5,7 @@ module ebino_fcg_tb;
   // SIZES AND MAP
   localparam int LANES = 8;
   localparam int ENGINES = 8;
-  localparam int MAX_GAINS = 16384;                   // per engine, largest case
+  localparam int MAX_GAINS = 17408;                   // per engine, largest case (top_seam at P = 8)
   localparam int CFG_WORDS = 16384;
   localparam int RING = 512;                          // predicted slots per lane
   localparam int HISTORY = 1024;                      // stall totals per lane
@@ -927,6 +927,66 @@ module ebino_fcg_tb;
     expect_read(REG_STATUS, 32'h10, 32'h19);
   endtask
 
+  // FRAME SEAM
+  // Ratio 8 through the seam of frame 1 and its whole crossfade, with an epoch committed before frame 1
+  // is requested, so the crossfade runs from the start settings into the epoch's settings and seeds.
+  task automatic test_seam();
+    int solo = $urandom_range(0, LANES - 1);
+    int opening = 0;
+    longint leading = 0;
+    load_case("top_seam");
+    if (commit_count < 64 || commit_count + 64 > gains_per_engine) fatal("top_seam has no usable commit count");
+    reset_all();
+    configure_case();
+    start_and_prime();
+
+    // frozen 32 updates short of the commit, one lane lagging
+    opening = int'(commit_count - 32);
+    arm();
+    release_freeze();
+    core_cycles(opening / 3);
+    ready_mode[solo] = READY_BURSTS;
+    ready_permille[solo] = 400;
+    core_cycles(opening / 3);
+    ready_mode[solo] = READY_HIGH;
+    core_cycles(opening - 2 * (opening / 3));
+    raise_freeze();
+    core_cycles(48);
+    close_window();
+    for (int lane = 0; lane < LANES; lane++) if (run_slots[lane] > leading) leading = run_slots[lane];
+    if (leading != commit_count - 32) fatal($sformatf("bench froze after %0d updates", leading));
+    if (run_slots[solo] >= leading) fail($sformatf("the stalled lane %0d does not lag", solo));
+
+    apply_pairs(1);
+    pulse_epoch();
+    core_cycles(30);
+    expect_read(REG_EPOCHS, 1);
+    expect_read(REG_STATUS, 32'h1A, 32'h1F);
+
+    // through the seam, with stalls on every lane for a while
+    arm();
+    release_freeze();
+    ready_mixed();
+    core_cycles(3000);
+    ready_all(READY_HIGH);
+    core_cycles(gains_per_engine - int'(leading));
+    for (int i = 0; i < 200; i++) begin
+      int behind = 0;
+      for (int lane = 0; lane < LANES; lane++) if (stream_index[lane] < gains_per_engine) behind++;
+      if (behind == 0) break;
+      core_cycles(50);
+    end
+    freeze_and_drain();
+    check_updates();
+    for (int lane = 0; lane < LANES; lane++)
+      if (stream_index[lane] < gains_per_engine)
+        fail($sformatf("lane %0d delivered only %0d gains", lane, stream_index[lane]));
+    expect_read(REG_STATUS, 32'h12, 32'h1F);
+    expect_read(REG_EPOCHS_DROPPED, 0);
+    for (int engine = 0; engine < ENGINES; engine++) expect_read(engine_address(engine, ENGINE_EPOCHS), 1, 32'hFFFF);
+    check_late();
+  endtask
+
   // CROSSBAR
   // One start for each rotation of a random map, so every engine passes through every lane.
   task automatic test_crossbar();
@@ -1703,6 +1763,7 @@ module ebino_fcg_tb;
       "restart": watchdog_us = 220;
       "epochs": watchdog_us = 220;
       "crossbar": watchdog_us = 220;
+      "seam": watchdog_us = 220;
       default: watchdog_us = 160;
     endcase
     fork
@@ -1722,6 +1783,7 @@ module ebino_fcg_tb;
       "restart": test_restart();
       "epochs": test_epochs();
       "crossbar": test_crossbar();
+      "seam": test_seam();
       default: fatal({"unknown test ", test_name});
     endcase
     finish_run();

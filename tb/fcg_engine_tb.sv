@@ -83,6 +83,7 @@ module fcg_engine_tb;
   localparam logic [9:0] EPOCHS = 10'h203;
 
   localparam logic [31:0] END_MARK = 32'hFFFF_FFFF;
+  localparam logic [31:0] EPOCH_MARK = 32'hFFFF_FFFE;    // between the shadow writes of two epochs
   localparam logic [31:0] MISSING = 32'hDEAD_BEEF;
   localparam int GOLDEN_WORDS = 65536;
   localparam longint CYCLE_LIMIT = 400000;
@@ -135,6 +136,7 @@ module fcg_engine_tb;
   int          gain_count = 0;
   int          processes = 8;
   int          commit_count = -1;
+  int          later_commit = -1;                     // commit count of a second epoch
 
   task automatic load_case(input string name);
     foreach (case_info[i]) case_info[i] = MISSING;
@@ -152,12 +154,14 @@ module fcg_engine_tb;
     end
     gain_count = int'(case_info[0]);
     commit_count = (case_info[1] == END_MARK) ? -1 : int'(case_info[1]);
+    later_commit = (case_info[5] == END_MARK || case_info[5] == MISSING) ? -1 : int'(case_info[5]);
     processes = int'(case_info[2]);
     if (case_info[3] != 32'd1) fail($sformatf("case %s holds %0d engines, expected 1", name, case_info[3]));
     if (processes < 6 || processes > 8) fail($sformatf("case %s made for P = %0d", name, processes));
     if (gain_count < 1 || gain_count > GOLDEN_WORDS) fail($sformatf("case %s has N = %0d", name, gain_count));
     if (errors > 0) finish_run();
-    $display("case %s: N = %0d, P = %0d, commit count %0d", name, gain_count, processes, commit_count);
+    $display("case %s: N = %0d, P = %0d, commit count %0d, second commit count %0d", name, gain_count, processes,
+             commit_count, later_commit);
   endtask
 
   // STIMULUS CONTROLS
@@ -527,11 +531,13 @@ module fcg_engine_tb;
     fail("configuration list has no end mark");
   endtask
 
-  // Shadow writes of the epoch, ratios last.
-  task automatic apply_cfgb();
+  // Shadow writes of one epoch, ratios last.
+  task automatic apply_cfgb(input int epoch = 0);
     for (int pass = 0; pass < 2; pass++) begin
+      int group = 0;
       for (int i = 0; i + 1 < $size(case_cfgb) && case_cfgb[i] != END_MARK; i += 2) begin
-        if ((case_cfgb[i] < 32'h100 && case_cfgb[i][2:0] == 3'(RATIO)) == (pass == 1))
+        if (case_cfgb[i] == EPOCH_MARK) group++;
+        else if (group == epoch && (case_cfgb[i] < 32'h100 && case_cfgb[i][2:0] == 3'(RATIO)) == (pass == 1))
           cfg_write_ok(case_cfgb[i][9:0], case_cfgb[i+1]);
       end
     end
@@ -704,9 +710,8 @@ module fcg_engine_tb;
     check_counters(0);
   endtask
 
-  task automatic test_stalls();
-    load_case("eng_aligned");
-    power_up();
+  task automatic stalled_case(input string name);
+    load_case(name);
     ready_percent = 85;
     burst_permille = 15;
     burst_longest = 12;
@@ -728,6 +733,17 @@ module fcg_engine_tb;
     end
     quiet_ready();
     check_counters(0);
+  endtask
+
+  task automatic test_stalls();
+    power_up();
+    stalled_case("eng_aligned");
+
+    // Every process at full scale on the flat profile, with the start seeds of the aligned case
+    // inverted. At ratios 9 and 10 the phase stops a few LSB short of 2^48 before each wrap, and at
+    // 655,359 and 983,039 it passes a fraction step by a few thousand LSB, so a phase bit lost in
+    // the accumulator or in an update held by the lane shows in the gains.
+    stalled_case("eng_phase");
   endtask
 
   task automatic test_mixed();
@@ -854,6 +870,40 @@ module fcg_engine_tb;
     cfg_expect(EPOCHS, 32'd4, 32'h0000_FFFF);
     run_until(gain_count);
     check_counters(5);
+
+    // Two epochs with every shadow changed. The first commits before frame 1 is requested, so frame 1
+    // takes its amplitude and seed. The second commits just after the frame 1 requests and less than
+    // one effective sample later, while most of them still wait for the producer, and changes the
+    // ratio of every process.
+    load_case("eng_epoch_frame");
+    if (commit_count < 600 || later_commit < commit_count + 200 || later_commit + 64 > gain_count) begin
+      fail("case eng_epoch_frame has no usable commit counts");
+      finish_run();
+    end
+    apply_cfg(1'b1);
+    start_engine();
+    wait_primed();
+    ready_percent = 90;
+    burst_permille = 10;
+    burst_longest = 6;
+    update_budget = gain_count;
+    run_wanted = 1'b1;
+    wait_issued(commit_count - 300 - pick(200));
+    apply_cfgb(0);
+    if (issued_since_start + processes + 2 > commit_count) fail("first epoch sent too late for its commit count");
+    pulse_epoch(16'(commit_count));
+
+    // The ratio writes take longer than the updates left to the second commit, so the engine waits.
+    update_budget = later_commit - 4 * processes - pick(100);
+    wait_issued(commit_count + processes);
+    cfg_expect(STATUS, 32'h0, 32'h4);
+    apply_cfgb(1);
+    if (issued_since_start + processes + 2 > later_commit) fail("second epoch sent too late for its commit count");
+    pulse_epoch(16'(later_commit));
+    cfg_expect(STATUS, 32'h4, 32'h4);
+    run_until(gain_count);
+    quiet_ready();
+    check_counters(7);
   endtask
 
   task automatic test_restart();
