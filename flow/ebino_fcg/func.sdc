@@ -29,6 +29,11 @@ if {[info exists ::env(SCAN_PORTS_FREE)]} {
 } else {
   # Functional mode: scan shift and test mode are off.
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  # The scan inputs reach only SI pins of scan flops whose SE comes from
+  # scan_en, through buffers and inverters only (scripts/check_scan_inputs.py
+  # on the final netlists), so with scan_en at 0 they reach no register. The
+  # cells' SI checks have no SE condition, so the timer would time them anyway.
+  set_false_path -from [get_ports {scan_in[*]}]
 }
 
 # DERATES
