@@ -785,7 +785,40 @@ module ebino_fcg_tb;
       freeze_and_drain();
       check_updates();
     end
+    trickle_drain();
+    check_updates();
     check_late();
+  endtask
+
+  // TRICKLE DRAIN
+  // Every lane stalls until its engine holds, then the frozen lanes are emptied one pop at a time,
+  // so each skid also waits with a single gain and gain_ready low.
+  task automatic trickle_drain();
+    localparam int POPS = 16;                         // six in the skid, five in the engine, and spare
+    arm();
+    ready_all(READY_LOW);
+    release_freeze();
+    core_cycles(40);
+    raise_freeze();
+    core_cycles(20);
+    for (int lane = 0; lane < LANES; lane++)
+      if (!gain_valid[lane]) fail($sformatf("lane %0d shows no gain after 40 stalled cycles", lane));
+
+    // one pop per lane every 12 cycles
+    for (int pop = 0; pop < POPS; pop++) begin
+      @(posedge core_clk);
+      ready_all(READY_HIGH);
+      @(posedge core_clk);
+      ready_all(READY_LOW);
+      core_cycles(10);
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      if (gain_valid[lane] || slot_count[lane] != 0)
+        fail($sformatf("lane %0d not empty after %0d single pops (valid %0d, %0d slots unanswered)", lane, POPS,
+                       gain_valid[lane], slot_count[lane]));
+    ready_all(READY_HIGH);
+    core_cycles(20);
+    close_window();
   endtask
 
   // FREEZE
@@ -1089,11 +1122,21 @@ module ebino_fcg_tb;
       expect_read(engine_address(engine, 8 * process + RATIO), kept);
       expect_read(engine_address(other, 8 * process + RATIO), kept + 8);
 
+      // A few updates of the held engine, still short of the commit count, keep the epoch pending.
+      ready_mode[lane] = READY_HIGH;
+      run_updates(12);
+      expect_read(REG_STATUS, 32'h1A, 32'h1F);
+      expect_epochs(engine, 1, accepted - 1);
+      pulse_epoch();
+      dropped++;
+      core_cycles(30);
+      expect_read(REG_EPOCHS, accepted);
+      expect_read(REG_EPOCHS_DROPPED, dropped);
+
       // Catch up and commit at the same count, then stall the other lanes for exactly the lag while
       // they show gains, so every engine is back at one count.
       lag = run_slots[engine_lane(map_active, other)] - run_slots[lane];
       if (lag < 32) fatal($sformatf("engine %0d lags by only %0d updates", engine, lag));
-      ready_mode[lane] = READY_HIGH;
       release_freeze();
       core_cycles(20);
       for (int stalled = 0; stalled < LANES; stalled++) if (stalled != lane) ready_mode[stalled] = READY_LOW;
