@@ -59,12 +59,13 @@ TOP_STAGES = \
 	2_1_floorplan:flow/ebino_fcg/config.mk,flow/common/asap7.mk,flow/ebino_fcg/floorplan.tcl,flow/ebino_fcg/pins.tcl,flow/common/scan_swap.tcl \
 	2_2_floorplan_macro:flow/ebino_fcg/macros.tcl \
 	2_4_floorplan_pdn:flow/ebino_fcg/pdn.tcl \
-	3_3_place_gp:flow/common/scan_stitch.tcl \
-	3_4_place_resized:flow/common/place_repair.tcl
+	3_3_place_gp:flow/common/scan_stitch.tcl,flow/ebino_fcg/place_band.tcl \
+	3_4_place_resized:flow/common/place_repair.tcl \
+	3_5_place_dp:flow/common/release_blockages.tcl
 
 .PHONY: platform synth-engine place-engine ci-engine views-engine synth-top place-top \
         check-floorplan-engine check-floorplan-top check-final test-checks pictures clean-engine clean-top \
-        ci ci-function ci-early signoff bump-sources check-flat-timing check-clock-figures model-check check-idle-power check-reset-x check-scan-shift check-slvt
+        ci ci-function ci-early signoff bump-sources check-flat-timing check-clock-figures model-check check-idle-power check-reset-x check-scan-shift check-slvt handoff
 
 # PLATFORM
 platform: $(PLATFORM_STAMP)
@@ -189,6 +190,9 @@ test-checks:
 	  --sdc tests/cases/engine_clock_slew.sdc --out build/checks/clock_figures_slew,over the transition limit,clock_figures)
 	@$(call expect_failure,$(ORFS_ENGINE) run RUN_SCRIPT=$(PROJECT_ROOT)/tests/cases/vt_recover_miss.tcl \
 	  RUN_LOG_NAME_STEM=vt_recover_miss VT_SHARE_TARGET=1,FLW-0961,vt_recover)
+	$(PYTHON) tests/cases/drive_d_from_scan_in.py $(TOP_ECO)/6_final.v build/checks/scan_inputs_d/top_d.v --port 23
+	@$(call expect_failure,$(PYTHON) scripts/check_scan_inputs.py --top build/checks/scan_inputs_d/top_d.v \
+	  --engine $(ENGINE_ECO)/6_final.v,FAIL scan_in.23.: reaches pin D,check_scan_inputs)
 	@echo "test-checks: every check failed on its bad input"
 
 # OWN CHECKS
@@ -226,12 +230,19 @@ check-scan-shift:
 	  --log $(TOP_WORK)/logs/asap7/ebino_fcg/base/3_3_place_gp.log --engine-netlist $(ENGINE_ECO)/6_final.v \
 	  --engine-log $(ENGINE_WORK)/logs/asap7/fcg_engine/base/3_3_place_gp.log --build build/checks/scan_shift_top
 
+# Every scan_in of the final top, through the engines, reaches only SI pins of
+# scan flops whose SE follows scan_en. This backs the false path from scan_in
+# in functional mode.
+.PHONY: check-scan-inputs
+check-scan-inputs:
+	$(PYTHON) scripts/check_scan_inputs.py --top $(TOP_ECO)/6_final.v --engine $(ENGINE_ECO)/6_final.v
+
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each, and the
 # project's own checks. Each step runs whatever the one before gave, and the
 # target fails at the end if any of them failed.
 SIGNOFF_CHECKS = check-final check-slvt check-flat-timing check-clock-figures check-idle-power \
-                 check-reset-x check-scan-shift
+                 check-reset-x check-scan-shift check-scan-inputs
 
 signoff: eco-engine views-engine eco-top
 	$(MAKE) --no-print-directory bump-sources
@@ -310,7 +321,7 @@ $(ENGINE_ECO)/6_final.odb: $(ENGINE_RESULTS)/6_1_fill.odb flow/common/eco.tcl fl
 
 # TOP LAYOUT
 TOP_LAYOUT_STAGES = \
-	4_1_cts:flow/ebino_fcg/config.mk,flow/common/asap7.mk,flow/ebino_fcg/pre_cts.tcl,flow/ebino_fcg/post_cts.tcl,flow/ebino_fcg/leaf_pad.tcl,flow/ebino_fcg/clock_trunk.tcl,flow/common/pre_cts.tcl,flow/common/post_cts.tcl,flow/common/tree_trim.tcl,flow/common/scan_reorder.tcl,flow/common/scan_check.tcl
+	4_1_cts:flow/ebino_fcg/config.mk,flow/common/asap7.mk,flow/ebino_fcg/pre_cts.tcl,flow/ebino_fcg/post_cts.tcl,flow/ebino_fcg/clock_trunk.tcl,flow/common/pre_cts.tcl,flow/common/post_cts.tcl,flow/common/tree_trim.tcl,flow/common/scan_reorder.tcl,flow/common/scan_check.tcl
 
 route-top: place-top
 	@$(RESTART) $(TOP_RESULTS) $(TOP_LAYOUT_STAGES)
@@ -327,3 +338,38 @@ $(TOP_ECO)/6_final.odb: $(TOP_RESULTS)/6_1_fill.odb flow/common/eco.tcl flow/com
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE=$(ECO_ROUTE)
 	$(ORFS_TOP) FLOW_VARIANT=eco do-6_report do-gds
 	$(CHECK_WITHDRAWN) $(TOP_ECO)/6_final.v $(TOP_ECO)/6_final.gds
+
+# HAND-OFF
+# Views of both levels for the chip, from the final databases as they stand.
+# Nothing is rebuilt here, so it follows make signoff. The engine's LEF and
+# Liberty are copies of the views that the top read, and the last step checks
+# them against the top's sign-off record. Logs and scratch files stay beside
+# the views.
+HANDOFF_DIR ?= $(PROJECT_ROOT)/build/handoff
+handoff_run = FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/$(2) RUN_LOG_NAME_STEM=$(3) \
+              LOG_DIR=$(HANDOFF_DIR)/logs/$(1) OBJECTS_DIR=$(HANDOFF_DIR)/logs/$(1) HANDOFF_DIR=$(HANDOFF_DIR)/$(1)
+
+handoff:
+	rm -rf $(HANDOFF_DIR)/fcg_engine $(HANDOFF_DIR)/ebino_fcg $(HANDOFF_DIR)/logs
+	mkdir -p $(HANDOFF_DIR)/fcg_engine $(HANDOFF_DIR)/ebino_fcg
+	cp $(ENGINE_VIEWS)/fcg_engine.lef $(ENGINE_VIEWS)/fcg_engine_slow.lib $(ENGINE_VIEWS)/fcg_engine_typ.lib \
+	  $(ENGINE_VIEWS)/fcg_engine_fast.lib $(HANDOFF_DIR)/fcg_engine
+	cp $(ENGINE_ECO)/6_final.gds $(HANDOFF_DIR)/fcg_engine/fcg_engine.gds
+	$(ORFS_ENGINE) $(call handoff_run,fcg_engine,handoff.tcl,handoff)
+	for mode in func shift; do \
+	  $(ORFS_ENGINE) $(call handoff_run,fcg_engine,handoff_sdc.tcl,handoff_$$mode) CORNERS="slow typ fast" \
+	    HANDOFF_MODE=$$mode HANDOFF_SDC=$(PROJECT_ROOT)/flow/fcg_engine/$$mode.sdc || exit 1; \
+	done
+	cp $(TOP_ECO)/6_final.gds $(HANDOFF_DIR)/ebino_fcg/ebino_fcg.gds
+	for corner in typ fast slow; do \
+	  $(ORFS_TOP) $(call handoff_run,ebino_fcg,abstract.tcl,views_$$corner) CORNERS=$$corner \
+	    VIEW_DIR=$(HANDOFF_DIR)/ebino_fcg VIEW_SOURCE=6_final VIEW_LEF_CORNER=slow || exit 1; \
+	done
+	$(ORFS_TOP) $(call handoff_run,ebino_fcg,handoff.tcl,handoff)
+	for mode in func shift; do \
+	  $(ORFS_TOP) $(call handoff_run,ebino_fcg,handoff_sdc.tcl,handoff_$$mode) CORNERS="slow typ fast" \
+	    HANDOFF_MODE=$$mode HANDOFF_SDC=$(PROJECT_ROOT)/flow/ebino_fcg/$$mode.sdc || exit 1; \
+	done
+	$(CHECK_WITHDRAWN) $(HANDOFF_DIR)/fcg_engine $(HANDOFF_DIR)/ebino_fcg
+	$(PYTHON) scripts/check_handoff.py --dir $(HANDOFF_DIR) --engine-views $(ENGINE_VIEWS) \
+	  --engine-eco $(ENGINE_ECO) --top-eco $(TOP_ECO) --signoff $(PROJECT_ROOT)/$(SIGNOFF_OUT)

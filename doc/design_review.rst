@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before the RTL was written,
 by readers who had taken no part in it. Each finding below was worked as a
 concrete case, and the plan was changed where it failed. A second reading of
-the plan gave the rows marked R2. The last column names the run that covers
+the plan gave the rows marked R2, and a reading of the top's H-tree and
+clock gates, before their first run, the rows marked R3. The last column names the run that covers
 the row. Engine bench runs are written ``engine:NAME`` and top bench runs
 ``top:NAME``, and the model's checks are those of ``model/fcg_model.py check``.
 
@@ -167,3 +168,70 @@ the row. Engine bench runs are written ``engine:NAME`` and top bench runs
      - Start drops ``ctl_run``, and the timebase ignores each engine's
        ``ctl_primed`` until it has seen it low after the start.
      - ``top:restart``, ``engine:restart``
+   * - R3-1
+     - The top's tree keeps toggling when the chip is frozen. The third pass
+       had about 1,800 padding buffers at its leaves, all above any gate, so
+       the top idles at a large share of its full load.
+     - high
+     - No leaf padding. A delay chain at the root of each branch, about ten
+       buffers, and clock gates from the register enables behind it.
+     - ``make check-idle-power`` (chip and top share at SS and TT), the delay
+       cell count in the tree stage's log (run record "Top, fourth pass")
+   * - R3-2
+     - An epoch still pending when ``seq_freeze`` rises, or a stalled lane
+       during a freeze, keeps every engine's root gate open, so the frozen
+       chip idles near its full-load clock power.
+     - medium
+     - Not changed: the engine's RTL is frozen and signed off. A commit needs
+       ``ctl_run``, so the pending flag could leave the enable in a later
+       engine revision.
+     - Open. ``make check-idle-power`` freezes with no epoch pending and with
+       ``gain_ready`` high, so it does not measure these cases.
+   * - R3-3
+     - Port registers in column 0 and column 3 differ over about 550 ps of
+       clock path, so 5% derate on each side alone gives about 55 ps of skew
+       against the 45.5 ps limit.
+     - medium
+     - The branches are matched to one target within half a delay buffer,
+       and the sign-off command's port skew is the figure that decides.
+     - Sign-off ``clocks`` (port skew) and ``make check-clock-figures``
+   * - R3-4
+     - The delay chains are cells only and shrink more from SS to FF than
+       the engine's tree, so a top matched at SS leads the engines at FF and
+       misses hold into the engines' inputs.
+     - medium
+     - Chains of LVT buffers, like the engine's tree, matched at SS. Hold
+       repair covers the lead that remains at FF (about 20 ps at the tree
+       stage).
+     - Sign-off hold at FF and ``make check-flat-timing`` at FF
+   * - R3-5
+     - The plan does not say what the top's port budgets count from.
+     - medium
+     - They count from the mean clock arrival of the top's registers
+       (``at_mean_arrival`` in the SDC), as the engine's do.
+     - Integration notes (clock pin and insertion at each corner)
+   * - R3-6
+     - A clock gate made from a write enable alone would block the
+       synchronous reset of the map shadow and the issue copies.
+     - medium
+     - Synthesis gates only registers whose enable holds their value. A
+       register whose synchronous reset overrides its enable keeps the
+       enable in logic and gets no gate.
+     - ``top:resets`` and the sign-off gate-level simulation
+   * - R3-7
+     - Scan links that cross from one branch to another see hundreds of ps
+       of non-common clock path, and a direct hop misses hold at FF.
+     - low
+     - The flow repairs hold with the scan controls free, so the shift paths
+       get hold buffers.
+     - Sign-off hold in ``shift`` at FF, ``make check-flat-timing``,
+       ``make check-scan-shift``
+   * - R3-8
+     - Trunk stages of about 170 um leave little of the 60 ps clock slew
+       budget at TT.
+     - low
+     - Trunk cells are BUFx16f, the wires double width and spacing. The
+       limit applies at register clock pins, which sit behind the branch
+       trees.
+     - Sign-off ``clocks`` (clock pin slew at TT) and
+       ``make check-clock-figures``

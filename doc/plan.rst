@@ -365,11 +365,16 @@ Crossbar and flow control
 
 Each engine's stream is registered in the band next to the engine (band
 register) and driven along the band. Lane L registers the stream that its
-map entry selects next to its north-edge pins (lane register), appends the
-engine number to the 3-bit process index to form the 6-bit process ID, and
-feeds a skid buffer whose head drives ``gain_data``, ``gain_pid`` and
-``gain_valid`` of the lane. The map is a permutation written over APB and
-applied at start.
+map entry selects in the band below its north-edge pins (lane
+register), appends the engine number to the 3-bit process index to form the 6-bit process ID, and
+feeds a skid buffer. The map is a permutation written over APB and applied
+at start.
+
+The skid buffer is circular. A push writes the entry at the write pointer,
+and no entry moves after that. The entry at the read pointer drives
+``gain_data`` and ``gain_pid``, and ``gain_valid`` is a register set while
+the buffer holds a gain. ``gain_ready`` reaches the read pointer, the
+occupancy, the output select and the stall register, but no entry.
 
 A lane is stalled in a cycle in which its ``gain_valid`` is high and its
 ``gain_ready`` is low. The stall is registered beside the lane, passed back
@@ -416,22 +421,64 @@ frozen in flight. The gate's test enable is ``scan_en``. The interface
 registers for ``ctl_*``, ``cfg_*`` and ``out_ready`` sit on a short ungated
 branch.
 
-At the top, the engines' clock pins hang from a buffered trunk that runs from
-the west pin along the band's centre line and splits in halves down to one
-tap per engine column, so that every pin sees the same stages and wire. The
-top's own registers take the builder's tree, with short buffer chains ahead
-of its early leaves so that all leaves arrive together, and buffers at the
-early branch's root match the two: the top's registers see the clock when
-the engines' registers do (the engine's insertion delay is the mean of its
-views' shortest and longest clock paths). The top's registers have no clock
-gates, because the builder balanced gated branches that spread over the whole
-die only to about 250 ps.
+At the top, one H-tree carries ``core_clk`` from the west pin to a tap
+above each engine column, and every clock sink of the top hangs from those
+taps. The trunk runs along the band's centre line on M6 with a double-width,
+double-spacing rule, because M7 runs north-south in ASAP7 and the band is
+the only gap in the engines' M1 to M6. From a root buffer at the pin, two
+stages reach the band's centre, one stage reaches the centre of each half
+and one stage each column tap, so every tap sees the same five stages and
+about 570 um of wire.
+
+Each column tap drives the column's branches:
+
+* The engine branch, one buffer that drives the clock pins of the column's
+  two engines, 16 um north and south of the trunk.
+* Two band branches over the band segment of that column (the column's
+  width by the band's height), one for the clock gates and one for the
+  ungated registers. Each has a root buffer above the tap, with a short
+  chain of delay buffers ahead of it, and the builder's tree below it.
+* Column 0's tap also drives the two branches of the west strip.
+
+The delay chains match the top's registers to the engines' registers: the
+target is the engines' mean register arrival (the pin arrival plus the
+engine's insertion delay, the mean of its views' shortest and longest clock
+paths), and the chains are sized after the tree is built, a few cells per
+branch. No leaf gets a chain of its own.
+
+=========================================  ==================  ==================
+figure at SS                               estimate            third pass
+=========================================  ==================  ==================
+trunk, pin to column tap                   about 245 ps        about 425 ps
+engine pin                                 about 270 ps        409 to 431 ps
+engine registers (plus the engine's 368)   about 640 ps        about 800 ps
+top registers                              matched to engines  806 ps mean
+delay and padding cells of the top's tree  about 60            about 1,800
+=========================================  ==================  ==================
+
+The trunk figure is the placement estimate with M6 wires. The repeated wire
+has a floor of about 45 ps per 160 um stage at SS (half cell, half wire), so
+the far columns cannot be reached much sooner from the west pin, and the
+engine's own insertion delay sets the rest. An insertion of 550 ps would
+need the engine's tree about 90 ps shorter.
+
+The top's registers take clock gates wherever they hold their value while
+the chip is frozen: the lane skid entries, the band data registers, the
+shadow and config registers and the timebase counters. Synthesis maps each
+enable shared by eight registers or more onto an ICG whose test enable is
+``scan_en``, as in the engine. All of the top's ``core_clk`` registers sit in
+the band and the west strip. Placement blockages cover the north strip and
+the channels outside the band, so the lane registers and skid buffers stay
+in the band beside the taps, and the lane outputs leave the band as M7 wires
+over the north engines.
 
 Resets. Both resets are synchronous inside the design, because no ASAP7 scan
 flop has an asynchronous reset. ``core_rst_n`` and ``presetn`` are asynchronous
 inputs and each passes a two-flop reset synchronizer. The core reset reaches the
-engines as ``rst_n`` through two more registers. Lanes show ``gain_valid`` low
-while the core is in reset.
+engines as ``rst_n``, and the top's core logic, through two more registers.
+The second of these is copied once for each lane and once for the band
+registers of each engine, so that each copy can be placed beside the flops
+it clears. Lanes show ``gain_valid`` low while the core is in reset.
 
 * A core reset alone clears the top's core logic and every engine. The map,
   shadows and active settings return to their reset values, the spectral tables
@@ -604,3 +651,11 @@ keeps the register names for the sign-off command's RTL match, moved it from
 147.96 um to 146.34 um of core, and the top's outline follows from it. Any
 later RTL change needs a reason from a report, a review finding or a failing
 test, named in its commit.
+
+One change came after the freeze, at the top only (commit 6048d50). The
+sign-off setup report of the third routed top named ``gain_ready`` into the
+shifting skid entries (247 of 283 misses) and the single ``core_reset`` flop
+into the lanes (14). The skid became the circular buffer described above,
+each lane and each engine's band registers take their own reset copy, and
+the band data registers load only with ``out_valid`` so that they can be
+gated. The ports behave as before, cycle for cycle.

@@ -32,9 +32,7 @@ report_eco_timing "after the swap"
 # last flop and its output port, and sign-off wants one on every port. The
 # hold repair gets a small margin, because a block's hold reads a few ps
 # worse in flat timing. Cells already placed are locked, so that only the new
-# buffers move, and only their nets are routed again. This part runs only with
-# ECO_ROUTE = 1: on the engine its detailed route started from about 600
-# violations on M1 and M2 and had not converged after two iterations.
+# buffers move. This part runs only with ECO_ROUTE = 1.
 if {$::env(ECO_ROUTE)} {
   set block [ord::get_db_block]
   set port_buffer [get_lib_cells -quiet */BUFx4_ASAP7_75t_L]
@@ -44,7 +42,6 @@ if {$::env(ECO_ROUTE)} {
       lappend placed $inst
     }
   }
-  remove_fillers
   proc eco_net_pins {net} {
     set pins [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
     lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
@@ -54,6 +51,11 @@ if {$::env(ECO_ROUTE)} {
   foreach net [$block getNets] {
     dict set old_nets [$net getName] [eco_net_pins $net]
   }
+
+  # The incremental global route starts from the routed state, ahead of the
+  # edits, so that it routes only the nets they change.
+  remove_fillers
+  global_route -start_incremental
 
   set added 0
   foreach bterm [$block getBTerms] {
@@ -78,6 +80,7 @@ if {$::env(ECO_ROUTE)} {
   report_eco_timing "after hold repair"
 
   # ROUTING OF THE CHANGED NETS
+  # A changed net loses its old wire, so that the router takes it afresh.
   set changed 0
   foreach net [$block getNets] {
     set name [$net getName]
@@ -88,11 +91,8 @@ if {$::env(ECO_ROUTE)} {
     incr changed
   }
   puts "eco: $changed nets to route again"
-  if {$changed} {
-    global_route -start_incremental
-    global_route -end_incremental
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement

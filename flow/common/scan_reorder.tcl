@@ -167,6 +167,33 @@ proc reorder_serpentine {items band {first_row 0}} {
   return $ordered
 }
 
+proc reorder_chain_flops {block ports} {
+  set found {}
+  foreach pair $ports {
+    set net [[$block findBTerm [lindex $pair 0]] getNet]
+    while {$net ne "NULL" && [llength $found] < [llength [$block getInsts]]} {
+      set next "NULL"
+      set nets [list $net]
+      while {[llength $nets] && $next eq "NULL"} {
+        set nets [lassign $nets current]
+        foreach iterm [$current getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set inst [$iterm getInst]
+          if {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend found $inst
+            set next [[$inst findITerm QN] getNet]
+            break
+          } elseif {[reorder_is_buffer $inst] && [[$inst findITerm Y] getNet] ne "NULL"} {
+            lappend nets [[$inst findITerm Y] getNet]
+          }
+        }
+      }
+      set net $next
+    }
+  }
+  return $found
+}
+
 proc reorder_distance {first second} {
   lassign [$first getLocation] x1 y1
   lassign [$second getLocation] x2 y2
@@ -185,10 +212,11 @@ foreach chain $::env(SCAN_CHAINS) {
 
 dict for {clock ports} $chains_of {
   # LEAF GROUPS
+  # The flops are those that the stitched chains of this clock pass through,
+  # walked from their scan inputs, so that no flop of a chain is missed where
+  # the timer does not reach its clock.
   set groups {}
-  foreach cell [all_registers -clock $clock -edge_triggered -cells] {
-    set inst [sta::sta_to_db_inst $cell]
-    if {[$inst findITerm SI] eq "NULL"} continue
+  foreach inst [reorder_chain_flops $block $ports] {
     set leaf [reorder_leaf $inst]
     dict lappend groups [expr {$leaf eq "" ? "none" : [$leaf getName]}] $inst
   }
@@ -266,28 +294,63 @@ dict for {clock ports} $chains_of {
   set total [llength $flops]
   set links 0
   set crossings 0
+  set chain_members {}
   for {set chain 0} {$chain < $count} {incr chain} {
-    lassign [lindex $ports $chain] scan_in scan_out
-    set members [lrange $flops [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
-    if {$fold} {
-      # Folded chains: each runs out along every other flop of its strand of
-      # the leaf order and comes back along the rest, so that both of its ends
-      # stay near the first leaves, next to the scan pins.
-      set length [llength $members]
-      set strands [expr {2 * $count}]
+    lappend chain_members [lrange $flops [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+  }
+  if {$fold} {
+    # Folded chains: each runs out along every other flop of its strand of
+    # the leaf order and comes back along the rest, so that both of its ends
+    # stay near the first leaves, next to the scan pins. Where the strands
+    # give a chain one flop more than it was stitched with, the flop at the
+    # turn moves to a chain that is one short, so the lengths stay.
+    set strands [expr {2 * $count}]
+    set folded {}
+    for {set chain 0} {$chain < $count} {incr chain} {
       set outward {}
       set inward {}
       for {set index [expr {2 * $chain}]} {$index < $total} {incr index $strands} {
-        lappend outward [lindex $flops $index]
+        lappend outward $index
         if {$index + 1 < $total} {
-          lappend inward [lindex $flops [expr {$index + 1}]]
+          lappend inward [expr {$index + 1}]
         }
       }
-      set members [concat $outward [lreverse $inward]]
-      if {[llength $members] != $length} {
-        utl::error FLW 934 "scan reorder: folded chain on $scan_in has [llength $members] flops, $length stitched"
-      }
+      lappend folded [list $outward $inward]
     }
+    for {set chain 0} {$chain < $count} {incr chain} {
+      lassign [lindex $folded $chain] outward inward
+      set excess [expr {[llength $outward] + [llength $inward] - [llength [lindex $chain_members $chain]]}]
+      for {set other 0} {$other < $count && $excess > 0} {incr other} {
+        lassign [lindex $folded $other] other_out other_in
+        set short [expr {[llength [lindex $chain_members $other]] - [llength $other_out] - [llength $other_in]}]
+        while {$short > 0 && $excess > 0} {
+          if {[llength $inward] && [lindex $inward end] > [lindex $outward end]} {
+            set turn [lindex $inward end]
+            set inward [lrange $inward 0 end-1]
+          } else {
+            set turn [lindex $outward end]
+            set outward [lrange $outward 0 end-1]
+          }
+          lappend other_out $turn
+          incr short -1
+          incr excess -1
+        }
+        lset folded $other [list $other_out $other_in]
+      }
+      lset folded $chain [list $outward $inward]
+    }
+    for {set chain 0} {$chain < $count} {incr chain} {
+      lassign [lindex $folded $chain] outward inward
+      set members [lmap index [concat $outward [lreverse $inward]] {lindex $flops $index}]
+      if {[llength $members] != [llength [lindex $chain_members $chain]]} {
+        utl::error FLW 934 "scan reorder: folded chain on [lindex $ports $chain 0] has [llength $members] flops, [llength [lindex $chain_members $chain]] stitched"
+      }
+      lset chain_members $chain $members
+    }
+  }
+  for {set chain 0} {$chain < $count} {incr chain} {
+    lassign [lindex $ports $chain] scan_in scan_out
+    set members [lindex $chain_members $chain]
 
     set out_box [[$block findBTerm $scan_out] getBBox]
     lassign [[lindex $members 0] getLocation] x0 y0

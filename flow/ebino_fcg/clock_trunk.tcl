@@ -1,20 +1,22 @@
-# ENGINE CLOCK TRUNK
-# The engines' clock pins face the band in four columns, a north and a south
-# pin in each. A buffered binary tree runs from the west clock pin along the
-# band's centre line: repeaters at most 100 um apart, a node at the centre of
-# each half, and one tap buffer per column that drives its two pins. The
-# branches of each level have equal length, so the pins arrive together.
+# CLOCK H-TREE
+# The trunk runs from the west clock pin along the band's centre line: two
+# stages to the band's centre, one to the centre of each half, one to each
+# column tap. Every tap thus sees the same stages and wire. A tap drives its
+# column's engine branch buffer and the root buffers of its band branches.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set ::trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set clock_net [[$block findBTerm core_clk] getNet]
+set ::trunk_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_CELL)]
+set engine_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set ::trunk_count 0
+set ::trunk_nets {}
 
-proc trunk_buffer {master x y input_net} {
+proc trunk_buffer {master x y input_net {name {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set name clk_trunk_[incr ::trunk_count]
+  if {$name eq ""} {
+    set name clk_trunk_[incr ::trunk_count]
+  }
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
@@ -25,126 +27,426 @@ proc trunk_buffer {master x y input_net} {
   return $output_net
 }
 
-# Repeaters from x_from to x_to on the centre line, then a node buffer at x_to.
-proc trunk_run {x_from x_to y net} {
-  set steps [expr {max(1, int(ceil(abs($x_to - $x_from) / 100.0)))}]
+# Stages at most 170 um apart from x_from to x_to.
+proc trunk_run {x_from x_to net} {
+  set steps [expr {max(1, int(ceil(abs($x_to - $x_from) / 170.0)))}]
   for {set step 1} {$step <= $steps} {incr step} {
     set x [expr {$x_from + ($x_to - $x_from) * $step / $steps}]
-    set net [trunk_buffer $::trunk_master $x $y $net]
+    set net [trunk_buffer $::trunk_master $x $::band_y $net]
+    lappend ::trunk_nets $net
   }
   return $net
 }
 
-proc trunk_branch {columns x y net} {
-  if {[llength $columns] == 1} {
-    lassign [lindex $columns 0] column_x iterms
-    set net [trunk_run $x $column_x $y $net]
-    foreach iterm $iterms {
-      $iterm connect $net
-    }
-    return
-  }
-  set half [expr {[llength $columns] / 2}]
-  foreach part [list [lrange $columns 0 [expr {$half - 1}]] [lrange $columns $half end]] {
-    set centre [expr {([lindex $part 0 0] + [lindex $part end 0]) / 2.0}]
-    trunk_branch $part $centre $y [trunk_run $x $centre $y $net]
-  }
+# Root buffers leave the port's net and hang from their column's tap.
+foreach root [dict values $::branch_roots] {
+  [[$block findInst $root] findITerm A] disconnect
 }
 
-# COLUMNS
-set columns {}
-set y_sum 0.0
-foreach entry $::engine_clock_pins {
-  lassign $entry inst_name pin_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  set box [$iterm getBBox]
-  set x [expr {round([$box xCenter] / double($dbu))}]
-  set y_sum [expr {$y_sum + [$box yCenter] / double($dbu)}]
-  dict lappend columns $x $iterm
-}
-set band_y [expr {$y_sum / [llength $::engine_clock_pins]}]
-set column_list {}
-foreach x [lsort -integer [dict keys $columns]] {
-  lappend column_list [list [expr {double($x)}] [dict get $columns $x]]
-}
-if {[llength $column_list] != 4} {
-  utl::error FLW 971 "engine trunk: [llength $column_list] columns of engine clock pins, 4 expected"
-}
-
-# TRUNK
 set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set root_x [expr {[$port_box xMax] / double($dbu) + 2.0}]
-set root_net [trunk_buffer $::trunk_master $root_x $band_y $clock_net]
-set root [[$root_net getFirstOutput] getInst]
-set centre [expr {([lindex $column_list 0 0] + [lindex $column_list end 0]) / 2.0}]
-trunk_branch $column_list $centre $band_y [trunk_run $root_x $centre $band_y $root_net]
-puts "engine trunk: $::trunk_count buffers from x = [format %.1f $root_x] um along y = [format %.1f $band_y] um"
+set root_net [trunk_buffer $::trunk_master $root_x $::band_y $clock_net]
+lappend ::trunk_nets $root_net
+lassign $::column_x x0 x1 x2 x3
+set centre [trunk_run $root_x [expr {($x0 + $x3) / 2.0}] $root_net]
+set ::column_taps {}
+foreach pair [list [list $x0 $x1] [list $x2 $x3]] {
+  set middle [expr {([lindex $pair 0] + [lindex $pair 1]) / 2.0}]
+  set half [trunk_run [expr {($x0 + $x3) / 2.0}] $middle $centre]
+  foreach x $pair {
+    lappend ::column_taps [trunk_run $middle $x $half]
+  }
+  if {$x0 in $pair} {
+    set west_tap [trunk_run $middle $x0 $half]
+  }
+}
 
-# INSERTION DELAY MATCH
-# The engine's own insertion delay is the mean of its views' shortest and
-# longest clock tree paths. The top's registers must see the clock when the
-# engines' registers do, so the branch that comes early at the slow corner
-# gets buffers at its root until the two agree within half a buffer.
-proc trunk_engine_insertion {lib_file} {
+# ENGINE BRANCHES
+set ::engine_branch_roots {}
+for {set column 0} {$column < 4} {incr column} {
+  set x [lindex $::column_x $column]
+  set tap [lindex $::column_taps $column]
+  set name clk_engines${column}_root
+  set net [trunk_buffer $engine_master $x [expr {$::band_y + 2.16}] $tap $name]
+  dict set ::engine_branch_roots $column $name
+  foreach entry $::engine_clock_pins {
+    set iterm [[$block findInst [lindex $entry 0]] findITerm [lindex $entry 1]]
+    if {abs([[$iterm getBBox] xCenter] / double($dbu) - $x) < 2.0} {
+      $iterm connect $net
+    }
+  }
+}
+
+# BAND AND WEST BRANCHES
+# The west strip's branches take a tap of their own beside column 0's, so
+# that column 0's engines see the same load as the others.
+dict for {branch root} $::branch_roots {
+  set tap [expr {[string match west* $branch] ? $west_tap : [lindex $::column_taps [string index $branch 4]]}]
+  [[$block findInst $root] findITerm A] connect $tap
+}
+
+# The trunk keeps double width and spacing on every layer it takes.
+create_ndr -name clock_trunk -width 2* -spacing 2*
+foreach net $::trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts "clock trunk: $::trunk_count trunk buffers from x = [format %.1f $root_x] um along y = [format %.1f $::band_y] um"
+puts "clock trunk: column taps at [join $::column_x {, }] um"
+
+# BRANCH DELAY
+# The target is the latest branch's mean register arrival at the slow
+# corner, normally the engines': their pin arrival plus the engine's own
+# insertion delay, the mean of its views' shortest and longest clock tree
+# paths. Every other branch gets a chain of delay buffers ahead of its root
+# buffer, sized round by round from the delay that one buffer added.
+proc engine_insertion {lib_file} {
   set text [read [set channel [open $lib_file]]]
   close $channel
   foreach kind {min max} {
     if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) \{\\s*values\\(\"(\[-0-9.\]+)\"\\)" \
             $text -> value($kind)]} {
-      utl::error FLW 972 "engine trunk: no ${kind}_clock_tree_path in $lib_file"
+      utl::error FLW 972 "clock trunk: no ${kind}_clock_tree_path in $lib_file"
     }
   }
   return [expr {($value(min) + $value(max)) / 2.0}]
 }
+set ::engine_insertion(slow) [engine_insertion $::env(SLOW_BLOCK_LIBS)]
+set ::engine_insertion(fast) [engine_insertion $::env(FAST_BLOCK_LIBS)]
 
-proc trunk_offset {corner} {
-  # Arrivals are read from the timing graph, which a slack query brings up to date.
-  sta::worst_slack_cmd max
-  set engine 0.0
-  foreach entry $::engine_clock_pins {
-    set pin [sta::find_pin [join $entry /]]
-    set engine [expr {$engine + [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk $corner]}]
+# Registers below a root buffer, through buffers, inverters and gates.
+proc branch_registers {root_name} {
+  set block [ord::get_db_block]
+  set found {}
+  set root [$block findInst $root_name]
+  set output [expr {[string match ICG* [[$root getMaster] getName]] ? "GCLK" : "Y"}]
+  set nets [list [[$root findITerm $output] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {![[$inst getMaster] isBlock]} {
+        lappend found [$inst getName]
+      }
+    }
   }
-  set engine [expr {$engine / [llength $::engine_clock_pins] * 1e12 + $::engine_insertion($corner)}]
-  set registers 0.0
-  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
-  dict for {pin times} $latencies {
-    set registers [expr {$registers + [dict get $times $corner]}]
-  }
-  set registers [expr {$registers / [dict size $latencies] * 1e12}]
-  return [expr {$engine - $registers}]
+  return $found
 }
 
-set ::engine_insertion(slow) [trunk_engine_insertion $::env(SLOW_BLOCK_LIBS)]
-set ::engine_insertion(fast) [trunk_engine_insertion $::env(FAST_BLOCK_LIBS)]
+proc arrival_ps {pin corner} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {[dict get $times core_clk $corner] * 1e12}]
+}
+
+# Mean register arrival of every branch, engines included, by corner.
+proc branch_means {} {
+  sta::worst_slack_cmd max
+  set registers {}
+  dict for {pin times} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    dict set registers [[sta::sta_to_db_inst [$pin instance]] getName] $times
+  }
+  set means {}
+  dict for {branch root} $::branch_roots {
+    # The builder's dummy loads are no registers.
+    set names [lmap name [branch_registers $root] {expr {[dict exists $registers $name] ? $name : [continue]}}]
+    foreach corner {slow fast} {
+      set sum 0.0
+      foreach name $names {
+        set sum [expr {$sum + [dict get $registers $name $corner] * 1e12}]
+      }
+      dict set means $branch $corner [expr {$sum / max(1, [llength $names])}]
+    }
+  }
+  dict for {column root} $::engine_branch_roots {
+    foreach corner {slow fast} {
+      set sum 0.0
+      set pins 0
+      foreach iterm [[[[[ord::get_db_block] findInst $root] findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+          set sum [expr {$sum + [arrival_ps $pin $corner] + $::engine_insertion($corner)}]
+          incr pins
+        }
+      }
+      dict set means engines$column $corner [expr {$sum / $pins}]
+    }
+  }
+  return $means
+}
+
+proc branch_root {branch} {
+  if {[string match engines* $branch]} {
+    return [dict get $::engine_branch_roots [string index $branch 7]]
+  }
+  return [dict get $::branch_roots $branch]
+}
+
+# Adds count buffers ahead of a branch's root, or takes them out again.
+proc branch_delay {branch count} {
+  set block [ord::get_db_block]
+  set root [$block findInst [branch_root $branch]]
+  set input [$root findITerm A]
+  while {$count < 0 && [dict exists $::delay_chains $branch] && [llength [dict get $::delay_chains $branch]]} {
+    set chain [dict get $::delay_chains $branch]
+    set cell [$block findInst [lindex $chain end]]
+    set upstream [[$cell findITerm A] getNet]
+    set cell_net [[$cell findITerm Y] getNet]
+    $input disconnect
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $cell_net
+    $input connect $upstream
+    dict set ::delay_chains $branch [lrange $chain 0 end-1]
+    incr count
+  }
+  lassign [$root getLocation] x y
+  for {} {$count > 0} {incr count -1} {
+    set net [$input getNet]
+    set name clk_delay_[incr ::delay_count]
+    set cell [odb::dbInst_create $block $::delay_master $name]
+    set index [expr {[dict exists $::delay_chains $branch] ? [llength [dict get $::delay_chains $branch]] : 0}]
+    $cell setLocation [expr {$x - ($index + 1) * 432}] $y
+    $cell setPlacementStatus PLACED
+    set cell_net [odb::dbNet_create $block ${name}_clk]
+    $cell_net setSigType CLOCK
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $cell_net
+    $input disconnect
+    $input connect $cell_net
+    dict lappend ::delay_chains $branch $name
+  }
+}
+
+set ::delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
+set ::delay_count 0
+set ::delay_chains {}
 set_propagated_clock [all_clocks]
 source /opt/signoff/sdc.tcl
 estimate_parasitics -placement
 
-set step 15.0
-for {set round 0} {$round < 40} {incr round} {
-  set offset [trunk_offset slow]
-  puts [format "engine trunk: engines' registers %+.1f ps from the top's at slow, %+.1f ps at fast" \
-    $offset [trunk_offset fast]]
-  if {abs($offset) <= $step / 2.0} break
-  if {$offset > 0} {
-    # Engines late: delay the top's tree.
-    set loads [lmap iterm [$clock_net getITerms] {expr {[$iterm getInst] eq $root ? [continue] : $iterm}}]
-    set delayed [trunk_buffer $delay_master [expr {$root_x + 1.0}] [expr {$band_y + 2.0}] $clock_net]
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $delayed
+set step 20.0
+for {set round 1} {$round <= 5} {incr round} {
+  set means [branch_means]
+  set target [tcl::mathfunc::max {*}[lmap branch [dict keys $means] {dict get $means $branch slow}]]
+  if {$round == 1} {
+    set target_first $target
+  }
+  set target $target_first
+  set misses {}
+  dict for {branch times} $means {
+    set miss [expr {$target - [dict get $times slow]}]
+    lappend misses [format "%s %+.1f" $branch [expr {-$miss}]]
+    set chain_change($branch) [expr {int(round($miss / $step))}]
+  }
+  puts [format "clock trunk: round %d, target %.1f ps at slow, branches against it: %s" $round $target [join $misses {, }]]
+  if {[tcl::mathop::+ {*}[lmap branch [dict keys $means] {expr {abs($chain_change($branch))}}]] == 0} break
+  set before $means
+  dict for {branch times} $means {
+    branch_delay $branch $chain_change($branch)
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  # The next round's step is the mean delay that one buffer added.
+  set gains {}
+  set after [branch_means]
+  dict for {branch times} $before {
+    if {$chain_change($branch) > 0} {
+      lappend gains [expr {([dict get $after $branch slow] - [dict get $times slow]) / $chain_change($branch)}]
+    }
+  }
+  if {[llength $gains]} {
+    set step [expr {max(5.0, [tcl::mathop::+ {*}$gains] / [llength $gains])}]
+  }
+}
+
+set means [branch_means]
+set total [tcl::mathop::+ 0 {*}[lmap chain [dict values $::delay_chains] {llength $chain}]]
+foreach corner {slow fast} {
+  puts "clock trunk: $corner branch means [join [lmap branch [lsort [dict keys $means]] {format {%s %.1f} $branch [dict get $means $branch $corner]}] {, }] ps"
+}
+puts "clock trunk: $total delay buffers in [dict size $::delay_chains] chains, [format %.1f $step] ps each at slow"
+
+# GATE DELAY
+# Inside a gated branch the clock gates sit at different distances from the
+# root and drive trees of different depth, so their registers spread over
+# up to 200 ps. Each gate whose registers come early gets delay buffers
+# ahead of its clock pin. A gate that comes late is fed instead from an
+# earlier point of its branch's delay chain through a feed buffer beside the
+# chain, one chain buffer earlier for each step it is late.
+proc register_means {names registers} {
+  set means {}
+  foreach corner {slow fast} {
+    set sum 0.0
+    set count 0
+    foreach name $names {
+      if {[dict exists $registers $name]} {
+        set sum [expr {$sum + [dict get $registers $name $corner] * 1e12}]
+        incr count
+      }
+    }
+    dict set means $corner [expr {$count ? $sum / $count : 0.0}]
+  }
+  return $means
+}
+
+proc gate_means {} {
+  sta::worst_slack_cmd max
+  set registers {}
+  dict for {pin times} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    dict set registers [[sta::sta_to_db_inst [$pin instance]] getName] $times
+  }
+  set means {}
+  dict for {gate branch} $::gate_branches {
+    dict set means $gate [register_means [branch_registers $gate] $registers]
+  }
+  return $means
+}
+
+# The gated branch of every clock gate, found from the gate's clock pin up.
+set ::gate_branches {}
+set root_branch {}
+dict for {branch root} $::branch_roots {
+  dict set root_branch $root $branch
+}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  for {set level 0} {$level < 20 && $net ne "NULL"} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set name [[$driver getInst] getName]
+    if {[dict exists $root_branch $name]} {
+      dict set ::gate_branches [$inst getName] [dict get $root_branch $name]
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+proc gate_delay {gate count} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $gate]
+  set clock_pin [$inst findITerm CLK]
+  lassign [$inst getLocation] x y
+  for {} {$count > 0} {incr count -1} {
+    set net [$clock_pin getNet]
+    set name clk_delay_[incr ::delay_count]
+    set cell [odb::dbInst_create $block $::delay_master $name]
+    $cell setLocation [expr {$x - $count * 432}] $y
+    $cell setPlacementStatus PLACED
+    set cell_net [odb::dbNet_create $block ${name}_clk]
+    $cell_net setSigType CLOCK
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $cell_net
+    $clock_pin disconnect
+    $clock_pin connect $cell_net
+    dict lappend ::gate_chains $gate $name
+  }
+}
+
+# Feeds a gate from the net at the given place in its branch's chain, where
+# 0 is the tap and the chain's length is the root's input.
+proc gate_feed {gate place} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $gate]
+  set branch [dict get $::gate_branches $gate]
+  set chain [expr {[dict exists $::delay_chains $branch] ? [dict get $::delay_chains $branch] : {}}]
+  set root [$block findInst [dict get $::branch_roots $branch]]
+  set place [expr {max(0, min($place, [llength $chain]))}]
+  if {$place == 0} {
+    set source [[[$block findInst [lindex $chain 0]] findITerm A] getNet]
+    if {![llength $chain]} {
+      set source [[$root findITerm A] getNet]
     }
   } else {
-    # Top late: delay the engines' trunk.
-    set root_input [$root findITerm A]
-    set delayed [trunk_buffer $delay_master [expr {$root_x + 1.0}] [expr {$band_y - 2.0}] [$root_input getNet]]
-    $root_input disconnect
-    $root_input connect $delayed
+    set source [[[$block findInst [lindex $chain [expr {$place - 1}]]] findITerm Y] getNet]
   }
+  set clock_pin [$inst findITerm CLK]
+  if {[dict exists $::gate_feeds $gate]} {
+    set feed [$block findInst [lindex [dict get $::gate_feeds $gate] 0]]
+    [$feed findITerm A] disconnect
+    [$feed findITerm A] connect $source
+  } else {
+    set name clk_feed_[incr ::delay_count]
+    set feed [odb::dbInst_create $block $::feed_master $name]
+    lassign [$root getLocation] x y
+    $feed setLocation [expr {$x + 864}] [expr {$y + 540}]
+    $feed setPlacementStatus PLACED
+    set feed_net [odb::dbNet_create $block ${name}_clk]
+    $feed_net setSigType CLOCK
+    [$feed findITerm A] connect $source
+    [$feed findITerm Y] connect $feed_net
+    set old_net [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $feed_net
+    # The builder's buffers that only fed this gate go with it.
+    while {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1} {
+      set driver [[$old_net getFirstOutput] getInst]
+      if {![string match BUF* [[$driver getMaster] getName]]} break
+      set upstream [[$driver findITerm A] getNet]
+      [$driver findITerm A] disconnect
+      [$driver findITerm Y] disconnect
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old_net
+      set old_net $upstream
+    }
+  }
+  dict set ::gate_feeds $gate [list [$feed getName] $place]
+}
+
+set ::feed_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set ::gate_chains {}
+set ::gate_feeds {}
+for {set round 1} {$round <= 4} {incr round} {
+  set means [gate_means]
+  set changed 0
+  set early 0
+  set late 0
+  dict for {gate times} $means {
+    set miss [expr {$target - [dict get $times slow]}]
+    set steps [expr {int(round($miss / $step))}]
+    if {$steps > 0} {
+      incr early
+      if {[dict exists $::gate_feeds $gate]} {
+        lassign [dict get $::gate_feeds $gate] feed place
+        gate_feed $gate [expr {$place + $steps}]
+      } else {
+        gate_delay $gate $steps
+      }
+      incr changed
+    } elseif {$steps < 0} {
+      incr late
+      set branch [dict get $::gate_branches $gate]
+      set length [expr {[dict exists $::delay_chains $branch] ? [llength [dict get $::delay_chains $branch]] : 0}]
+      if {[dict exists $::gate_feeds $gate]} {
+        lassign [dict get $::gate_feeds $gate] feed place
+      } else {
+        set place [expr {$length + 2}]
+      }
+      set place [expr {$place + $steps}]
+      if {$place >= 0 && $place <= $length} {
+        gate_feed $gate $place
+        incr changed
+      }
+    }
+  }
+  puts [format "clock trunk: gate round %d, %d gates early and %d late by more than half a step, %d changed" \
+    $round $early $late $changed]
+  if {!$changed} break
+  detailed_placement
   estimate_parasitics -placement
-  set step [expr {max(5.0, abs($offset - [trunk_offset slow]))}]
 }
-if {abs([trunk_offset slow]) > $step} {
-  utl::error FLW 973 "engine trunk: insertion delays not matched after $round rounds"
+
+set spread {}
+dict for {gate times} [gate_means] {
+  lappend spread [expr {[dict get $times slow] - $target}]
 }
+set spread [lsort -real $spread]
+puts [format "clock trunk: %d gates from %+.1f to %+.1f ps of the target at slow, %d gate delay buffers, %d feeds" \
+  [llength $spread] [lindex $spread 0] [lindex $spread end] \
+  [tcl::mathop::+ 0 {*}[lmap chain [dict values $::gate_chains] {llength $chain}]] [dict size $::gate_feeds]]

@@ -1,11 +1,6 @@
 export DESIGN_NAME = ebino_fcg
 export DESIGN_NICKNAME = ebino_fcg
 
-# The top's registers take no clock gates. Its gated branches spread over the
-# whole die, and the tree builder balanced them only to about 250 ps, while
-# the top holds about 5% of the chip's flops.
-export CLOCK_GATES = 0
-
 include $(PROJECT_ROOT)/flow/common/asap7.mk
 
 # SOURCES
@@ -50,8 +45,12 @@ export MAX_ROUTING_LAYER = M7
 # tile over an engine as overflowed and inflates the top's cells for nothing.
 export PLACE_DENSITY ?= 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/ebino_fcg/place_band.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/place_repair.tcl
+# The blockages over the north strip and the channels' ends steer only the
+# global placer. Port and repair buffers still go there, so they are released
+# ahead of legalization.
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/release_blockages.tcl
 export SCAN_CHAINS = core_clk:scan_in[32]:scan_out[32] core_clk:scan_in[33]:scan_out[33] \
                      pclk:scan_in[34]:scan_out[34]
 # The scan pins stand at the south-west corner, and a chain that ends across
@@ -65,7 +64,10 @@ export SLEW_MARGIN = 25
 export CAP_MARGIN = 20
 
 # CLOCK TREE
-# The engines' clock pins get their own trunk, matched to the top's tree.
+# One H-tree feeds the engines and the top's branches from a tap per column.
+# Each branch's delay chain matches its registers to the engines'.
+export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L
+export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/ebino_fcg/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/ebino_fcg/post_cts.tcl
 

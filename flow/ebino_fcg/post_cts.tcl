@@ -1,3 +1,2 @@
-source [file join $::env(PROJECT_ROOT) flow ebino_fcg leaf_pad.tcl]
 source [file join $::env(PROJECT_ROOT) flow ebino_fcg clock_trunk.tcl]
 source [file join $::env(PROJECT_ROOT) flow common post_cts.tcl]

@@ -1,0 +1,282 @@
+Ebino-FCG integration
+=====================
+
+Ebino-FCG is placed in the chip as one hard macro, ``ebino_fcg``, built in
+ASAP7 on M1 to M9. It holds eight ``fcg_engine`` partitions in two rows of
+four, with the band between the rows carrying the port registers, the lanes
+and the clock trunk, and a strip along the west edge for the APB slave and
+the timebase inputs. The function, registers and port behaviour are given in
+the interface (:doc:`interface`).
+
+Views
+-----
+
+``make handoff`` writes the views of both levels from their final databases
+into ``build/handoff/ebino_fcg/`` and ``build/handoff/fcg_engine/``. The
+engine's views are needed only for a flat analysis. Corners are named as in
+the flow: ``slow`` is SS (0.63 V, 100 C), ``typ`` is TT (0.7 V, 25 C) and
+``fast`` is FF (0.77 V, 0 C).
+
+=====================================  ==================================================
+file                                   contents
+=====================================  ==================================================
+``ebino_fcg.gds``                      layout with the engines merged
+``ebino_fcg.lef``                      abstract: outline, pins, obstruction on M1 to M9
+``ebino_fcg_{slow,typ,fast}.lib``      timing model, one corner each
+``ebino_fcg.v``                        netlist without supply pins, taps and fillers
+``ebino_fcg_power.v``                  netlist with ``VDD`` and ``VSS``, every instance
+``ebino_fcg.spef``                     extracted parasitics
+``ebino_fcg_{func,shift}.sdc``         constraints of each mode, for this netlist
+=====================================  ==================================================
+
+Note the following about the views:
+
+* The kit has one RCX rule set (typical wires), so there is one SPEF, and it
+  serves every corner.
+* The GDS references the memory macros (``fakeram_256x64``,
+  ``fakeregfile_128x64``, ``fakeram7_128x64``) but does not define them. The
+  chip's merge must supply their layouts.
+* The Liberty models are written with ``write_timing_model``, one corner per
+  session, from the flow's final SDC with ``set_driving_cell`` taken out.
+  With several corners loaded, every view would get the slow clock-to-output,
+  and the clock port's driver would be counted into every arc.
+* The LEF has no antenna data. Nets that the chip routes to the pins must be
+  checked for antennas in the merged GDS.
+* The SDCs are the mode SDCs of ``flow/ebino_fcg/`` read on the final netlist
+  with extracted wires at SS, TT and FF, and written back. Their port delays
+  name the register nearest the mean clock arrival at all three corners.
+
+Outline and pins
+----------------
+
+The die is 677.808 x 341.28 um. Signal pins are 0.024 x 0.384 um shapes at
+the die edge, and their exact places are in the LEF.
+
+======  =====  ==========================  ==================================================
+edge    layer  place                       pins, in order
+======  =====  ==========================  ==================================================
+west    M4     y = 69.3 to 272.0 um        ``pwdata``, ``paddr``, ``pstrb``, ``pprot``,
+                                           ``psel``, ``penable``, ``pwrite``, ``presetn``,
+                                           ``pclk``, ``core_clk``, ``core_rst_n``,
+                                           ``seq_start``, ``seq_freeze``, ``seq_epoch``,
+                                           ``pready``, ``pslverr``, ``prdata``, from the
+                                           bottom
+north   M5     x = 35.1 to 653.3 um        lane L over one half of engine column L/2, lane 0
+                                           in the west: ``gain_data[32L+31:32L]``,
+                                           ``gain_pid[6L+5:6L]``, ``gain_valid[L]``,
+                                           ``gain_ready[L]``
+south   M5     x = 5.8 to 28.5 um          ``scan_en``, ``scan_mode``, ``scan_in[34:32]``,
+                                           ``scan_out[34:32]``
+south   M5     x = 38.6 to 649.8 um        engine e below its own half column:
+                                           ``scan_in[4e+3:4e]``, ``scan_out[4e+3:4e]``
+all     M9     straps over the die         ``VDD``, ``VSS``
+======  =====  ==========================  ==================================================
+
+Clocks
+------
+
+``core_clk`` (909 ps) and ``pclk`` (10 ns) enter on the west edge at
+y = 193.4 um and 191.3 um. They are asynchronous to each other, and every
+crossing between them is a toggle into a two-flop synchronizer or a register
+held stable while such a toggle travels. The port
+budgets below count from the mean clock arrival at Ebino-FCG's own
+registers, so the chip should clock the registers that face these ports with
+the same insertion delay, or take the difference from the budgets.
+
+``make handoff`` prints the top's figures for each corner in
+``build/handoff/logs/ebino_fcg/handoff_func.log``.
+
+========  ======  ==========================================
+clock     corner  mean register arrival, spread and skew
+========  ======  ==========================================
+core_clk  SS      to be filled from the release run
+core_clk  TT      to be filled from the release run
+core_clk  FF      to be filled from the release run
+pclk      SS      to be filled from the release run
+pclk      TT      to be filled from the release run
+pclk      FF      to be filled from the release run
+========  ======  ==========================================
+
+The top's figures count only its own registers, which hold every port. The
+engines' registers sit behind their own trees, and the top's tree is built so
+that its registers meet the engines' mean arrival (the specification, section
+Clocks, resets and modes). The engine's figures below are in ps from its
+clock pin. Those at
+SS and FF come from ``make check-clock-figures``
+(``build/checks/clock_figures/fcg_engine/summary.txt``), those at TT from the
+hand-off log, and the port register skew from the engine's sign-off run.
+
+======  ========  =====  ======  =====  ==================
+corner  earliest  mean   latest  skew   port register skew
+======  ========  =====  ======  =====  ==================
+SS      372.2     401.8  432.8   60.6   31.0
+TT      274.4     299.0  323.1   48.7   24.0
+FF      220.2     241.9  265.6   45.4   20.0
+======  ========  =====  ======  =====  ==================
+
+Port budgets
+------------
+
+An input budget is the latest arrival at the pin after the mean clock
+arrival of the capturing registers. An output budget is the time that the
+chip needs after the pin, counted to the next mean clock arrival. Every
+minimum is 0, so an input must hold until the mean arrival, and an output
+changes no earlier than it. Inputs are assumed to be driven by
+``BUFx4_ASAP7_75t_L``. The figures come from ``signoff/ebino_fcg.limits.toml``
+and the mode SDCs ``flow/ebino_fcg/func.sdc`` and ``shift.sdc``.
+
+=========  ========  ===  ==========  ==========  =====  =============================================
+interface  clock     dir  func (ps)   shift (ps)  load   ports
+=========  ========  ===  ==========  ==========  =====  =============================================
+lanes      core_clk  out  360         360         10 fF  ``gain_data``, ``gain_pid``, ``gain_valid``
+lanes      core_clk  in   360         360                ``gain_ready``
+sequencer  core_clk  in   500         500                ``seq_start``, ``seq_freeze``, ``seq_epoch``
+APB        pclk      in   4,000       4,000              ``paddr``, ``psel``, ``penable``, ``pwrite``,
+                                                         ``pwdata``, ``pstrb``, ``pprot``
+APB        pclk      out  4,000       4,000       20 fF  ``prdata``, ``pready``, ``pslverr``
+scan       core_clk  in   false path  1,500              ``scan_in[33:0]``
+scan       pclk      in   false path  1,500              ``scan_in[34]``
+scan       core_clk  out  272.7       1,500       10 fF  ``scan_out[33:0]``
+scan       pclk      out  3,000       1,500       10 fF  ``scan_out[34]``
+scan                 in   held at 0   held at 1          ``scan_en``, ``scan_mode``
+=========  ========  ===  ==========  ==========  =====  =============================================
+
+In functional mode ``scan_in`` reaches only the SI pins of scan flops whose
+SE follows ``scan_en`` (``scripts/check_scan_inputs.py``), so it is a false
+path there. The resets have no budget. Each is an asynchronous input whose
+path to its synchronizer is bounded to one core period.
+
+Resets
+------
+
+Both resets are low active and asynchronous at the pins, and each enters a
+two-flop synchronizer on its own clock. The lengths come from the
+specification (:doc:`plan`), section Clocks, resets and modes.
+
+===============  ========  ===================================================
+pin              clock     shortest low pulse
+===============  ========  ===================================================
+``core_rst_n``   core_clk  40 ns (44 core cycles), with both clocks running
+``presetn``      pclk      30 ns (3 pclk cycles)
+===============  ========  ===================================================
+
+No order is required, and either reset may be applied alone. A core reset
+clears the core logic and every engine, but the spectral tables keep their
+contents. The engines then wait for a rising ``seq_start``. APB accesses to
+core registers during a core reset complete at once with PSLVERR and have no
+effect. An APB reset alone leaves the gains running, and an access that it
+cuts off may or may not take effect. At power-up we hold both resets low for
+the longer time with both clocks running, and release them in any order.
+
+Registers
+---------
+
+The APB4 slave decodes ``paddr[15:12]`` into the top's registers (0), the
+eight engines (1 to 8) and a broadcast write to all engines (9). The map,
+the error cases and the register fields are given in the interface
+(:doc:`interface`), sections APB access, Top registers and Engine registers.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are the only supplies. Each is a set of 106 M9 straps,
+1.8 um wide at a 6.25 um pitch across the die, with each ``VSS`` strap
+3.125 um east of a ``VDD`` strap. The chip connects them through bumps on M9.
+At the sign-off workload (909 ps, TT) each engine draws 70.9 mW, and the
+previous pass of the top drew about 585 mW in all, which is about 835 mA on
+each rail at 0.7 V.
+
+The bump pattern below is the one that the IR analysis used
+(``signoff/ebino_fcg.bumps.toml``, written from the routed top by
+``make bump-sources``). Bumps are 16 um pads at a 50 um pitch per rail, in
+die coordinates from the lower left corner, so the array moves with the
+macro's placement. The grid's M9 pitch divides the bump pitch, so every bump
+of a rail lands on a strap of its own net (the specification, section
+Floorplan).
+
+=====  =====  ================  ===========================
+rail   bumps  array             first pad centre (um)
+=====  =====  ================  ===========================
+VDD    98     14 x 7            (16.885, 27.151)
+VSS    78     13 x 6            (45.010, 52.151)
+=====  =====  ================  ===========================
+
+The specification allows 3% of static drop on each rail from bump to cell.
+It is shared as 0.8% in the engine and 2.2% in the top's grid over the
+engines (the specification, section IR-drop budget). Both analyses feed the
+rails as ideal supplies, the top at four points on the M9 strap under each
+pad, so the whole 3% lies between the bump and the cell. The chip's grid and
+package must therefore hold every bump of the pattern at the nominal 0.7 V. Any drop ahead
+of the bumps comes on top of the 3% and needs a budget of its own, and a bump
+left out of the pattern raises the drop inside.
+
+=====================  ======  ==========================================
+share                  limit   drop on VDD and VSS
+=====================  ======  ==========================================
+engine                 0.8%    0.53% (3.7 mV) and 0.63% (4.4 mV)
+top over the engines   2.2%    to be filled from the release run
+=====================  ======  ==========================================
+
+Scan
+----
+
+There are 35 chains on ``scan_in[34:0]`` and ``scan_out[34:0]``, each within
+one clock domain, and none ends on a synchronizer's first stage. Shift runs
+with ``scan_en`` and ``scan_mode`` high and both clocks at 5 ns. Every scan
+flop is an ``SDFHx1``, which has only QN, so a chain with an odd number of
+flops returns its input inverted. The order of the flops along a chain is the
+one in the netlist, traced from ``scan_in`` through the SI pins, and no scan
+DEF is written. Chain 4e + k is chain k of engine e (e = 0 to 7), as in the
+chain table of the interface (:doc:`interface`, section Top ports).
+
+==========  ========  ============================  =================================  ========
+chain       clock     flops of                      length                             polarity
+==========  ========  ============================  =================================  ========
+4e, 4e+2    core_clk  chains 0 and 2 of engine e    1,543                              inverted
+4e+1, 4e+3  core_clk  chains 1 and 3 of engine e    1,544                              true
+32, 33      core_clk  the top                       to be filled from the release run
+34          pclk      the top                       to be filled from the release run
+==========  ========  ============================  =================================  ========
+
+The engine's chains are those of the signed-off engine. In the previous pass
+of the top, chains 32 and 33 held 1,902 flops each and chain 34 held 89, and
+all 35 chains shifted in a simulation of the final netlists
+(``make check-scan-shift``).
+
+Modes and sign-off
+------------------
+
+========  ========  ==========  =============================
+mode      core_clk  pclk        ``scan_en``, ``scan_mode``
+========  ========  ==========  =============================
+func      909 ps    10 ns       0, 0
+shift     5 ns      5 ns        1, 1
+========  ========  ==========  =============================
+
+Sign-off is the ``signoff`` command, configured for each level in
+``signoff/``. ``make signoff`` builds both levels from the sources to GDS,
+runs ``signoff run signoff/fcg_engine.toml`` and
+``signoff run signoff/ebino_fcg.toml``, and then the project's own checks.
+Only a last line of SIGNOFF PASS counts as signed off. ``make handoff`` then
+writes the views from the databases as they stand and checks them: every
+file must be present and not empty, the engine's LEF, Liberty and GDS must
+have the checksums that the top's sign-off run recorded for them, the
+databases and mode SDCs must be those that each level's sign-off run read,
+and no view may hold the withdrawn 256x128 memory.
+
+Open items
+----------
+
+* The top is not signed off. Its last sign-off run ended SIGNOFF OPEN, with
+  setup, hold, port register skew, clock pin slew, signal slew, flat timing
+  and idle power listed in ``signoff/pending``. The run record
+  (``runs/top_third_pass.rst``) gives the figures.
+* The lanes changed after the RTL freeze (commit 6048d50), and the top is
+  being built again. Every figure above marked "to be filled from the
+  release run" comes from that build, and views of earlier databases serve
+  only for trials.
+* The top's functional SDC gained the false path from ``scan_in`` after its
+  last sign-off run, so ``make handoff`` fails its check until the top is
+  signed off again.
+* The memory layouts, antenna data at the pins and timing at other RC
+  corners are not part of the views.
