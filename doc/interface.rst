@@ -223,6 +223,10 @@ branch, and every output comes from a register. In particular:
 * From the second cycle after ``rst_n`` falls until it rises, ``out_valid``,
   ``cfg_ack``, ``ctl_primed`` and ``ctl_issue`` are low. The engine registers
   ``rst_n`` once before its gated units use it.
+* A start empties the update pipeline and the output register, so
+  ``out_valid`` is low from the second to the eighth cycle after
+  ``ctl_start``, and in the first cycle after ``rst_n`` rises. The top's
+  band flush relies on this.
 
 ``ctl_target`` and the config bus are loaded into hold registers in the
 cycle of ``ctl_epoch`` and ``cfg_req``. Synthesis turns those two loads into

@@ -395,6 +395,27 @@ module fcg_engine_tb;
     if (errors >= 60 && !finishing) finish_run();
   end
 
+  // QUIET WINDOWS
+  // A start empties the update pipeline, and the top drops a start's leftover gains only for a fixed
+  // number of cycles. The engine must therefore keep out_valid low from 2 to 8 cycles after ctl_start,
+  // and in the first cycle with rst_n high.
+  logic [8:1] start_history = '0;                    // ctl_start, k cycles back at bit k
+  bit         rst_n_d1 = 1'b0;
+
+  always @(negedge core_clk) begin
+    int since_start;
+
+    since_start = 0;
+    for (int k = 8; k >= 2; k--) if (start_history[k]) since_start = k;
+    quiet_after_start: assert (!(out_valid && since_start > 0))
+      else fail($sformatf("out_valid high %0d cycles after ctl_start", since_start));
+    quiet_after_reset: assert (!(out_valid && rst_n && !rst_n_d1))
+      else fail("out_valid high in the first cycle after rst_n rose");
+
+    start_history = {start_history[7:1], ctl_start};
+    rst_n_d1 = rst_n;
+  end
+
   // END OF RUN
   function automatic void finish_run();
     int permille;
