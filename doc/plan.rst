@@ -446,31 +446,42 @@ engine's insertion delay, the mean of its views' shortest and longest clock
 paths), and the chains are sized after the tree is built, a few cells per
 branch. No leaf gets a chain of its own.
 
-=========================================  ==================  ==================
-figure at SS                               estimate            third pass
-=========================================  ==================  ==================
-trunk, pin to column tap                   about 245 ps        about 425 ps
-engine pin                                 about 270 ps        409 to 431 ps
-engine registers (plus the engine's 368)   about 640 ps        about 800 ps
-top registers                              matched to engines  806 ps mean
-delay and padding cells of the top's tree  about 60            about 1,800
-=========================================  ==================  ==================
+=========================================  ===================  ==================
+figure at SS                               fourth pass, tree    third pass, routed
+=========================================  ===================  ==================
+trunk buffers, pin to column tap           5 stages, 10 cells   17 cells
+engine pin (placement estimate)            about 395 ps         409 to 431 ps
+engine registers (plus the engine's 368)   759 to 766 ps        about 800 ps
+top branches, mean against the engines     -9 to +7 ps          806 ps mean
+clock gates against the engines            -30 to +13 ps        no gates
+delay and padding cells of the top's tree  about 125            about 1,800
+=========================================  ===================  ==================
 
-The trunk figure is the placement estimate with M6 wires. The repeated wire
-has a floor of about 45 ps per 160 um stage at SS (half cell, half wire), so
-the far columns cannot be reached much sooner from the west pin, and the
-engine's own insertion delay sets the rest. An insertion of 550 ps would
-need the engine's tree about 90 ps shorter.
+The fourth-pass figures are those of the tree stage, with placement
+parasitics that take every clock wire as M5 (run record "Top, fourth pass").
+Each trunk stage of about 165 um reads about 145 ps there, because M5 has
+about 19 ohm/um against 12 on M6 and the trunk's double width halves that
+again, so the routed trunk is expected to be faster by about 100 ps at SS.
+The estimate of a repeated M6 wire gives a floor of about 45 ps per 160 um
+stage at SS (half cell, half wire), so the far columns cannot be reached
+much sooner from the west pin, and the engine's own insertion delay sets
+the rest. An insertion of 550 ps would need the engine's tree about 90 ps
+shorter.
 
 The top's registers take clock gates wherever they hold their value while
 the chip is frozen: the lane skid entries, the band data registers, the
 shadow and config registers and the timebase counters. Synthesis maps each
 enable shared by eight registers or more onto an ICG whose test enable is
 ``scan_en``, as in the engine. All of the top's ``core_clk`` registers sit in
-the band and the west strip. Placement blockages cover the north strip and
-the channels outside the band, so the lane registers and skid buffers stay
-in the band beside the taps, and the lane outputs leave the band as M7 wires
-over the north engines.
+the band and the west strip. Placement blockages over the north strip and
+the channels outside the band steer the global placer, and after it every
+register still outside the band moves into it, each lane's registers stay
+within 40 um of its pins, and the lane port buffers stand in the band's top
+row below their pins, so that the lane outputs leave the band as M7 wires
+over the north engines. How the logic should follow the moved registers is
+still open: moving all of a lane's cells gave global-route overflow, and
+moving the other cells to the centres of their nets left setup at -146 ps
+after the tree.
 
 Resets. Both resets are synchronous inside the design, because no ASAP7 scan
 flop has an asynchronous reset. ``core_rst_n`` and ``presetn`` are asynchronous

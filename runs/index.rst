@@ -40,6 +40,9 @@ dense grid                    top     global route  -201.1    -20,967   -15.9   
 dense grid                    top     sign-off      -446.9    -47,570   -6.1       0         0    235,751             :doc:`top_third_pass`
 third pass                    top     global route  +0.1      0         -278.4     0         n/a  231,322             :doc:`top_third_pass`
 third pass                    top     sign-off      -62.2     -5,917    -197.7     0         0    231,322             :doc:`top_third_pass`
+registers moved               top     clock tree    -88.3     -693      +15.6      n/a       n/a  231,322             :doc:`top_fourth_pass`
+lane cells moved              top     clock tree    -10.6     -90       +9.4       111,809   n/a  231,322             :doc:`top_fourth_pass`
+registers held, logic to nets top     clock tree    -145.9    -2,411    +30.0      n/a       n/a  231,322             :doc:`top_fourth_pass`
 ============================  ======  ============  ========  ========  =========  ========  ===  ==================  ========================
 
 The P = 8 runs were made at commit 52f5a28, the P = 6 placements at commit
@@ -58,4 +61,8 @@ with its parasitics. The engine's second-pass rows were made with the flow of co
 rows with the flow of commit febef09 before the fold's port routes were cut
 back, and its third-pass rows with the flow of commit febef09. The
 sign-off rows of this session read the sign-off command; the top's
-dense-grid sign-off ran the timing and layout checks only.
+dense-grid sign-off ran the timing and layout checks only. The fourth-pass rows were made with
+the new RTL of commit 6048d50 and the flow of commit b4f4fe3 with the
+placement hook that their record names; their overflow is from a trial
+global route of the tree stage. The checks' negative tests are recorded in
+:doc:`test_checks`.

@@ -367,15 +367,19 @@ proc gate_feed {gate place} {
     set source [[[$block findInst [lindex $chain [expr {$place - 1}]]] findITerm Y] getNet]
   }
   set clock_pin [$inst findITerm CLK]
+  # The feed stands beside the chain buffer it taps, so that the weak chain
+  # sees only the feed's input and no long wire.
+  set beside [expr {$place < [llength $chain] ? [$block findInst [lindex $chain $place]] : $root}]
+  lassign [$beside getLocation] x y
   if {[dict exists $::gate_feeds $gate]} {
     set feed [$block findInst [lindex [dict get $::gate_feeds $gate] 0]]
     [$feed findITerm A] disconnect
     [$feed findITerm A] connect $source
+    $feed setLocation $x [expr {$y + 540}]
   } else {
     set name clk_feed_[incr ::delay_count]
     set feed [odb::dbInst_create $block $::feed_master $name]
-    lassign [$root getLocation] x y
-    $feed setLocation [expr {$x + 864}] [expr {$y + 540}]
+    $feed setLocation $x [expr {$y + 540}]
     $feed setPlacementStatus PLACED
     set feed_net [odb::dbNet_create $block ${name}_clk]
     $feed_net setSigType CLOCK
@@ -399,9 +403,37 @@ proc gate_feed {gate place} {
   dict set ::gate_feeds $gate [list [$feed getName] $place]
 }
 
-set ::feed_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set ::feed_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set ::gate_chains {}
 set ::gate_feeds {}
+# Arrival at the slow corner of the chain's nets, 0 being the tap.
+proc chain_arrivals {branch} {
+  set block [ord::get_db_block]
+  set chain [expr {[dict exists $::delay_chains $branch] ? [dict get $::delay_chains $branch] : {}}]
+  set root [dict get $::branch_roots $branch]
+  set pins [lmap cell $chain {concat $cell/A}]
+  lappend pins $root/A
+  return [lmap pin $pins {arrival_ps [sta::find_pin $pin] slow}]
+}
+
+proc gate_undelay {gate count} {
+  set block [ord::get_db_block]
+  set clock_pin [[$block findInst $gate] findITerm CLK]
+  while {$count > 0 && [dict exists $::gate_chains $gate] && [llength [dict get $::gate_chains $gate]]} {
+    set chain [dict get $::gate_chains $gate]
+    set cell [$block findInst [lindex $chain end]]
+    set upstream [[$cell findITerm A] getNet]
+    set cell_net [[$cell findITerm Y] getNet]
+    $clock_pin disconnect
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $cell_net
+    $clock_pin connect $upstream
+    dict set ::gate_chains $gate [lrange $chain 0 end-1]
+    incr count -1
+  }
+  return $count
+}
+
 for {set round 1} {$round <= 4} {incr round} {
   set means [gate_means]
   set changed 0
@@ -409,7 +441,8 @@ for {set round 1} {$round <= 4} {incr round} {
   set late 0
   dict for {gate times} $means {
     set miss [expr {$target - [dict get $times slow]}]
-    set steps [expr {int(round($miss / $step))}]
+    # Whole steps only, so that a gate is not moved back and forth.
+    set steps [expr {int($miss / $step)}]
     if {$steps > 0} {
       incr early
       if {[dict exists $::gate_feeds $gate]} {
@@ -421,21 +454,34 @@ for {set round 1} {$round <= 4} {incr round} {
       incr changed
     } elseif {$steps < 0} {
       incr late
+      set left [gate_undelay $gate [expr {-$steps}]]
+      if {$left < -$steps} {
+        incr changed
+        continue
+      }
       set branch [dict get $::gate_branches $gate]
-      set length [expr {[dict exists $::delay_chains $branch] ? [llength [dict get $::delay_chains $branch]] : 0}]
+      set arrivals [chain_arrivals $branch]
       if {[dict exists $::gate_feeds $gate]} {
         lassign [dict get $::gate_feeds $gate] feed place
+        set place [expr {$place + $steps}]
       } else {
-        set place [expr {$length + 2}]
+        # The chain net that arrives the miss and a feed buffer earlier than
+        # the gate's clock pin does now.
+        set wanted [expr {[arrival_ps [sta::find_pin $gate/CLK] slow] + $miss - 25.0}]
+        set place -1
+        for {set index 0} {$index < [llength $arrivals]} {incr index} {
+          if {[lindex $arrivals $index] <= $wanted} {
+            set place $index
+          }
+        }
       }
-      set place [expr {$place + $steps}]
-      if {$place >= 0 && $place <= $length} {
+      if {$place >= 0 && $place < [llength $arrivals]} {
         gate_feed $gate $place
         incr changed
       }
     }
   }
-  puts [format "clock trunk: gate round %d, %d gates early and %d late by more than half a step, %d changed" \
+  puts [format "clock trunk: gate round %d, %d gates early and %d late by a step or more, %d changed" \
     $round $early $late $changed]
   if {!$changed} break
   detailed_placement

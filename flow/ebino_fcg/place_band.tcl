@@ -19,9 +19,9 @@ foreach inst [$block getInsts] {
 }
 set west_edge [expr {[[$block getCoreArea] xMin] + round($::env(TOP_WEST_STRIP) * $dbu)}]
 
-# Each lane's cells, its logic too, also stay within 40 um of the span of
-# its north pins, because the placer left whole lanes in the west strip,
-# 150 um and more from their pins and from their column's clock tap.
+# Each lane's registers also stay within 40 um of the span of its north
+# pins, because the placer left whole lanes in the west strip, 150 um and
+# more from their pins and from their column's clock tap.
 proc lane_span {lane} {
   set block [ord::get_db_block]
   set low 1e12
@@ -43,27 +43,34 @@ for {set lane 0} {$lane < 8} {incr lane} {
   dict set lane_spans $lane [list [expr {$low - $margin}] [expr {$high + $margin}]]
 }
 
+set ::band_held {}
 set moved 0
 set lane_moved 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set lane_cell [regexp {lanes\\?\[(\d)\\?\]\.u_lane/} [$inst getName] -> lane]
-  if {!$lane_cell && ![regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]]} continue
+  if {![regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]]} continue
+  lappend ::band_held $inst
   lassign [$inst getLocation] x y
-  if {$lane_cell} {
+  if {[regexp {lanes\\?\[(\d)\\?\]\.u_lane/} [$inst getName] -> lane]} {
     lassign [dict get $lane_spans $lane] low high
     set clamped [expr {max($low, min($high - [$master getWidth], $x))}]
     if {$clamped != $x} {
-      set x $clamped
+      # Spread over the span rather than stacked at its edge.
+      set span [expr {$high - $low - [$master getWidth]}]
+      set x [expr {$low + ($lane_moved * 2351) % $span}]
       $inst setLocation $x $y
       incr lane_moved
     }
   }
   if {$x < $west_edge} continue
+  # Moved cells spread over the 16 rows nearest the edge they come from, so
+  # that the held cells hardly overlap before placement runs again.
+  set row [$master getHeight]
+  set spread [expr {($moved % 16) * $row}]
   if {$y < $band_bottom} {
-    set y $band_bottom
-  } elseif {$y + [$master getHeight] > $band_top} {
-    set y [expr {$band_top - [$master getHeight]}]
+    set y [expr {$band_bottom + $spread}]
+  } elseif {$y + $row > $band_top} {
+    set y [expr {$band_top - $row - $spread}]
   } else {
     continue
   }
@@ -86,6 +93,7 @@ foreach bterm [$block getBTerms] {
       set inst [$iterm getInst]
       if {![string match BUF* [[$inst getMaster] getName]] || [dict exists $walked [$inst getName]]} continue
       dict set walked [$inst getName] 1
+      lappend ::band_held $inst
       $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$band_top - 2 * [[$inst getMaster] getHeight]}]
       incr port_moved
       set other [expr {[$iterm isInputSignal] ? "Y" : "A"}]
@@ -93,6 +101,69 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-puts "band registers: $lane_moved lane cells moved under their pins, $moved into the band, $port_moved port buffers below their pins"
+puts "band registers: $lane_moved lane registers moved under their pins, $moved into the band, $port_moved port buffers below their pins"
+
+# The logic follows: each other cell moves to the mean centre of its nets,
+# three times over, with the held cells fixed. Global placement run again
+# from these places diverged (overflow 0.35 rising to 0.8), and its
+# incremental mode places only unplaced cells. Cells that land over an
+# engine or in the north strip go to the band's nearer edge.
+set held {}
+foreach inst $::band_held {
+  dict set held [$inst getName] 1
+}
+set movable {}
+foreach inst [$block getInsts] {
+  if {[dict exists $held [$inst getName]] || [$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} continue
+  lappend movable $inst
+}
+proc net_centre {net} {
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] ix iy
+    set x [expr {$x + $ix}]
+    set y [expr {$y + $iy}]
+    incr count
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set x [expr {$x + [$box xCenter]}]
+    set y [expr {$y + [$box yCenter]}]
+    incr count
+  }
+  return [list $x $y $count]
+}
+set engine_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend engine_boxes [$inst getBBox]
+  }
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+  foreach inst $movable {
+    set sum_x 0.0
+    set sum_y 0.0
+    set nets 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      lassign [net_centre $net] x y count
+      if {$count < 2 || $count > 64} continue
+      set sum_x [expr {$sum_x + $x / $count}]
+      set sum_y [expr {$sum_y + $y / $count}]
+      incr nets
+    }
+    if {!$nets} continue
+    set x [expr {round($sum_x / $nets)}]
+    set y [expr {round($sum_y / $nets)}]
+    if {$x >= $west_edge && ($y < $band_bottom || $y > $band_top - [[$inst getMaster] getHeight])} {
+      set y [expr {$y < $band_bottom ? $band_bottom : $band_top - [[$inst getMaster] getHeight]}]
+    }
+    $inst setLocation $x $y
+  }
+}
+puts "band registers: [llength $movable] other cells moved to the centres of their nets"
 
 source [file join $::env(PROJECT_ROOT) flow common scan_stitch.tcl]

@@ -13,24 +13,30 @@ the ASAP7 platform, and any instance of it fails the build.
 ![Top level after routing, eight engines in two rows around the band](doc/ebino_fcg_routed.png)
 
 The engine is signed off: the sign-off command passes all of its checks on
-the routed engine (SIGNOFF PASS). The top is not signed off. It is routed
-clean on a power grid that meets its share of the drop, and it passes DRC,
-LVS, equivalence, the RTL match and gate-level simulation (20 of 20 runs), but
-setup misses 62 ps at SS on the lane ready inputs, hold misses up to 198 ps
-at FF, port register skew and clock pin slew are over their limits because
-one lane register's clock comes through a buffer on a long wire, six pins
-exceed the slew limit, and idle power of the whole chip is 19.9% of full
-load at SS against 15%. Every miss stands in `signoff/pending` with its
-figure, and the sign-off command's verdict on the top is SIGNOFF OPEN (27
-checks pass; slack, clocks and electrical are open). The RTL is frozen at
-commit 53b6c77.
+the routed engine (SIGNOFF PASS, run again at commit 6e24f7a against the
+locked outline). The top is not signed off. Its last routed and signed-off
+layout (flow of commit febef09, RTL before commit 6048d50) is routed clean on
+a power grid that meets its share of the drop and passes DRC, LVS,
+equivalence, the RTL match and gate-level simulation, but misses setup,
+hold, port register skew, clock pin slew and signal slew, and idles at 19.9%
+of full load at SS; the sign-off command's verdict on it is SIGNOFF OPEN,
+with every miss in `signoff/pending`.
+
+Since then the top has a new lane skid buffer (commit 6048d50), clock gates,
+and a new clock structure (one H-tree with delay chains at its branch roots
+in place of some 1,800 leaf padding buffers), and its functional constraints
+cut the scan inputs with a proved false path. This flow has been run to the
+clock tree and into global route only: no layout of it has been routed or
+signed off yet, and how the band placement should keep the lanes beside
+their pins without congesting the band is open (`runs/top_fourth_pass.rst`).
 
 ## Targets and results
 
 Engine figures come from the sign-off command on the engine built with the
-flow of commit 449e96b (`runs/engine_second_pass.rst`). Top figures come
-from the sign-off command on the top built from synthesis with the flow of
-commit febef09 on those engine views (`runs/top_third_pass.rst`). Own checks
+flow of commit 449e96b (`runs/engine_second_pass.rst`), run again at commit
+6e24f7a. Top figures come from the sign-off command on the top built from
+synthesis with the flow of commit febef09 on those engine views
+(`runs/top_third_pass.rst`), except where a row names the fourth pass. Own checks
 ran on the same databases (`make check-*` commands, run by hand). Bench
 figures come from the sign-off command's function checks at both levels.
 
@@ -41,6 +47,8 @@ figures come from the sign-off command's function checks at both levels.
 | throughput at ratio 8 | 1,000 permille | 1,000 (both benches) | met in simulation |
 | missed slots | 0 | 0 (every run of both benches) | met in simulation |
 | latency, update slot to pins | at most 14 cycles | 9 with no stall, 11 at most | met in simulation |
+| top size, synthesized logic cells | at most 30,000 (20,000 planned) | 21,494 on the fourth pass's synthesis (buffers and ties aside; 22,731 cells in all), 29,531 on the third pass | met |
+| top mutants | 85% (26 of 30) | 25 of 30 with the default seed, 28 of 30 with seed 2; the two new survivors need engine behaviour that the mutant proof cannot see (`signoff/pending`, 'tool:' row) | open |
 | withdrawn 256x128 macro | absent | absent from the platform copy, both final netlists and both GDS | met |
 | SLVT share | at most 25% | engine 24.0% of 55,200 cells, top 17.9% of 42,370 cells | met |
 | idle power | at most 15% of full load | chip (8 engines and the top's own cells) 19.85% at SS, 12.95% at TT; engine alone 12.56% at SS, 4.57% at TT; the top's own cells idle at 66% of their full load, having no clock gates | open at SS |
@@ -49,6 +57,7 @@ figures come from the sign-off command's function checks at both levels.
 | port register skew | 5% of the period (45.5 ps) | engine 31.0 ps; top 324.4 ps at SS from one lane register, 217 of 1,887 over | engine met, top open |
 | clock pin slew | 60 ps at TT | engine 24.3 ps; top 136.9 ps on the six registers behind that buffer | engine met, top open |
 | signal slew | 320 ps | engine met; top 6 pins over at SS, worst 761 ps | engine met, top open |
+| top clock tree | registers at about 550 ps at SS, delay at branch roots | third pass: about 806 ps, about 1,800 padding buffers at leaves; fourth pass at the tree stage (placement estimate): 759 to 766 ps, 124 delay buffers in 10 branch chains, 69 clock gates within -30 to +13 ps of the engines | open |
 | equivalence | final netlist equals synthesis and RTL | both levels prove equal to synthesis and to the RTL (engine 6,249 registers) | met |
 | coverage | 90% of lines and branches | engine 99.3% lines, 98.8% branches; top passes | met |
 | power at full load | none set | engine 70.9 mW, top 585 mW with its engines (sign-off workload at 909 ps, macros included) | measured |
@@ -87,7 +96,8 @@ The test command, which CI runs:
 It runs the function checks of both levels (bench, coverage, mutants), the
 engine through placement with its holding checks (constraints, macros,
 supplies, floorplan and scan targets), and the early sign-off of both levels
-on the placed engine and the top's netlist. It takes about 14 minutes.
+on the placed engine and the top's netlist. It took 28 minutes on a clean
+clone of commit a4f9f01 while a top run shared the machine.
 
 `make signoff` builds both levels from the sources to GDS, with the ECO stage
 of each (SLVT recovery on the routed database, `flow/common/eco.tcl`), runs
@@ -96,10 +106,17 @@ the sign-off command on each level and then the project's own checks:
 `check-flat-timing` (the top with its eight engines in `sta`, both levels'
 netlists and SPEF, SS and FF, both modes), `check-clock-figures` (insertion,
 skew, port register skew and clock pin slew), `check-idle-power` (the engine
-alone and the whole chip), `check-reset-x` (four-state reset of both levels)
-and `check-scan-shift` (the engine's 4 chains, then all 35 of the top with
-its engines). It takes several hours. `make test-checks` shows each own check failing on a bad
-input, and `make model-check` runs the reference model's checks (schedule,
+alone and the whole chip), `check-reset-x` (four-state reset of both levels),
+`check-scan-shift` (the engine's 4 chains, then all 35 of the top with its
+engines) and `check-scan-inputs` (every scan input reaches only scan
+inputs of flops enabled by `scan_en`, which proves the functional false
+path from `scan_in`). It takes several hours.
+
+`make handoff` then writes the views that chip integration receives (GDS,
+LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF
+and the SDC of each mode) for both levels into `build/handoff/`, and checks
+them (`doc/integration.rst`). `make test-checks` shows each own check
+failing on a bad input (`runs/test_checks.rst`), and `make model-check` runs the reference model's checks (schedule,
 rate, flow control and golden cases). Stages restart when the content of
 their scripts and settings changes (`flow/common/restart_stages.sh`).
 
