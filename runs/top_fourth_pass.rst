@@ -83,14 +83,14 @@ clock gates against the target  -39 to +16 ps   -7 to +18 ps    -30 to +13 ps
 setup after the tree            -88.3 ps        -10.6 ps        -145.9 ps
 setup TNS after the tree        -0.69 ns        -0.09 ns        -2.41 ns
 hold after the tree             +15.6 ps        +9.4 ps         +30.0 ps
-global route                    extra rounds,   111,809 tracks  see below
-                                then repair     of overflow
+trial global route, overflow    not measured    111,809 tracks  211,121 tracks
 ==============================  ==============  ==============  ==============
 
 * Registers moved: only the registers outside the band moved into it. The
   placer had left lanes 0, 1 and half of lane 3 in the west strip, so the
-  lane outputs crossed 150 um and more to their pins, and global-route repair
-  started from -203 ps on lane 3's read pointer (stopped there).
+  lane outputs crossed 150 um and more to their pins. Global route needed
+  12 overflow rounds (the third pass needed 15) and its repair started from
+  -203 ps on lane 3's read pointer; the run was stopped there.
 * Lane cells moved: each lane's cells, logic included, moved under its pins
   and the port buffers into the band's top row. The tree came out closest
   to timing, but global route spilled band nets over the engines' edges,
@@ -106,12 +106,28 @@ global route                    extra rounds,   111,809 tracks  see below
   Global placement run again from the moved places diverged (overflow 0.35
   rising to 0.8 after 1,300 iterations), and its incremental mode places only
   unplaced cells. Regions per lane (``dbRegion`` of the lane's half column)
-  made the placer report a negative free area for every region.
+  made the placer report a negative free area for every region. A trial
+  global route of this tree (two overflow rounds) left 211,121 tracks over,
+  nearly all over the engines' edges next to column 1 (x from 200 to 300 um),
+  where the logic of the lanes pulled out of the west strip piled up. Its
+  full global route was still in its overflow rounds (17 of 30) when the
+  session's runs stopped.
 
-The clock structure itself behaved as planned on all three: the branches'
+The clock structure itself behaved as planned on all of them: the branches'
 register means land within half a delay buffer (18 ps at SS) of the
 engines', and every clock gate within about 30 ps once gates are matched one
 by one.
+
+Next
+----
+
+The clock side is ready for routing. The placement side is not: the lanes
+must sit under their pins from global placement on, not be moved there
+after it. Two ways are left to try: region constraints that the placer
+accepts (the lane regions here were refused with a negative free area,
+perhaps because each half column's region was sized without its tap cells
+and row ends), or stronger weights on the lane port nets so that the
+placer itself keeps the lanes below their pins.
 
 Not checked here
 ----------------
