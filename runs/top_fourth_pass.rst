@@ -105,8 +105,11 @@ trial global route, overflow    not measured    111,809 tracks  211,121 tracks
   the other cells moved three times to the mean centre of their nets.
   Global placement run again from the moved places diverged (overflow 0.35
   rising to 0.8 after 1,300 iterations), and its incremental mode places only
-  unplaced cells. Regions per lane (``dbRegion`` of the lane's half column)
-  made the placer report a negative free area for every region. A trial
+  unplaced cells. Regions per lane (``dbRegion`` of the lane's half column,
+  inclusive or exclusive, and kept 2 to 3 um off the engines' edges) made
+  the placer count 18,028 um2 of fixed cells in every region of about
+  1,000 um2, whatever its place, so each region read a negative free area
+  and a density of -0.01. A trial
   global route of this tree (two overflow rounds) left 211,121 tracks over,
   nearly all over the engines' edges next to column 1 (x from 200 to 300 um),
   where the logic of the lanes pulled out of the west strip piled up. Its
@@ -124,10 +127,10 @@ Next
 The clock side is ready for routing. The placement side is not: the lanes
 must sit under their pins from global placement on, not be moved there
 after it. Two ways are left to try: region constraints that the placer
-accepts (the lane regions here were refused with a negative free area,
-perhaps because each half column's region was sized without its tap cells
-and row ends), or stronger weights on the lane port nets so that the
-placer itself keeps the lanes below their pins.
+accepts (it counted the die's fixed cells into every lane region here, so
+regions may need the tap cells and port buffers placed after global
+placement), or stronger weights on the lane port nets so that the placer
+itself keeps the lanes below their pins.
 
 Not checked here
 ----------------
