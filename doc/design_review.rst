@@ -175,8 +175,10 @@ the row. Engine bench runs are written ``engine:NAME`` and top bench runs
      - high
      - No leaf padding. A delay chain at the root of each branch, about ten
        buffers, and clock gates from the register enables behind it.
-     - ``make check-idle-power`` (chip and top share at SS and TT), the delay
-       cell count in the tree stage's log (run record "Top, fourth pass")
+     - The tree stage's log: 124 delay buffers in 10 branch chains and 69
+       clock gates (run record "Top, fourth pass"). ``make check-idle-power``
+       (chip and top share at SS and TT) waits for the first routed top with
+       gates and has not run.
    * - R3-2
      - An epoch still pending when ``seq_freeze`` rises, or a stalled lane
        during a freeze, keeps every engine's root gate open, so the frozen
@@ -194,7 +196,9 @@ the row. Engine bench runs are written ``engine:NAME`` and top bench runs
      - medium
      - The branches are matched to one target within half a delay buffer,
        and the sign-off command's port skew is the figure that decides.
-     - Sign-off ``clocks`` (port skew) and ``make check-clock-figures``
+     - Sign-off ``clocks`` (port skew) and ``make check-clock-figures`` on
+       the next routed top, not yet run. At the tree stage the branches sit
+       within 18 ps and the gates within -30 to +13 ps of the target.
    * - R3-4
      - The delay chains are cells only and shrink more from SS to FF than
        the engine's tree, so a top matched at SS leads the engines at FF and
@@ -203,7 +207,8 @@ the row. Engine bench runs are written ``engine:NAME`` and top bench runs
      - Chains of LVT buffers, like the engine's tree, matched at SS. Hold
        repair covers the lead that remains at FF (about 20 ps at the tree
        stage).
-     - Sign-off hold at FF and ``make check-flat-timing`` at FF
+     - Sign-off hold at FF and ``make check-flat-timing`` at FF, on the next
+       routed top, not yet run
    * - R3-5
      - The plan does not say what the top's port budgets count from.
      - medium
