@@ -113,7 +113,7 @@ trial global route, overflow    not measured    111,809 tracks  211,121 tracks
   global route of this tree (two overflow rounds) left 211,121 tracks over,
   nearly all over the engines' edges next to column 1 (x from 200 to 300 um),
   where the logic of the lanes pulled out of the west strip piled up. Its
-  full global route was still in its overflow rounds (17 of 30) when the
+  full global route was still in its overflow rounds (23 of 30) when the
   session's runs stopped.
 
 The clock structure itself behaved as planned on all of them: the branches'

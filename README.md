@@ -29,6 +29,8 @@ cut the scan inputs with a proved false path. This flow has been run to the
 clock tree and into global route only: no layout of it has been routed or
 signed off yet, and how the band placement should keep the lanes beside
 their pins without congesting the band is open (`runs/top_fourth_pass.rst`).
+A sign-off run of the third pass's layout at this commit would no longer
+match the RTL or the functional constraints.
 
 ## Targets and results
 
@@ -116,8 +118,9 @@ path from `scan_in`). It takes several hours.
 LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF
 and the SDC of each mode) for both levels into `build/handoff/`, and checks
 them (`doc/integration.rst`). `make test-checks` shows each own check
-failing on a bad input (`runs/test_checks.rst`), and `make model-check` runs the reference model's checks (schedule,
-rate, flow control and golden cases). Stages restart when the content of
+failing on a bad input (`runs/test_checks.rst`), and `make model-check`
+runs the reference model's checks (schedule, rate, flow control and golden
+cases). Stages restart when the content of
 their scripts and settings changes (`flow/common/restart_stages.sh`).
 
 Known gaps of the own checks: flat timing in shift mode leaves `scan_en`
