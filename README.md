@@ -28,17 +28,17 @@ in place of some 1,800 leaf padding buffers), and its functional constraints
 cut the scan inputs with a proved false path. This flow has been run to the
 clock tree and into global route only: no layout of it has been routed or
 signed off yet, and how the band placement should keep the lanes beside
-their pins without congesting the band is open (`runs/top_fourth_pass.rst`).
+their pins without congesting the band is open (run record "Top, fourth pass").
 A sign-off run of the third pass's layout at this commit would no longer
 match the RTL or the functional constraints.
 
 ## Targets and results
 
 Engine figures come from the sign-off command on the engine built with the
-flow of commit 449e96b (`runs/engine_second_pass.rst`), run again at commit
+flow of commit 449e96b (run record "Engine, second pass"), run again at commit
 6e24f7a. Top figures come from the sign-off command on the top built from
 synthesis with the flow of commit febef09 on those engine views
-(`runs/top_third_pass.rst`), except where a row names the fourth pass. Own checks
+(run record "Top, third pass"), except where a row names the fourth pass. Own checks
 ran on the same databases (`make check-*` commands, run by hand). Bench
 figures come from the sign-off command's function checks at both levels.
 
@@ -117,9 +117,9 @@ path from `scan_in`). It takes several hours.
 `make handoff` then writes the views that chip integration receives (GDS,
 LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF
 and the SDC of each mode) for both levels into `build/handoff/`, and checks
-them (`doc/integration.rst`). `make test-checks` shows each own check
-failing on a bad input (`runs/test_checks.rst`), and `make model-check`
-runs the reference model's checks (schedule, rate, flow control and golden
+them ("Ebino-FCG integration"). `make test-checks` shows each own check
+failing on a bad input (run record "Negative tests of the checks"), and
+`make model-check` runs the reference model's checks (schedule, rate, flow control and golden
 cases). Stages restart when the content of
 their scripts and settings changes (`flow/common/restart_stages.sh`).
 
