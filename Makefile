@@ -7,8 +7,10 @@ export FLOW_HOME
 # The platform sets DONT_USE_CELLS with '=', so it is overridden here on the
 # command line. DFFHQx4 has no scan twin.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# Placement and routing repeat exactly only at a fixed thread count. The
+# recorded runs used these.
 ENGINE_NUM_CORES ?= 8
-NUM_CORES ?= 4
+NUM_CORES ?= 12
 
 rtl_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join("$(PROJECT_ROOT)/" + f for f in json.load(open(sys.argv[1]))["files"]))' $(1))
 ENGINE_VERILOG_FILES ?= $(call rtl_files,designs/fcg_engine.json)
@@ -59,9 +61,8 @@ TOP_STAGES = \
 	2_1_floorplan:flow/ebino_fcg/config.mk,flow/common/asap7.mk,flow/ebino_fcg/floorplan.tcl,flow/ebino_fcg/pins.tcl,flow/common/scan_swap.tcl \
 	2_2_floorplan_macro:flow/ebino_fcg/macros.tcl \
 	2_4_floorplan_pdn:flow/ebino_fcg/pdn.tcl \
-	3_3_place_gp:flow/common/scan_stitch.tcl,flow/ebino_fcg/place_band.tcl \
-	3_4_place_resized:flow/common/place_repair.tcl \
-	3_5_place_dp:flow/common/release_blockages.tcl
+	3_3_place_gp:flow/common/scan_stitch.tcl,flow/ebino_fcg/lane_regions.tcl,flow/ebino_fcg/place_band.tcl \
+	3_4_place_resized:flow/common/place_repair.tcl
 
 .PHONY: platform synth-engine place-engine ci-engine views-engine synth-top place-top \
         check-floorplan-engine check-floorplan-top check-final test-checks pictures clean-engine clean-top \
@@ -310,6 +311,9 @@ final-engine: route-engine
 # nets again.
 ECO_HOLD_MARGIN ?= 4
 ECO_ROUTE ?= 0
+# At the top the ECO always routes its changes: the last violations there are
+# fixed on the routed database.
+TOP_ECO_ROUTE ?= 1
 eco-engine: final-engine
 	$(MAKE) --no-print-directory $(ENGINE_ECO)/6_final.odb
 
@@ -335,7 +339,7 @@ eco-top: final-top
 
 $(TOP_ECO)/6_final.odb: $(TOP_RESULTS)/6_1_fill.odb flow/common/eco.tcl flow/common/vt_recover.tcl
 	$(ORFS_TOP) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco ECO_DIR=$(TOP_ECO) \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE=$(ECO_ROUTE)
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE=$(TOP_ECO_ROUTE)
 	$(ORFS_TOP) FLOW_VARIANT=eco do-6_report do-gds
 	$(CHECK_WITHDRAWN) $(TOP_ECO)/6_final.v $(TOP_ECO)/6_final.gds
 

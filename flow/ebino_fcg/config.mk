@@ -45,12 +45,11 @@ export MAX_ROUTING_LAYER = M7
 # tile over an engine as overflowed and inflates the top's cells for nothing.
 export PLACE_DENSITY ?= 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
+# Each lane is placed in a region under its pins (lane_regions.tcl); the
+# regions go again after global placement (place_band.tcl).
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/ebino_fcg/lane_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/ebino_fcg/place_band.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/place_repair.tcl
-# The blockages over the north strip and the channels' ends steer only the
-# global placer. Port and repair buffers still go there, so they are released
-# ahead of legalization.
-export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/release_blockages.tcl
 export SCAN_CHAINS = core_clk:scan_in[32]:scan_out[32] core_clk:scan_in[33]:scan_out[33] \
                      pclk:scan_in[34]:scan_out[34]
 # The scan pins stand at the south-west corner, and a chain that ends across

@@ -46,27 +46,9 @@ foreach name $engines {
 puts [format "top engines: rows at %.2f and %.2f um, band %.2f um, channels %.2f um" \
   $south_y $north_y $band $channel]
 
-# PLACEMENT BLOCKAGES
-# In global placement the top's cells stay in the band, the west strip and the south strip. The
-# north strip and the channels' ends outside the band are blocked, so that
-# the lane registers and skid buffers sit in the band next to the clock taps
-# and the lane outputs leave the band on M7.
-set core_top [expr {double([$core yMax]) / $dbu}]
-set band_bottom [expr {$south_y + $engine_height}]
-set spans [list [list $core_left [expr {$north_y + $engine_height}] [expr {double([$core xMax]) / $dbu}] $core_top]]
-for {set column 0} {$column < 3} {incr column} {
-  set left [expr {$core_left + $::env(TOP_WEST_STRIP) + $column * ($engine_width + $channel) + $engine_width}]
-  lappend spans [list $left $south_y [expr {$left + $channel}] $band_bottom]
-  lappend spans [list $left $north_y [expr {$left + $channel}] [expr {$north_y + $engine_height}]]
-}
-set east [expr {$core_left + $::env(TOP_WEST_STRIP) + 4 * $engine_width + 3 * $channel}]
-lappend spans [list $east $south_y [expr {double([$core xMax]) / $dbu}] $band_bottom]
-lappend spans [list $east $north_y [expr {double([$core xMax]) / $dbu}] [expr {$north_y + $engine_height}]]
-foreach span $spans {
-  lassign $span x0 y0 x1 y1
-  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
-  $blockage setMaxDensity 0
-}
-puts [format "top blockages: north strip from y %.2f um, channel ends outside the band %.2f to %.2f um" \
-  [expr {$north_y + $engine_height}] $band_bottom $north_y]
+# NO PLACEMENT BLOCKAGES
+# The north strip and the channels' ends are not blocked: the global placer
+# counts every blockage's area into each lane region's fixed area and then
+# reads a negative free area there (lane_regions.tcl). With the lanes in
+# their regions the placer keeps the top's registers in the band and the
+# west strip by itself; place_band.tcl moves any that it does not.
