@@ -1157,6 +1157,16 @@ module ebino_fcg_tb;
   endtask
 
   // REGISTERS OVER APB
+  task automatic check_top_resets();
+    expect_read(REG_ID, {16'h4643, 8'd8, 8'(processes)});
+    expect_read(REG_MAP, {8'h00, IDENTITY_MAP});
+    expect_read(REG_MAP_ACTIVE, {8'h00, IDENTITY_MAP});
+    expect_read(REG_STATUS, {27'h0, seq_freeze, 4'h0});
+    expect_read(REG_EPOCHS, 0);
+    expect_read(REG_EPOCHS_DROPPED, 0);
+    expect_read(REG_STARTS, 0);
+  endtask
+
   task automatic check_engine_resets(input int engine);
     int chosen [3];
     chosen[0] = 0;
@@ -1196,13 +1206,7 @@ module ebino_fcg_tb;
     reset_all();
 
     // reset values
-    expect_read(REG_ID, {16'h4643, 8'd8, 8'(processes)});
-    expect_read(REG_MAP, {8'h00, IDENTITY_MAP});
-    expect_read(REG_MAP_ACTIVE, {8'h00, IDENTITY_MAP});
-    expect_read(REG_STATUS, 32'h10);
-    expect_read(REG_EPOCHS, 0);
-    expect_read(REG_EPOCHS_DROPPED, 0);
-    expect_read(REG_STARTS, 0);
+    check_top_resets();
     for (int e = 0; e < ENGINES; e++) check_engine_resets(e);
 
     // shadows and steps
@@ -1514,12 +1518,74 @@ module ebino_fcg_tb;
     else $display("core reset swept over %0d shadow write points", points);
   endtask
 
+  // One access whose setup phase is on the first pclk edge after a reset of minimum length ends. The
+  // release moves back a core cycle per step, so that over the core reset sweep the access meets every
+  // cycle of the crossing's way out of reset, from PSLVERR at once to a full transfer.
+  task automatic access_at_release(input logic apb_side, input int early, input logic write, output logic rejected);
+    int engine = $urandom_range(0, ENGINES - 1);
+    int process = $urandom_range(0, processes - 1);
+    logic [15:0] address = engine_address(engine, 8 * process + AMPLITUDE);
+    logic [31:0] original = ($urandom & 32'hFFFF) | 32'h1;
+    logic [31:0] value = original ^ 32'h8421;
+    logic [31:0] expected, data;
+    logic error, cut;
+    int waits;
+    real hold = apb_side ? 30.0 : core_reset_ns;
+    real setup_ns, release_ns;
+    string side = apb_side ? "APB" : "core";
+
+    apb_timing_free = 1;
+    write_ok(address, original);
+    @(posedge pclk);
+    setup_ns = $realtime + (apb_side ? 50.0 : 100.0);
+    release_ns = setup_ns - (apb_side ? 5.3 : 0.3) - early * core_period;
+    fork
+      begin
+        #(release_ns - hold - $realtime);
+        if (apb_side) presetn = 0;
+        else core_rst_n = 0;
+        #(hold);
+        if (apb_side) presetn = 1;
+        else core_rst_n = 1;
+      end
+      begin
+        #(setup_ns - 9.0 - $realtime);
+        apb_access(write, address, value, 4'b1111, data, error, cut, waits);
+      end
+    join
+    if (!apb_side) map_shadow = IDENTITY_MAP;
+
+    if (cut) fail($sformatf("access %0.1f ns after the %s reset was cut off", setup_ns - release_ns, side));
+    if (apb_side) begin
+      if (!cut && error) fail($sformatf("%s right after an APB reset answered PSLVERR", write ? "write" : "read"));
+      if (!write && !error && data != original)
+        fail($sformatf("read right after an APB reset gave %08h, expected %08h", data, original));
+      expected = write ? value : original;
+    end else begin
+      if (!write && !error && data != 0)
+        fail($sformatf("read %0.1f ns after a core reset gave %08h, expected 0", setup_ns - release_ns, data));
+      expected = write && !error ? value : 0;
+
+      // Set up 30 ns and six core cycles after the pin rises, the access must find the core out of
+      // reset: the core's synchronizer and two stages, then up to 30 ns for the APB side to see it.
+      if (error && setup_ns - release_ns > 30.0 + 6 * core_period)
+        fail($sformatf("access %0.1f ns after the core reset still answered PSLVERR", setup_ns - release_ns));
+    end
+    rejected = error;
+    wait_core_ready();
+    apb_timing_free = 0;
+    expect_read(address, expected);
+    write_ok(address, value ^ 32'h0F0F);
+    expect_read(address, value ^ 32'h0F0F);
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     logic [23:0] map;
-    logic error, cut;
+    logic error, cut, rejected;
     int waits;
     int lane;
+    int rejected_count;
 
     // random start
     for (int i = 0; i < 40; i++) begin
@@ -1550,8 +1616,8 @@ module ebino_fcg_tb;
     map_shadow = IDENTITY_MAP;
     wait_core_ready();
     load_case("top_aligned");
-    expect_read(REG_ID, {16'h4643, 8'd8, 8'(processes)});
-    expect_read(REG_MAP, {8'h00, IDENTITY_MAP});
+    check_top_resets();
+    for (int e = 0; e < ENGINES; e++) check_engine_resets(e);
 
     // accesses while the core is held in reset
     core_rst_n = 0;
@@ -1591,8 +1657,17 @@ module ebino_fcg_tb;
       apb_access(0, REG_MAP, '0, 4'b0000, data, error, cut, waits);
       if (cut || (!error && data != {8'h00, IDENTITY_MAP})) fail($sformatf("MAP %08h after both resets", data));
       wait_core_ready();
-      expect_read(REG_MAP, {8'h00, IDENTITY_MAP});
+      check_top_resets();
     end
+
+    // accesses right after each reset
+    rejected_count = 0;
+    for (int early = 0; early < 44; early++) begin
+      access_at_release(0, early, early % 2 == 0, rejected);
+      rejected_count += int'(rejected);
+    end
+    $display("core reset released 0 to 43 cycles before an access: %0d of 44 answered PSLVERR", rejected_count);
+    for (int i = 0; i < 10; i++) access_at_release(1, i % 5, i < 5, rejected);
 
     // APB reset in mid-traffic
     configure_case();
@@ -1621,11 +1696,21 @@ module ebino_fcg_tb;
     freeze_and_drain();
     check_updates();
 
-    // core reset in mid-traffic
+    // core reset in mid-traffic, with an epoch taken, one dropped and a new map
     arm();
     release_freeze();
     ready_mixed();
-    core_cycles(250);
+    core_cycles(150);
+    pulse_epoch();
+    core_cycles(12);
+    pulse_epoch();
+    map = random_map();
+    while (map == IDENTITY_MAP) map = random_map();
+    write_ok(REG_MAP, {8'h00, map});
+    map_shadow = map;
+    expect_read(REG_EPOCHS, 1);
+    expect_read(REG_EPOCHS_DROPPED, 1);
+    core_cycles(100);
     @(posedge pclk);
     fork
       apb_access(1, engine_address(5, AMPLITUDE), 32'h4321, 4'b1111, data, error, cut, waits);
@@ -1642,8 +1727,8 @@ module ebino_fcg_tb;
     if (cut || (!error && data != 0)) fail($sformatf("amplitude %08h after a core reset", data));
     wait_core_ready();
     expect_read(engine_address(5, AMPLITUDE), 0);
-    expect_read(REG_MAP, {8'h00, IDENTITY_MAP});
-    expect_read(REG_STARTS, 0);
+    check_top_resets();
+    for (int e = 0; e < ENGINES; e++) check_engine_resets(e);
 
     // no run without a start
     release_freeze();
@@ -1772,6 +1857,12 @@ module ebino_fcg_tb;
     $display("FIGURE throughput_permille %0d", throughput);
     $display("FIGURE missed_slots %0d", missed_total);
     $display("FIGURE latency_cycles %0d", latency_max);
+
+    // mission bounds
+    if (!first && (throughput < 1000 || missed_total != 0))
+      fail($sformatf("throughput %0d permille with %0d missed slots", throughput, missed_total));
+    if (latency_max > 14) fail($sformatf("latency up to %0d cycles, above 14", latency_max));
+
     if (error_count != 0) $display("BENCH FAIL: %0d errors", error_count);
     else $display("BENCH PASS");
     $finish;

@@ -433,6 +433,11 @@ module fcg_engine_tb;
              test_name, cfg_requests, cycle, running_cycles, epoch_holds);
     $display("FIGURE throughput_permille %0d", permille);
     $display("FIGURE missed_slots %0d", missed_slots);
+
+    // mission bound
+    if (running_cycles == 0) fail("no running, unstalled output cycle was counted");
+    else if (permille < 1000 || missed_slots != 0)
+      fail($sformatf("throughput %0d permille with %0d missed slots", permille, missed_slots));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;
@@ -1222,8 +1227,49 @@ module fcg_engine_tb;
     cfg_expect(STATUS, 32'd0);
   endtask
 
+  // Reset in every cycle of a config access, from the cycle after its request to the cycle after its
+  // answer, each at the bench's shortest reset.
+  task automatic reset_sweep(input bit ratio_write);
+    logic [31:0] rdata;
+    bit          error;
+    bit          cut;
+    longint      begun;
+    int          length;
+    int          process;
+    logic [9:0]  address;
+
+    begun = cycle;
+    cfg_access(1'b1, ratio_write ? RATIO : AMPLITUDE, ratio_write ? 32'd1000 : 32'd77, rdata, error, cut);
+    length = int'(cycle - begun);
+    if (error || cut) fail("undisturbed access of the reset sweep rejected");
+    reset_engine(4);
+
+    for (int delay = 1; delay <= length; delay++) begin
+      process = delay % processes;
+      address = 10'(8 * process) + (ratio_write ? RATIO : AMPLITUDE);
+      fork
+        cfg_access(1'b1, address, ratio_write ? 32'(9 + delay) : 32'(100 + delay), rdata, error, cut);
+        begin
+          repeat (delay + 1) drive_edge();
+          rst_n = 1'b0;
+          repeat (4) drive_edge();
+          rst_n = 1'b1;
+        end
+      join
+      step(2);
+      cfg_expect(10'(8 * process) + RATIO, 32'd8);
+      cfg_expect(10'(8 * process) + STEP_LO, 32'd0);
+      cfg_expect(10'(8 * process) + STEP_HI, 32'h2000);
+      cfg_expect(10'(8 * process) + AMPLITUDE, 32'd0);
+      cfg_expect(STATUS, 32'd0);
+    end
+  endtask
+
   task automatic test_reset();
-    int table_pair = -1;
+    int          table_pair = -1;
+    logic [31:0] rdata;
+    bit          error;
+    bit          cut;
     load_case("eng_aligned");
     power_up();
     apply_cfg(1'b1);
@@ -1244,8 +1290,19 @@ module fcg_engine_tb;
       if (table_pair < 0 && is_table(case_cfg[i])) table_pair = i;
     if (table_pair >= 0) cfg_expect(case_cfg[table_pair][9:0], case_cfg[table_pair+1]);
 
-    // reset at random moments of config accesses
+    // reset at random moments of config accesses, then in every cycle of two
     for (int round = 0; round < 4; round++) reset_during_access(round);
+    reset_sweep(1'b1);
+    reset_sweep(1'b0);
+
+    // write in the first cycle after a reset
+    drive_edge();
+    rst_n = 1'b0;
+    repeat (4) drive_edge();
+    rst_n = 1'b1;
+    cfg_after_edge(1'b1, 10'(8 * (processes - 1)) + AMPLITUDE, 32'h0000_3C5A, rdata, error, cut);
+    if (error || cut) fail($sformatf("write in the first cycle after reset: error %0d, cut %0d", error, cut));
+    cfg_expect(10'(8 * (processes - 1)) + AMPLITUDE, 32'h0000_3C5A);
 
     // the table survives, the rest is configured again
     apply_cfg(1'b0);
