@@ -473,15 +473,15 @@ the chip is frozen: the lane skid entries, the band data registers, the
 shadow and config registers and the timebase counters. Synthesis maps each
 enable shared by eight registers or more onto an ICG whose test enable is
 ``scan_en``, as in the engine. All of the top's ``core_clk`` registers sit in
-the band and the west strip. Placement blockages over the north strip and
-the channels outside the band steer the global placer, and after it every
-register still outside the band moves into it, each lane's registers stay
-within 40 um of its pins, and the lane port buffers stand in the band's top
-row below their pins, so that the lane outputs leave the band as M7 wires
-over the north engines. How the logic should follow the moved registers is
-still open: moving all of a lane's cells gave global-route overflow, and
-moving the other cells to the centres of their nets left setup at -146 ps
-after the tree.
+the band and the west strip. The global placer puts each lane's cells in a
+region of the band's upper half under the lane's north pins (lane 2c in the
+west half of column c, lane 2c + 1 in the east half and the channel after
+it), at about 20% utilization. We use no placement blockages at the top,
+because the placer counts every blockage's area into each region's fixed
+area. The regions are removed after global placement, any register still
+outside the band moves into it, and the lane port buffers stand in the
+band's top row below their pins, so that the lane outputs leave the band as
+M7 wires over the north engines.
 
 Resets. Both resets are synchronous inside the design, because no ASAP7 scan
 flop has an asynchronous reset. ``core_rst_n`` and ``presetn`` are asynchronous

@@ -47,28 +47,11 @@ foreach inst [$block getInsts] {
   incr moved
 }
 
-# The buffers between a lane's logic and its north pins follow the lane:
-# they stand in the band's top row below their pin, so that the long wire
-# over the north engines is driven by a port buffer.
-set port_moved 0
-foreach bterm [$block getBTerms] {
-  if {![string match gain_* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
-  set x [[$bterm getBBox] xMin]
-  set nets [list [$bterm getNet]]
-  set walked {}
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![string match BUF* [[$inst getMaster] getName]] || [dict exists $walked [$inst getName]]} continue
-      dict set walked [$inst getName] 1
-      $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$band_top - 2 * [[$inst getMaster] getHeight]}]
-      incr port_moved
-      set other [expr {[$iterm isInputSignal] ? "Y" : "A"}]
-      lappend nets [[$inst findITerm $other] getNet]
-    }
-  }
-}
-puts "band registers: $moved moved into the band, $port_moved port buffers below their pins"
+# The lane port buffers stay beside their north pins, where the placer put
+# them. Global route gives the top no M7 over the engines, so the lane
+# outputs leave the band through the channels, and that wire must be an
+# internal net that repair can buffer. Placed in the band's top row, the
+# port buffer drove it alone, 73 fF and 512 ps at SS after global route.
+puts "band registers: $moved moved into the band"
 
 source [file join $::env(PROJECT_ROOT) flow common scan_stitch.tcl]
