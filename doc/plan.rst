@@ -479,9 +479,8 @@ west half of column c, lane 2c + 1 in the east half and the channel after
 it), at about 20% utilization. We use no placement blockages at the top,
 because the placer counts every blockage's area into each region's fixed
 area. The regions are removed after global placement, any register still
-outside the band moves into it, and the lane port buffers stand in the
-band's top row below their pins, so that the lane outputs leave the band as
-M7 wires over the north engines.
+outside the band moves into it, and the lane port buffers stay beside their
+north pins.
 
 Resets. Both resets are synchronous inside the design, because no ASAP7 scan
 flop has an asynchronous reset. ``core_rst_n`` and ``presetn`` are asynchronous
@@ -571,8 +570,11 @@ height, 341.3 um        2 x 148.5 um engines, a 31.3 um band (whole row
                         pairs) and the margins, which gives W = 1.99 H
 ======================  ==============================================
 
-Lane outputs reach the north pins on M7 over the north-row engines (about
-150 um). The top routes on M1 to M7. Its grid has M7 straps every 1.8 um
+The lane outputs were planned to reach the north pins on M7 over the
+north-row engines (about 150 um). The global router reads every layer over
+an engine as blocked, M7 included, so they leave the band through the
+channels beside their column and run along the north strip, up to about
+230 um, with repeaters from the repair steps. The top routes on M1 to M7. Its grid has M7 straps every 1.8 um
 joining the engines' M6 supply pins, and an M8 and M9 mesh of 1.8 um straps
 every 6 um and 6.25 um, fed from a bump array at a 50 um pitch per rail with
 the VSS bumps 28.125 um east and 25 um north of the VDD bumps. The sizes come
