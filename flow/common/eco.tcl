@@ -26,6 +26,8 @@ report_eco_timing "routed"
 # needs no routing.
 source [file join [file dirname [info script]] vt_recover.tcl]
 report_eco_timing "after the swap"
+source [file join [file dirname [info script]] vt_speed.tcl]
+report_eco_timing "after the speed-up"
 
 # PORT BUFFERS AND HOLD
 # Timing repair after the tree can take out the buffer between a scan chain's
