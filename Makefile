@@ -308,12 +308,11 @@ final-engine: route-engine
 # whose final report and GDS ORFS then makes. With ECO_ROUTE = 1 it also
 # buffers bare output ports and repairs hold to a margin of 4 ps, since a
 # block's hold reads a few ps worse in flat timing, and routes the changed
-# nets again.
+# nets again. Both levels need it: a clean engine build missed hold by
+# 24 ps at SS after detailed routing on its first scan input, after global
+# route had repaired it.
 ECO_HOLD_MARGIN ?= 4
-ECO_ROUTE ?= 0
-# At the top the ECO always routes its changes: the last violations there are
-# fixed on the routed database.
-TOP_ECO_ROUTE ?= 1
+ECO_ROUTE ?= 1
 eco-engine: final-engine
 	$(MAKE) --no-print-directory $(ENGINE_ECO)/6_final.odb
 
@@ -339,7 +338,7 @@ eco-top: final-top
 
 $(TOP_ECO)/6_final.odb: $(TOP_RESULTS)/6_1_fill.odb flow/common/eco.tcl flow/common/vt_recover.tcl flow/common/vt_speed.tcl
 	$(ORFS_TOP) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco ECO_DIR=$(TOP_ECO) \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE=$(TOP_ECO_ROUTE)
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE=$(ECO_ROUTE)
 	$(ORFS_TOP) FLOW_VARIANT=eco do-6_report do-gds
 	$(CHECK_WITHDRAWN) $(TOP_ECO)/6_final.v $(TOP_ECO)/6_final.gds
 
