@@ -94,7 +94,33 @@ if {$::env(ECO_ROUTE)} {
   }
   puts "eco: $changed nets to route again"
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+  # A pin beside a new cell can lose every access point that its routed
+  # neighbours left (DRT-1231), on a net that the ECO did not touch. Such a
+  # net loses its wire too, and the router runs again.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {![llength $pins] || $attempt == 5} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: no instance for pin $pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        error "eco: $pin has no access point and no wire to take away"
+      }
+      odb::dbWire_destroy [$net getWire]
+      puts "eco: attempt $attempt, $pin without access, [$net getName] to route again"
+    }
+  }
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
