@@ -316,7 +316,7 @@ ECO_ROUTE ?= 1
 eco-engine: final-engine
 	$(MAKE) --no-print-directory $(ENGINE_ECO)/6_final.odb
 
-$(ENGINE_ECO)/6_final.odb: $(ENGINE_RESULTS)/6_1_fill.odb flow/common/eco.tcl flow/common/vt_recover.tcl flow/common/vt_speed.tcl
+$(ENGINE_ECO)/6_final.odb: $(ENGINE_RESULTS)/6_1_fill.odb flow/common/eco.tcl flow/common/vt_recover.tcl flow/common/vt_speed.tcl flow/common/vt_hold.tcl
 	$(ORFS_ENGINE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco ECO_DIR=$(ENGINE_ECO) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE=$(ECO_ROUTE)
 	$(ORFS_ENGINE) FLOW_VARIANT=eco do-6_report do-gds
@@ -336,7 +336,7 @@ final-top: route-top
 eco-top: final-top
 	$(MAKE) --no-print-directory $(TOP_ECO)/6_final.odb
 
-$(TOP_ECO)/6_final.odb: $(TOP_RESULTS)/6_1_fill.odb flow/common/eco.tcl flow/common/vt_recover.tcl flow/common/vt_speed.tcl
+$(TOP_ECO)/6_final.odb: $(TOP_RESULTS)/6_1_fill.odb flow/common/eco.tcl flow/common/vt_recover.tcl flow/common/vt_speed.tcl flow/common/vt_hold.tcl
 	$(ORFS_TOP) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco ECO_DIR=$(TOP_ECO) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE=$(ECO_ROUTE)
 	$(ORFS_TOP) FLOW_VARIANT=eco do-6_report do-gds

@@ -28,13 +28,15 @@ source [file join [file dirname [info script]] vt_recover.tcl]
 report_eco_timing "after the swap"
 source [file join [file dirname [info script]] vt_speed.tcl]
 report_eco_timing "after the speed-up"
+source [file join [file dirname [info script]] vt_hold.tcl]
+report_eco_timing "after the slow-down"
 
 # PORT BUFFERS AND HOLD
 # Timing repair after the tree can take out the buffer between a scan chain's
 # last flop and its output port, and sign-off wants one on every port. The
 # hold repair gets a small margin, because a block's hold reads a few ps
-# worse in flat timing. Cells already placed are locked, so that only the new
-# buffers move. This part runs only with ECO_ROUTE = 1.
+# worse in flat timing. Cells already placed are locked, so that only new and
+# resized cells move. This part runs only with ECO_ROUTE = 1.
 if {$::env(ECO_ROUTE)} {
   set block [ord::get_db_block]
   set port_buffer [get_lib_cells -quiet */BUFx4_ASAP7_75t_L]
@@ -53,6 +55,10 @@ if {$::env(ECO_ROUTE)} {
   foreach net [$block getNets] {
     dict set old_nets [$net getName] [eco_net_pins $net]
   }
+  set old_cells {}
+  foreach inst $placed {
+    dict set old_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
 
   # The incremental global route starts from the routed state, ahead of the
   # edits, so that it routes only the nets they change.
@@ -69,28 +75,72 @@ if {$::env(ECO_ROUTE)} {
   }
   puts "eco: $added output ports buffered"
 
-  foreach inst $placed {
-    $inst setPlacementStatus LOCKED
+  # SETUP BY SIZING
+  # What the threshold swaps leave (a long wire behind a weak driver, such as
+  # the top's lane outputs through the channels) is sized up or buffered
+  # here. Cells whose size changes may move in legalization.
+  if {[vt_worst -max $vt_setup_scene] < 0.0} {
+    repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -repair_tns 100
+    source [file join [file dirname [info script]] vt_speed.tcl]
+    report_eco_timing "after setup repair"
+  }
+
+  proc eco_old_cells {old_cells} {
+    lmap inst [[ord::get_db_block] getInsts] {
+      if {![dict exists $old_cells [$inst getName]]} continue
+      set inst
+    }
+  }
+  set kept {}
+  foreach inst [eco_old_cells $old_cells] {
+    if {[[$inst getMaster] getName] eq [lindex [dict get $old_cells [$inst getName]] 0]} {
+      $inst setPlacementStatus LOCKED
+      lappend kept $inst
+    }
   }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal
   detailed_placement
-  foreach inst $placed {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
+  foreach inst $kept {
+    $inst setPlacementStatus PLACED
   }
   report_eco_timing "after hold repair"
 
   # ROUTING OF THE CHANGED NETS
-  # A changed net loses its old wire, so that the router takes it afresh.
+  # A changed net loses its old wire, so that the router takes it afresh: a
+  # net with other pins, or with a pin on a cell that was resized or moved.
+  set touched {}
+  foreach inst [eco_old_cells $old_cells] {
+    if {[list [[$inst getMaster] getName] [$inst getLocation]] eq [dict get $old_cells [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+  }
   set changed 0
   foreach net [$block getNets] {
     set name [$net getName]
-    if {[dict exists $old_nets $name] && [dict get $old_nets $name] eq [eco_net_pins $net]} continue
+    if {[$net isSpecial]} continue
+    if {[dict exists $old_nets $name] && [dict get $old_nets $name] eq [eco_net_pins $net]
+        && ![dict exists $touched $name]} continue
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
     incr changed
+  }
+  # Scan-enable pins lost their access points in the ECO's route, one after
+  # another, while their nets kept the old wires (DRT-1231 on SE pins of
+  # flops that the ECO did not touch, at both levels). Their nets are routed
+  # again with the changed ones.
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SE" && [[[$iterm getInst] getMaster] isSequential]} {
+        odb::dbWire_destroy [$net getWire]
+        incr changed
+        break
+      }
+    }
   }
   puts "eco: $changed nets to route again"
   global_route -end_incremental
@@ -98,7 +148,7 @@ if {$::env(ECO_ROUTE)} {
   # A pin beside a new cell can lose every access point that its routed
   # neighbours left (DRT-1231), on a net that the ECO did not touch. Such a
   # net loses its wire too, and the router runs again.
-  for {set attempt 1} {1} {incr attempt} {
+  for {set attempt 1} {$changed} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]
     set output [utl::teeStringEnd]
