@@ -4,37 +4,9 @@
 # without new routing. Only cells with setup slack to spare at the slow scene
 # are taken, and a round that costs setup below zero is taken back. Whatever
 # hold it leaves goes to the buffer repair that follows. Needs vt_recover.tcl
-# (vt_slack, vt_worst) and vt_speed.tcl (vt_share).
+# (vt_slack, vt_worst) and vt_speed.tcl (vt_path_cells, vt_step, vt_share).
 set vt_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 4.0}]
 set vt_hold_guard 30.0
-
-proc vt_slower_twin {name} {
-  foreach {from to} {_SL _L _L _R} {
-    if {[string match *$from $name]} {
-      return [regsub "${from}\$" $name $to]
-    }
-  }
-  return ""
-}
-
-proc vt_hold_candidates {scene margin guard} {
-  set found {}
-  foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 200 \
-                      -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
-    foreach pin [[$path_end path] pins] {
-      if {[$pin is_top_level_port] || [sta::pin_property $pin direction] ne "output"} continue
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      if {$inst eq "NULL" || [dict exists $found [$inst getName]]} continue
-      set master [$inst getMaster]
-      if {[$master isSequential] || [string match ICG* [$master getName]] || [string match clk* [$inst getName]]} continue
-      set twin [vt_slower_twin [$master getName]]
-      if {$twin eq "" || [[ord::get_db] findMaster $twin] eq "NULL"} continue
-      if {[vt_slack $inst] < $guard} continue
-      dict set found [$inst getName] $inst
-    }
-  }
-  return [dict values $found]
-}
 
 set vt_hold_swapped 0
 for {set round 1} {$round <= 20} {incr round} {
@@ -43,8 +15,8 @@ for {set round 1} {$round <= 20} {incr round} {
   set setup [vt_worst -max $vt_setup_scene]
   set candidates {}
   foreach scene [list $vt_hold_scene $vt_setup_scene] {
-    foreach inst [vt_hold_candidates $scene $vt_hold_margin $vt_hold_guard] {
-      if {$inst ni $candidates} {
+    foreach inst [vt_path_cells min $scene $vt_hold_margin -1] {
+      if {[vt_slack $inst] >= $vt_hold_guard && $inst ni $candidates} {
         lappend candidates $inst
       }
     }
@@ -56,7 +28,7 @@ for {set round 1} {$round <= 20} {incr round} {
   set masters {}
   foreach inst $candidates {
     lappend masters $inst [[$inst getMaster] getName]
-    $inst swapMaster [[ord::get_db] findMaster [vt_slower_twin [[$inst getMaster] getName]]]
+    vt_step $inst -1
   }
   set new_hold [expr {min([vt_worst -min $vt_hold_scene], [vt_worst -min $vt_setup_scene])}]
   set new_setup [vt_worst -max $vt_setup_scene]

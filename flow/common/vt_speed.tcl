@@ -7,12 +7,18 @@
 # back.
 # Needs vt_recover.tcl for vt_flip and vt_worst.
 set vt_speed_rounds [expr {[info exists ::env(VT_SPEED_ROUNDS)] ? $::env(VT_SPEED_ROUNDS) : 40}]
-set vt_speed_paths 200
 
-proc vt_faster_twin {name} {
-  foreach {from to} {_R _L _L _SL} {
-    if {[string match *$from $name]} {
-      return [regsub "${from}\$" $name $to]
+# Twin one threshold step faster (1) or slower (-1), or "" at the end.
+proc vt_twin {name step} {
+  set order {_R _L _SL}
+  foreach flavor $order {
+    if {[string match *$flavor $name]} {
+      set next [lindex $order [expr {[lsearch $order $flavor] + $step}]]
+      if {$next eq "" || [lsearch $order $flavor] + $step < 0} {
+        return ""
+      }
+      set twin [regsub "${flavor}\$" $name $next]
+      return [expr {[[ord::get_db] findMaster $twin] eq "NULL" ? "" : $twin}]
     }
   }
   return ""
@@ -32,29 +38,28 @@ proc vt_share {} {
   return [list [expr {100.0 * $slvt / max($cells, 1)}] $cells]
 }
 
-proc vt_speed_candidates {scene path_count} {
-  set block [ord::get_db_block]
+# Instances that drive the worst paths of a check (max or min) below a slack,
+# with a twin one step in the given direction. Flops, clock gates and tree
+# cells are left out.
+proc vt_path_cells {check scene slack step} {
   set found {}
-  foreach path_end [find_timing_paths -path_delay max -scenes $scene -group_path_count $path_count \
-                      -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack] {
+  foreach path_end [find_timing_paths -path_delay $check -scenes $scene -group_path_count 200 \
+                      -endpoint_path_count 1 -slack_max $slack -sort_by_slack] {
     foreach pin [[$path_end path] pins] {
       if {[$pin is_top_level_port] || [sta::pin_property $pin direction] ne "output"} continue
       set inst [sta::sta_to_db_inst [$pin instance]]
       if {$inst eq "NULL" || [dict exists $found [$inst getName]]} continue
       set master [$inst getMaster]
       if {[$master isSequential] || [string match ICG* [$master getName]] || [string match clk* [$inst getName]]
-          || [$inst isFixed]} continue
-      set twin [vt_faster_twin [$master getName]]
-      if {$twin eq "" || [[ord::get_db] findMaster $twin] eq "NULL"} continue
+          || [$inst isFixed] || [vt_twin [$master getName] $step] eq ""} continue
       dict set found [$inst getName] $inst
     }
   }
   return [dict values $found]
 }
 
-proc vt_speed_flip {inst} {
-  set twin [vt_faster_twin [[$inst getMaster] getName]]
-  $inst swapMaster [[ord::get_db] findMaster $twin]
+proc vt_step {inst step} {
+  $inst swapMaster [[ord::get_db] findMaster [vt_twin [[$inst getMaster] getName] $step]]
 }
 
 set vt_speed_swapped 0
@@ -62,7 +67,7 @@ for {set round 1} {$round <= $vt_speed_rounds} {incr round} {
   set setup [vt_worst -max $vt_setup_scene]
   if {$setup >= 0.0} break
   set hold [vt_worst -min $vt_hold_scene]
-  set candidates [vt_speed_candidates $vt_setup_scene $vt_speed_paths]
+  set candidates [vt_path_cells max $vt_setup_scene 0.0 1]
   lassign [vt_share] share cells
   set room [expr {int(($vt_target - $share) / 100.0 * $cells)}]
   set candidates [lrange $candidates 0 [expr {$room - 1}]]
@@ -73,7 +78,7 @@ for {set round 1} {$round <= $vt_speed_rounds} {incr round} {
   set masters {}
   foreach inst $candidates {
     lappend masters $inst [[$inst getMaster] getName]
-    vt_speed_flip $inst
+    vt_step $inst 1
   }
   set new_setup [vt_worst -max $vt_setup_scene]
   set new_hold [vt_worst -min $vt_hold_scene]
