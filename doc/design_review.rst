@@ -175,10 +175,10 @@ the row. Engine bench runs are written ``engine:NAME`` and top bench runs
      - high
      - No leaf padding. A delay chain at the root of each branch, about ten
        buffers, and clock gates from the register enables behind it.
-     - The tree stage's log: 124 delay buffers in 10 branch chains and 69
-       clock gates (run record "Top, fourth pass"). ``make check-idle-power``
-       (chip and top share at SS and TT) waits for the first routed top with
-       gates and has not run.
+     - ``make check-idle-power`` on the routed fifth pass: the chip idles at
+       14.46% at SS and 7.07% at TT, the top's own cells at 28.7% of their
+       full load (66% on the third pass); 122 delay buffers in the branch
+       chains (run record "Top, fifth pass").
    * - R3-2
      - An epoch still pending when ``seq_freeze`` rises, or a stalled lane
        during a freeze, keeps every engine's root gate open, so the frozen
@@ -196,9 +196,7 @@ the row. Engine bench runs are written ``engine:NAME`` and top bench runs
      - medium
      - The branches are matched to one target within half a delay buffer,
        and the sign-off command's port skew is the figure that decides.
-     - Sign-off ``clocks`` (port skew) and ``make check-clock-figures`` on
-       the next routed top, not yet run. At the tree stage the branches sit
-       within 18 ps and the gates within -30 to +13 ps of the target.
+     - Sign-off ``clocks`` (port skew) on the routed fifth pass: passes.
    * - R3-4
      - The delay chains are cells only and shrink more from SS to FF than
        the engine's tree, so a top matched at SS leads the engines at FF and
@@ -207,8 +205,9 @@ the row. Engine bench runs are written ``engine:NAME`` and top bench runs
      - Chains of LVT buffers, like the engine's tree, matched at SS. Hold
        repair covers the lead that remains at FF (about 20 ps at the tree
        stage).
-     - Sign-off hold at FF and ``make check-flat-timing`` at FF, on the next
-       routed top, not yet run
+     - Sign-off hold at FF and ``make check-flat-timing`` at FF on the routed
+       fifth pass: no miss into the engines' inputs. Hold misses by 5.9 ps
+       at FF on three timebase registers fed by ``seq_freeze``, open.
    * - R3-5
      - The plan does not say what the top's port budgets count from.
      - medium
@@ -229,8 +228,10 @@ the row. Engine bench runs are written ``engine:NAME`` and top bench runs
      - low
      - The flow repairs hold with the scan controls free, so the shift paths
        get hold buffers.
-     - Sign-off hold in ``shift`` at FF, ``make check-flat-timing``,
-       ``make check-scan-shift``
+     - Sign-off hold in ``shift`` at FF and ``make check-flat-timing`` on the
+       fifth pass: no scan link misses (the three misses are the functional
+       ones above). ``make check-scan-shift`` did not run on it (run record
+       "Top, fifth pass").
    * - R3-8
      - Trunk stages of about 170 um leave little of the 60 ps clock slew
        budget at TT.
@@ -238,5 +239,7 @@ the row. Engine bench runs are written ``engine:NAME`` and top bench runs
      - Trunk cells are BUFx16f, the wires double width and spacing. The
        limit applies at register clock pins, which sit behind the branch
        trees.
-     - Sign-off ``clocks`` (clock pin slew at TT) and
-       ``make check-clock-figures``
+     - Sign-off ``clocks`` on the fifth pass: the trunk is not the cause of
+       the miss. 30 registers of the core register block read up to
+       190.9 ps at TT behind clock gates whose output nets got no buffer
+       tree, open.

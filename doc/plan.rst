@@ -446,22 +446,28 @@ engine's insertion delay, the mean of its views' shortest and longest clock
 paths), and the chains are sized after the tree is built, a few cells per
 branch. No leaf gets a chain of its own.
 
-=========================================  ===================  ==================
-figure at SS                               fourth pass, tree    third pass, routed
-=========================================  ===================  ==================
-trunk buffers, pin to column tap           5 stages, 10 cells   17 cells
-engine pin (placement estimate)            about 395 ps         409 to 431 ps
-engine registers (plus the engine's 368)   759 to 766 ps        about 800 ps
-top branches, mean against the engines     -9 to +7 ps          806 ps mean
-clock gates against the engines            -30 to +13 ps        no gates
-delay and padding cells of the top's tree  about 125            about 1,800
-=========================================  ===================  ==================
+=========================================  ===================  ===================  ==================
+figure at SS                               fourth pass, tree    fifth pass, routed   third pass, routed
+=========================================  ===================  ===================  ==================
+trunk buffers, pin to column tap           5 stages, 10 cells   5 stages, 10 cells   17 cells
+engine pin                                 about 395 ps         459 to 493 ps        409 to 431 ps
+engine registers (plus the engine's 368)   759 to 766 ps        781 to 910 ps        about 800 ps
+top registers                              -9 to +7 ps of the   831 to 959 ps,       806 ps mean
+                                           engines' mean        mean 853 ps
+clock gates against the engines            -30 to +13 ps        -9 to +12 ps (tree)  no gates
+delay and padding cells of the top's tree  about 125            122, and 260 dummy   about 1,800
+                                                                loads of the builder
+=========================================  ===================  ===================  ==================
 
+The fifth-pass figures come from the project's clock-figures script on the
+routed top (run record "Top, fifth pass"). The global router put the
+trunk on M4 rather than M6, and its stages read 90 to 140 ps each.
 The fourth-pass figures are those of the tree stage, with placement
 parasitics that take every clock wire as M5 (run record "Top, fourth pass").
 Each trunk stage of about 165 um reads about 145 ps there, because M5 has
 about 19 ohm/um against 12 on M6 and the trunk's double width halves that
-again, so the routed trunk is expected to be faster by about 100 ps at SS.
+again, so the routed trunk was expected to be faster by about 100 ps at SS.
+It was not, because the router chose M4.
 The estimate of a repeated M6 wire gives a floor of about 45 ps per 160 um
 stage at SS (half cell, half wire), so the far columns cannot be reached
 much sooner from the west pin, and the engine's own insertion delay sets

@@ -92,5 +92,6 @@ The top's bench fails on a missed slot and on a latency over 14 cycles. Its
 runs pass at gate level too, on the synthesized and the final netlists
 without delays, so those limits hold there, but the figures themselves are
 taken from the RTL runs only. The lanes and the top's bench have changed since
-(commits 6048d50 and 7c42c13), and their figures will come from the next
-sign-off run of the top.
+(commits 6048d50 and 7c42c13). The sign-off run of the top's fifth pass
+gave the same figures (1,000 permille, no missed slot, latency 9 cycles),
+and the benches now fail the run on a miss of either bound.

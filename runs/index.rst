@@ -2,7 +2,8 @@ Runs
 ====
 
 Every run below was made with the repository at the commit named, on 8
-threads for the engine and 4 for the top. Slack is at SS, 0.63 V, 100 C with
+threads for the engine and 4 for the top up to the fourth pass, 12 from the
+fifth. Slack is at SS, 0.63 V, 100 C with
 ideal clocks at placement, where hold is not judged. Overflow is from a trial
 global route of the placed design, or from the global route itself. Area is
 the die.
@@ -43,6 +44,12 @@ third pass                    top     sign-off      -62.2     -5,917    -197.7  
 registers moved               top     clock tree    -88.3     -693      +15.6      n/a       n/a  231,322             :doc:`top_fourth_pass`
 lane cells moved              top     clock tree    -10.6     -90       +9.4       111,809   n/a  231,322             :doc:`top_fourth_pass`
 registers held, logic to nets top     clock tree    -145.9    -2,411    +30.0      n/a       n/a  231,322             :doc:`top_fourth_pass`
+lane regions, r1              top     global route  -242.9    -4,178    +15.0      0         n/a  231,322             :doc:`top_fifth_pass`
+port buffers by pins, r2      top     clock tree    +1.3      0         +14.7      n/a       n/a  231,322             :doc:`top_fifth_pass`
+port buffers by pins, r2      top     global route  -31.9     -531      +15.0      0         n/a  231,322             :doc:`top_fifth_pass`
+port buffers by pins, r2      top     final         -42.0     -1,455    -2.6       n/a       0    231,322             :doc:`top_fifth_pass`
+threshold ECO, r2             top     ECO           -19.6     -96       -0.9       n/a       0    231,322             :doc:`top_fifth_pass`
+sign-off command, r2          top     sign-off      -39.8     -791      -5.9       0         0    231,322             :doc:`top_fifth_pass`
 ============================  ======  ============  ========  ========  =========  ========  ===  ==================  ========================
 
 The P = 8 runs were made at commit 52f5a28, the P = 6 placements at commit

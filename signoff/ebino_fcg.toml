@@ -126,6 +126,13 @@ from = ["u_core_regs.response_error", "u_core_regs.response_rdata"]
 to = ["u_apb_slave.prdata", "u_apb_slave.pslverr"]
 reason = "the core's answer is held stable from the acknowledge toggle on, and the APB side takes it when the synchronized acknowledge arrives"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_engine_*.scan_in"]
+modes = ["func"]
+reason = "functional mode holds scan_en at 0 and cuts the scan inputs by a false path; each scan input reaches only SI pins of flops whose SE follows scan_en (scripts/check_scan_inputs.py on the final netlists)"
+
 [[allow]]
 what = "unread_input"
 names = ["paddr[0]", "paddr[1]", "pprot"]

@@ -14,55 +14,60 @@ the ASAP7 platform, and any instance of it fails the build.
 
 The engine is signed off: the sign-off command passes all of its checks on
 the routed engine (SIGNOFF PASS, run again at commit 6e24f7a against the
-locked outline). The top is not signed off. Its last routed and signed-off
-layout (flow of commit febef09, RTL before commit 6048d50) is routed clean on
-a power grid that meets its share of the drop and passes DRC, LVS,
-equivalence, the RTL match and gate-level simulation, but misses setup,
-hold, port register skew, clock pin slew and signal slew, and idles at 19.9%
-of full load at SS; the sign-off command's verdict on it is SIGNOFF OPEN,
-with every miss in `signoff/pending`.
+locked outline; flow of commit 449e96b). The top is not signed off. Its
+current layout, the fifth pass (run record "Top, fifth pass"), places each
+lane in a region under its pins, clocks the top from one H-tree with delay
+chains at its branch roots and 69 clock gates, and is routed clean on the
+signed-off engine's views. The sign-off command's verdict on it is SIGNOFF
+OPEN: port register skew, IR drop, routing, DRC, LVS, equivalence, the
+benches and gate-level simulation pass, and the chip now idles at 14.46% of
+full load at SS. It misses setup on the lane outputs by 39.8 ps at SS, hold
+by 5.9 ps at FF on three endpoints, the clock pin slew at TT on 30 registers
+of the core register block, and the signal slew on 15 pins of the lane
+outputs, which leave the band through the channels because the global
+router gives the top no M7 over the engines. Every miss is listed in
+`signoff/pending`.
 
-Since then the top has a new lane skid buffer (commit 6048d50), clock gates,
-and a new clock structure (one H-tree with delay chains at its branch roots
-in place of some 1,800 leaf padding buffers), and its functional constraints
-cut the scan inputs with a proved false path. This flow has been run to the
-clock tree and into global route only: no layout of it has been routed or
-signed off yet, and how the band placement should keep the lanes beside
-their pins without congesting the band is open (run record "Top, fourth pass").
-A sign-off run of the third pass's layout at this commit would no longer
-match the RTL or the functional constraints.
+The top's figures come from a run by hand of the flow at this commit on the
+signed-off engine's views, with the ECO stage's routed part left out
+(`make eco-top ECO_ROUTE=0`). That routed part (setup sizing, hold buffers
+and the route of their nets, `ECO_ROUTE = 1`, the default) brought the
+flow's setup to -4.9 ps, but its detailed route had not converged when the
+sign-off run had to start, and it stopped on a memory limit. A clean
+`make signoff` from an empty build has not been run to its end: the engine
+built by the current flow misses hold by 24 ps at SS on its first scan input
+after detailed routing, so it needs the routed ECO too.
 
 ## Targets and results
 
 Engine figures come from the sign-off command on the engine built with the
 flow of commit 449e96b (run record "Engine, second pass"), run again at commit
-6e24f7a. Top figures come from the sign-off command on the top built from
-synthesis with the flow of commit febef09 on those engine views
-(run record "Top, third pass"), except where a row names the fourth pass. Own checks
-ran on the same databases (`make check-*` commands, run by hand). Bench
-figures come from the sign-off command's function checks at both levels.
+6e24f7a. Top figures come from the sign-off command on the fifth pass, run
+at the commit that adds this text, and from the project's own checks on the
+same databases (`make check-*`, run by hand). Bench figures come from the
+sign-off command's function checks at both levels.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock, setup | 909 ps at SS | engine +10.3 ps; top -62.2 ps at SS on 283 of 8,338 endpoints (5.9 ns in all), 247 of them from `gain_ready` into the lanes' skid entries; flat -196.0 ps at SS on 305 endpoints (`scan_in[23]` into engine 5's first scan input) | engine met, top open |
-| hold | met at SS and FF | engine +5.4 ps at SS, +6.8 ps at FF; top -182.7 ps at SS on 1 endpoint, -197.7 ps at FF on 117 (1.64 ns); flat -197.7 ps at FF on 130 endpoints | engine met, top open |
-| throughput at ratio 8 | 1,000 permille | 1,000 (both benches) | met in simulation |
+| core clock, setup | 909 ps at SS | engine +10.3 ps; top -39.8 ps at SS on 85 of 381 lane output ports (0.79 ns in all), registers met; flat timing the same (99 endpoints, 0.99 ns) | engine met, top open |
+| hold | met at SS and FF | engine +5.4 ps at SS, +6.8 ps at FF; top -5.9 ps at FF on 3 endpoints (`seq_freeze` into the timebase), +6.7 ps at SS | engine met, top open |
+| throughput at ratio 8 | 1,000 permille | 1,000 (both benches, which now fail below it) | met in simulation |
 | missed slots | 0 | 0 (every run of both benches) | met in simulation |
 | latency, update slot to pins | at most 14 cycles | 9 with no stall, 11 at most | met in simulation |
-| top size, synthesized logic cells | at most 30,000 (20,000 planned) | 21,494 on the fourth pass's synthesis (buffers and ties aside; 22,731 cells in all), 29,531 on the third pass | met |
-| top mutants | 85% (26 of 30) | 25 of 30 with the default seed, 28 of 30 with seed 2; the two new survivors need engine behaviour that the mutant proof cannot see (`signoff/pending`, 'tool:' row) | open |
+| top size, synthesized logic cells | at most 30,000 (20,000 planned) | 21,494 (buffers and ties aside; 22,731 cells in all) | met |
+| top mutants | 85% (26 of 30) | 25 of 30 with the default seed, 28 of 30 with seed 2; the two survivors on `band_flush` need engine behaviour that the mutant proof cannot see (`signoff/pending`, 'tool:' row) | open |
 | withdrawn 256x128 macro | absent | absent from the platform copy, both final netlists and both GDS | met |
-| SLVT share | at most 25% | engine 24.0% of 55,200 cells, top 17.9% of 42,370 cells | met |
-| idle power | at most 15% of full load | chip (8 engines and the top's own cells) 19.85% at SS, 12.95% at TT; engine alone 12.56% at SS, 4.57% at TT; the top's own cells idle at 66% of their full load, having no clock gates | open at SS |
-| static IR drop | 0.8% engine, 2.2% top | engine 0.53% VDD, 0.63% VSS; top 1.79% VDD, 1.64% VSS, with the engines at their sign-off power of 70.9 mW each | met |
-| DRC and LVS | clean | routing, DRC and LVS pass at both levels (ASAP7 has no device-level LVS deck: sign-off traces metal and vias to the cells' pins) | met |
-| port register skew | 5% of the period (45.5 ps) | engine 31.0 ps; top 324.4 ps at SS from one lane register, 217 of 1,887 over | engine met, top open |
-| clock pin slew | 60 ps at TT | engine 24.3 ps; top 136.9 ps on the six registers behind that buffer | engine met, top open |
-| signal slew | 320 ps | engine met; top 6 pins over at SS, worst 761 ps | engine met, top open |
-| top clock tree | registers at about 550 ps at SS, delay at branch roots | third pass: about 806 ps, about 1,800 padding buffers at leaves; fourth pass at the tree stage (placement estimate): 759 to 766 ps, 124 delay buffers in 10 branch chains, 69 clock gates within -30 to +13 ps of the engines | open |
-| equivalence | final netlist equals synthesis and RTL | both levels prove equal to synthesis and to the RTL (engine 6,249 registers) | met |
-| coverage | 90% of lines and branches | engine 99.3% lines, 98.8% branches; top passes | met |
-| power at full load | none set | engine 70.9 mW, top 585 mW with its engines (sign-off workload at 909 ps, macros included) | measured |
+| SLVT share | at most 25% | engine 24.0% of 55,200 cells, top 22.7% of 28,776 cells | met |
+| idle power | at most 15% of full load | chip (8 engines and the top's own cells) 14.46% at SS, 7.07% at TT; engine alone 12.56% at SS, 4.57% at TT; the top's own cells idle at 28.7% of their full load (66% on the third pass) | met |
+| static IR drop | 0.8% engine, 2.2% top | engine 0.53% VDD, 0.63% VSS; top 1.71% VDD, 1.64% VSS | met |
+| DRC and LVS | clean | DRC and LVS pass at both levels (ASAP7 has no device-level LVS deck: sign-off traces metal and vias to the cells' pins) | met |
+| port register skew | 5% of the period (45.5 ps) | engine 31.0 ps; top passes | met |
+| clock pin slew | 60 ps at TT | engine 24.3 ps; top 190.9 ps at TT on 30 registers of the core register block (`answered`, `result_rdata`), whose clock gates got no buffer tree | engine met, top open |
+| signal slew | 320 ps | engine met; top 15 pins over at SS, worst 555 ps, all on lane output wires through the channels | engine met, top open |
+| top clock tree | registers at about 550 ps at SS, delay at branch roots | registers 831 to 959 ps at SS (mean 853 ps), engine registers 781 to 910 ps; 10 trunk buffers, 122 delay buffers in 10 branch chains, 111 tree buffers, 260 dummy loads and 69 clock gates, against about 1,800 leaf padding buffers on the third pass | delay at roots met, insertion open |
+| equivalence | final netlist equals synthesis and RTL | both levels prove equal to synthesis and to the RTL | met |
+| coverage | 90% of lines and branches | engine 99.3% lines, 98.8% branches; top 98.6% lines, 98.2% branches | met |
+| scan shift, 35 chains | every chain shifts | not run on this top: the engine's stitching log was overwritten by an aborted rebuild, and the check refuses a log from another run | open |
 | engine die | from synthesis at 54% | 148.5 um square, core 146.34 um | as planned |
 | top die | from the engine | 677.8 x 341.3 um | as planned |
 
@@ -102,7 +107,10 @@ on the placed engine and the top's netlist. It took 28 minutes on a clean
 clone of commit a4f9f01 while a top run shared the machine.
 
 `make signoff` builds both levels from the sources to GDS, with the ECO stage
-of each (SLVT recovery on the routed database, `flow/common/eco.tcl`), runs
+of each on the routed database (`flow/common/eco.tcl`: SLVT recovery, then
+threshold swaps for setup and for hold, which need no routing, then, with
+`ECO_ROUTE = 1`, port buffers, setup sizing and hold buffers and the route
+of the nets they change), runs
 the sign-off command on each level and then the project's own checks:
 `check-final` (no 256x128 in the final netlists and GDS), `check-slvt`,
 `check-flat-timing` (the top with its eight engines in `sta`, both levels'
