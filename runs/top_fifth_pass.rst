@@ -145,7 +145,8 @@ SIGNOFF FAIL, on three checks that needed the configuration brought up to
 date rather than the design: the scan-input crossings below, the pending
 row for port register skew, which now passes, and the record of figures
 from the third pass. A second run with those updated and ``--record``
-(``build/signoff_r2rec``) gave SECOND_VERDICT. The checks:
+(``build/signoff_r2rec``) gave SIGNOFF OPEN: 25 checks pass, and mutants, slack, clocks and
+electrical are open on their pending rows. The checks:
 
 ==========================  ===================================================
 check                       result

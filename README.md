@@ -25,8 +25,9 @@ full load at SS. It misses setup on the lane outputs by 39.8 ps at SS, hold
 by 5.9 ps at FF on three endpoints, the clock pin slew at TT on 30 registers
 of the core register block, and the signal slew on 15 pins of the lane
 outputs, which leave the band through the channels because the global
-router gives the top no M7 over the engines. Every miss is listed in
-`signoff/pending`.
+router gives the top no M7 over the engines. The mutant check stays open
+on its 'tool:' row (25 of 30, tried again with the sign-off command's
+version 1.6d). Every miss is listed in `signoff/pending`.
 
 The top's figures come from a run by hand of the flow at this commit on the
 signed-off engine's views, with the ECO stage's routed part left out
