@@ -305,13 +305,17 @@ final-engine: route-engine
 	$(ORFS_ENGINE) finish
 
 # ECO on the routed database, written as the fill stage of the variant eco,
-# whose final report and GDS ORFS then makes. With ECO_ROUTE = 1 it also
-# buffers bare output ports and repairs hold to a margin of 4 ps, since a
-# block's hold reads a few ps worse in flat timing, and routes the changed
-# nets again. Both levels need it: a clean engine build missed hold by
-# 24 ps at SS after detailed routing on its first scan input, after global
-# route had repaired it.
+# whose final report and GDS ORFS then makes. With ECO_ROUTE = 1, where the
+# threshold steps leave a miss, it also buffers bare output ports, repairs
+# slew, setup and hold (to a margin of 4 ps in the engine, since a block's
+# hold reads a few ps worse in flat timing) and routes every net again from
+# its guide. Both levels need it: a clean engine build missed hold by 24 ps
+# at SS after detailed routing on its first scan input, after global route
+# had repaired it.
 ECO_HOLD_MARGIN ?= 4
+# The top's hold read 3.3 ps worse in sign-off than in its flow on the fifth
+# pass, and a full route after the ECO moves slack by a few ps more.
+TOP_ECO_HOLD_MARGIN ?= 10
 ECO_ROUTE ?= 1
 eco-engine: final-engine
 	$(MAKE) --no-print-directory $(ENGINE_ECO)/6_final.odb
@@ -324,7 +328,8 @@ $(ENGINE_ECO)/6_final.odb: $(ENGINE_RESULTS)/6_1_fill.odb flow/common/eco.tcl fl
 
 # TOP LAYOUT
 TOP_LAYOUT_STAGES = \
-	4_1_cts:flow/ebino_fcg/config.mk,flow/common/asap7.mk,flow/ebino_fcg/pre_cts.tcl,flow/ebino_fcg/post_cts.tcl,flow/ebino_fcg/clock_trunk.tcl,flow/common/pre_cts.tcl,flow/common/post_cts.tcl,flow/common/tree_trim.tcl,flow/common/scan_reorder.tcl,flow/common/scan_check.tcl
+	4_1_cts:flow/ebino_fcg/config.mk,flow/common/asap7.mk,flow/ebino_fcg/pre_cts.tcl,flow/ebino_fcg/post_cts.tcl,flow/ebino_fcg/clock_trunk.tcl,flow/common/pre_cts.tcl,flow/common/post_cts.tcl,flow/common/tree_trim.tcl,flow/common/scan_reorder.tcl,flow/common/scan_check.tcl,flow/common/leaf_split.tcl \
+	5_1_grt:flow/ebino_fcg/grt_layers.tcl
 
 route-top: place-top
 	@$(RESTART) $(TOP_RESULTS) $(TOP_LAYOUT_STAGES)
@@ -338,7 +343,7 @@ eco-top: final-top
 
 $(TOP_ECO)/6_final.odb: $(TOP_RESULTS)/6_1_fill.odb flow/common/eco.tcl flow/common/vt_recover.tcl flow/common/vt_speed.tcl flow/common/vt_hold.tcl
 	$(ORFS_TOP) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco ECO_DIR=$(TOP_ECO) \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE=$(ECO_ROUTE)
+	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_ROUTE=$(ECO_ROUTE)
 	$(ORFS_TOP) FLOW_VARIANT=eco do-6_report do-gds
 	$(CHECK_WITHDRAWN) $(TOP_ECO)/6_final.v $(TOP_ECO)/6_final.gds
 

@@ -34,10 +34,40 @@ report_eco_timing "after the slow-down"
 # PORT BUFFERS AND HOLD
 # Timing repair after the tree can take out the buffer between a scan chain's
 # last flop and its output port, and sign-off wants one on every port. The
-# hold repair gets a small margin, because a block's hold reads a few ps
-# worse in flat timing. Cells already placed are locked, so that only new and
-# resized cells move. This part runs only with ECO_ROUTE = 1.
-if {$::env(ECO_ROUTE)} {
+# hold repair gets a margin (ECO_HOLD_MARGIN), because hold reads a few ps
+# worse in sign-off's extraction and in flat timing. Cells already placed
+# are locked, so that only new and resized cells move. This part runs only
+# with ECO_ROUTE = 1, and only where the threshold steps left something to
+# mend: an output port without a buffer, a setup or hold miss, or a slew or
+# capacitance over its limit.
+proc eco_bare_ports {} {
+  set bare 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+    set driver [[$bterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      incr bare
+    }
+  }
+  return $bare
+}
+set eco_misses [list \
+  bare_ports [eco_bare_ports] \
+  setup [expr {[vt_worst -max $vt_setup_scene] < 0.0}] \
+  hold [expr {min([vt_worst -min $vt_hold_scene], [vt_worst -min $vt_setup_scene]) < $::env(ECO_HOLD_MARGIN)}] \
+  slew [sta::max_slew_violation_count] \
+  capacitance [sta::max_capacitance_violation_count]]
+puts "eco: left by the threshold steps: $eco_misses"
+set eco_route_needed 0
+foreach {kind count} $eco_misses {
+  if {$count > 0} {
+    set eco_route_needed 1
+  }
+}
+if {$::env(ECO_ROUTE) && !$eco_route_needed} {
+  puts "eco: nothing left to mend, the routing stays as it is"
+}
+if {$::env(ECO_ROUTE) && $eco_route_needed} {
   set block [ord::get_db_block]
   set port_buffer [get_lib_cells -quiet */BUFx4_ASAP7_75t_L]
   set placed {}
@@ -46,23 +76,16 @@ if {$::env(ECO_ROUTE)} {
       lappend placed $inst
     }
   }
-  proc eco_net_pins {net} {
-    set pins [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-    lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
-    return [lsort $pins]
-  }
-  set old_nets {}
-  foreach net [$block getNets] {
-    dict set old_nets [$net getName] [eco_net_pins $net]
-  }
   set old_cells {}
   foreach inst $placed {
     dict set old_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
   # The incremental global route starts from the routed state, ahead of the
-  # edits, so that it routes only the nets they change.
+  # edits, so that it routes only the nets they change and keeps the guides
+  # of the others.
   remove_fillers
+  source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
   global_route -start_incremental
 
   set added 0
@@ -74,6 +97,14 @@ if {$::env(ECO_ROUTE)} {
       -buffer_name eco_port_[incr added]
   }
   puts "eco: $added output ports buffered"
+
+  # SLEW AND CAPACITANCE
+  # With the extracted wires, long nets that global route's estimate passed
+  # can break the limits; repair keeps the flow's margins.
+  if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+    repair_design_helper
+    report_eco_timing "after design repair"
+  }
 
   # SETUP BY SIZING
   # What the threshold swaps leave (a long wire behind a weak driver, such as
@@ -105,49 +136,26 @@ if {$::env(ECO_ROUTE)} {
   }
   report_eco_timing "after hold repair"
 
-  # ROUTING OF THE CHANGED NETS
-  # A changed net loses its old wire, so that the router takes it afresh: a
-  # net with other pins, or with a pin on a cell that was resized or moved.
-  set touched {}
-  foreach inst [eco_old_cells $old_cells] {
-    if {[list [[$inst getMaster] getName] [$inst getLocation]] eq [dict get $old_cells [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
-        dict set touched [[$iterm getNet] getName] 1
-      }
-    }
-  }
+  # ROUTING
+  # Every signal net loses its wire and the router takes them all from their
+  # guides, the changed nets from the incremental global route. Routing only
+  # the changed nets left pins without access points beside the new cells
+  # (DRT-1231, on scan-enable pins of flops that the ECO had not touched, a
+  # new pin on each attempt), and with the scan-enable nets routed as well
+  # the router had not converged after four iterations at the top (3,053,
+  # 4,027 and 856 violations); a full route from the guides converges as the
+  # first one did.
   set changed 0
   foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net isSpecial]} continue
-    if {[dict exists $old_nets $name] && [dict get $old_nets $name] eq [eco_net_pins $net]
-        && ![dict exists $touched $name]} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr changed
-  }
-  # Scan-enable pins lost their access points in the ECO's route, one after
-  # another, while their nets kept the old wires (DRT-1231 on SE pins of
-  # flops that the ECO did not touch, at both levels). Their nets are routed
-  # again with the changed ones.
-  foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SE" && [[[$iterm getInst] getMaster] isSequential]} {
-        odb::dbWire_destroy [$net getWire]
-        incr changed
-        break
-      }
-    }
+    odb::dbWire_destroy [$net getWire]
+    incr changed
   }
   puts "eco: $changed nets to route again"
   global_route -end_incremental
 
-  # A pin beside a new cell can lose every access point that its routed
-  # neighbours left (DRT-1231), on a net that the ECO did not touch. Such a
-  # net loses its wire too, and the router runs again.
+  # A pin without an access point (DRT-1231) stops the router; a net that
+  # still had a wire would lose it and the router would run again.
   for {set attempt 1} {$changed} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]

@@ -68,7 +68,18 @@ export CAP_MARGIN = 20
 export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L
 export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/ebino_fcg/pre_cts.tcl
+# A net of the tree whose registers lie farther than the reach from its
+# driver is split into groups at most the span wide, each behind a leaf
+# buffer (flow/common/leaf_split.tcl).
+export CLOCK_LEAF_REACH = 60
+export CLOCK_LEAF_SPAN = 40
+export CLOCK_LEAF_CELL = BUFx4_ASAP7_75t_L
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/ebino_fcg/post_cts.tcl
+
+# GLOBAL ROUTE
+# M2 and M3 keep a fifth of their tracks in the channels and edge strips, so
+# that the lane outputs' long wires take M4 and M5 there.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/ebino_fcg/grt_layers.tcl
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/ebino_fcg/pre_final_report.tcl
