@@ -168,6 +168,8 @@ test-checks:
 	$(PYTHON) tests/cases/cut_scan_link.py build/checks/scan_shift_cut/engine_placed.v build/checks/scan_shift_cut/engine_cut.v
 	@$(call expect_failure,$(PYTHON) scripts/check_scan_shift.py --netlist build/checks/scan_shift_cut/engine_cut.v \
 	  --build build/checks/scan_shift_cut,FAIL chain 1,check_scan_shift)
+	@$(call expect_failure,$(PYTHON) scripts/check_scan_shift.py --netlist build/checks/scan_shift_cut/engine_placed.v \
+	  --log-db $(ENGINE_RESULTS)/3_4_place_resized.odb --build build/checks/scan_shift_other_db,comes from a placement,check_scan_shift other run)
 	$(PYTHON) tests/cases/cut_scan_link.py $(TOP_ECO)/6_final.v build/checks/scan_shift_top_cut/top_cut.v --chain 33
 	@$(call expect_failure,$(PYTHON) scripts/check_scan_shift.py --level ebino_fcg \
 	  --netlist build/checks/scan_shift_top_cut/top_cut.v --log $(TOP_WORK)/logs/asap7/ebino_fcg/base/3_3_place_gp.log \
@@ -225,11 +227,19 @@ check-reset-x:
 # Every chain of the final engine, then all 35 of the final top simulated flat
 # with the final engine, with the lengths that the stitching logged (the
 # reorder after the tree keeps them). The top takes about 14 minutes.
+# The engine's stitching lines come from its global placement log. Where that
+# log was lost, ENGINE_STITCH_LOG and ENGINE_STITCH_DB name the log and the
+# global placement database of another run; the check takes them only if
+# that database is byte for byte the engine's own.
+ENGINE_STITCH_LOG ?= $(ENGINE_WORK)/logs/asap7/fcg_engine/base/3_3_place_gp.log
+ENGINE_STITCH_DB ?=
 check-scan-shift:
-	$(PYTHON) scripts/check_scan_shift.py --netlist $(ENGINE_ECO)/6_final.v --build build/checks/scan_shift_final
+	$(PYTHON) scripts/check_scan_shift.py --netlist $(ENGINE_ECO)/6_final.v --build build/checks/scan_shift_final \
+	  --log $(ENGINE_STITCH_LOG) $(if $(ENGINE_STITCH_DB),--log-db $(ENGINE_STITCH_DB))
 	$(PYTHON) scripts/check_scan_shift.py --level ebino_fcg --netlist $(TOP_ECO)/6_final.v \
 	  --log $(TOP_WORK)/logs/asap7/ebino_fcg/base/3_3_place_gp.log --engine-netlist $(ENGINE_ECO)/6_final.v \
-	  --engine-log $(ENGINE_WORK)/logs/asap7/fcg_engine/base/3_3_place_gp.log --build build/checks/scan_shift_top
+	  --engine-log $(ENGINE_STITCH_LOG) $(if $(ENGINE_STITCH_DB),--engine-log-db $(ENGINE_STITCH_DB)) \
+	  --build build/checks/scan_shift_top
 
 # Every scan_in of the final top, through the engines, reaches only SI pins of
 # scan flops whose SE follows scan_en. This backs the false path from scan_in

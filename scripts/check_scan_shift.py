@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import os
 import re
 import subprocess
@@ -233,6 +234,16 @@ def main():
                         help="engine netlist under the top")
     parser.add_argument("--engine-log", type=Path, default=ENGINE_LOGS / "3_3_place_gp.log",
                         help="engine log with the stitching lines, for the top")
+    parser.add_argument("--log-db", type=Path,
+                        help="global placement database of the run that wrote --log, where that run is not "
+                             "the netlist's own")
+    parser.add_argument("--db", type=Path, help="global placement database of the netlist's own run "
+                        "(default: the level's)")
+    parser.add_argument("--engine-log-db", type=Path,
+                        help="global placement database of the run that wrote --engine-log, where that run is "
+                             "not the engine netlist's own")
+    parser.add_argument("--engine-db", type=Path, default=ENGINE_RESULTS / "base/3_3_place_gp.odb",
+                        help="global placement database of the engine netlist's own run")
     parser.add_argument("--build", type=Path, default=ROOT / "build/checks/scan_shift")
     parser.add_argument("--netlist-only", action="store_true", help="write the netlist from --odb and stop")
     args = parser.parse_args()
@@ -267,7 +278,23 @@ def main():
 
     # A stitching log written after the netlist belongs to a later run of the
     # flow, whose lengths need not hold for this netlist.
+    # A log from another run stands only where that run's global placement,
+    # which stitches the chains, is byte for byte the netlist run's own.
     pairs = [(args.log, netlist)] + ([(args.engine_log, args.engine_netlist)] if top else [])
+    level_db = args.db or (TOP_RESULTS if top else ENGINE_RESULTS) / "base/3_3_place_gp.odb"
+    same = [(args.log_db, level_db, args.log)] + ([(args.engine_log_db, args.engine_db, args.engine_log)] if top else [])
+    for index, (log_db, own_db, log) in reversed(list(enumerate(same))):
+        if not log_db:
+            continue
+        for path in (log_db, own_db):
+            if not path.exists():
+                fail(f"missing {path}")
+        digests = [hashlib.sha1(path.read_bytes()).hexdigest() for path in (log_db, own_db)]
+        if digests[0] != digests[1]:
+            fail(f"stitching log {log} comes from a placement ({log_db}, {digests[0][:12]}) other than "
+                 f"the netlist's ({own_db}, {digests[1][:12]})")
+        print(f"stitching log {log} from another run with the same global placement (sha1 {digests[0][:12]})")
+        del pairs[index]
     for log, design in pairs:
         if log.stat().st_mtime > design.stat().st_mtime:
             fail(f"stitching log {log} is newer than {design}, they come from different runs")

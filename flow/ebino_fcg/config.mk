@@ -70,10 +70,12 @@ export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/ebino_fcg/pre_cts.tcl
 # A net of the tree whose registers lie farther than the reach from its
 # driver is split into groups at most the span wide, each behind a leaf
-# buffer (flow/common/leaf_split.tcl).
+# buffer, on a binary tree of node buffers (flow/common/leaf_split.tcl).
 export CLOCK_LEAF_REACH = 60
 export CLOCK_LEAF_SPAN = 40
-export CLOCK_LEAF_CELL = BUFx4_ASAP7_75t_L
+export CLOCK_LEAF_LOADS = 12
+export CLOCK_LEAF_CELL = BUFx6f_ASAP7_75t_L
+export CLOCK_NODE_CELL = BUFx12f_ASAP7_75t_L
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/ebino_fcg/post_cts.tcl
 
 # GLOBAL ROUTE
