@@ -2,6 +2,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set_propagated_clock [all_clocks]
+# The flow's stages bar these cells each on their own; so must the ECO, or
+# its repair picks delay cells as repeaters (an HB1xp67 on a lane output
+# read 237 ps in the sixth pass's first routed ECO).
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
 
 # PARASITICS
 # The final report's extraction of this routing, read for each scene, so that
@@ -101,8 +107,19 @@ if {$::env(ECO_ROUTE) && $eco_route_needed} {
   # SLEW AND CAPACITANCE
   # With the extracted wires, long nets that global route's estimate passed
   # can break the limits; repair keeps the flow's margins.
+  #
+  # A net that an edit makes or changes has no extracted wire, and the timer
+  # would take it as bare pins: the sixth pass's first routed ECO read
+  # +1.3 ps after its repair and -204.7 ps once routed and extracted. After
+  # each edit, every net's parasitics therefore come from global route.
+  proc eco_reestimate {} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  }
   if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
     repair_design_helper
+    eco_reestimate
     report_eco_timing "after design repair"
   }
 
@@ -111,8 +128,10 @@ if {$::env(ECO_ROUTE) && $eco_route_needed} {
   # the top's lane outputs through the channels) is sized up or buffered
   # here. Cells whose size changes may move in legalization.
   if {[vt_worst -max $vt_setup_scene] < 0.0} {
+    eco_reestimate
     repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -repair_tns 100
     source [file join [file dirname [info script]] vt_speed.tcl]
+    eco_reestimate
     report_eco_timing "after setup repair"
   }
 
@@ -134,6 +153,7 @@ if {$::env(ECO_ROUTE) && $eco_route_needed} {
   foreach inst $kept {
     $inst setPlacementStatus PLACED
   }
+  eco_reestimate
   report_eco_timing "after hold repair"
 
   # ROUTING

@@ -114,11 +114,13 @@ proc leaf_centre {groups} {
 proc leaf_buffer {block master in_net x y base} {
   set name "clkleaf_[incr ::clock_leaf_count]_$base"
   set inst [odb::dbInst_create $block $master $name]
+  # The net takes another name than its driver: a Verilog netlist can't hold
+  # a wire and a cell of one name.
   set width [$master getWidth]
   set height [$master getHeight]
   $inst setLocation [expr {round($x) - $width / 2}] [expr {round($y) - $height / 2}]
   $inst setPlacementStatus PLACED
-  set out [odb::dbNet_create $block $name]
+  set out [odb::dbNet_create $block "clkleafnet_[string range $name 8 end]"]
   $out setSigType CLOCK
   [$inst findITerm A] connect $in_net
   [$inst findITerm Y] connect $out
