@@ -109,17 +109,16 @@ if {$::env(ECO_ROUTE) && $eco_route_needed} {
   # can break the limits; repair keeps the flow's margins.
   #
   # A net that an edit makes or changes has no extracted wire, and the timer
-  # would take it as bare pins: the sixth pass's first routed ECO read
-  # +1.3 ps after its repair and -204.7 ps once routed and extracted. After
-  # each edit, every net's parasitics therefore come from global route.
-  proc eco_reestimate {} {
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-    global_route -start_incremental
-  }
+  # takes it as bare pins, so the figures after the edits are optimistic on
+  # the new nets (the sixth pass's first routed ECO read +1.3 ps after its
+  # repair and -204.7 ps once routed and extracted; its worst path ran
+  # through an HB1xp67 that it had used as a repeater, 237 ps, before the
+  # dont-use list above was set). Parasitics from global route after
+  # each edit were tried: the incremental route of 150 unplaced repair
+  # buffers ran for over 25 minutes, and with the buffers legalized first
+  # it ended with congestion (GRT-0116). Open.
   if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
     repair_design_helper
-    eco_reestimate
     report_eco_timing "after design repair"
   }
 
@@ -128,10 +127,8 @@ if {$::env(ECO_ROUTE) && $eco_route_needed} {
   # the top's lane outputs through the channels) is sized up or buffered
   # here. Cells whose size changes may move in legalization.
   if {[vt_worst -max $vt_setup_scene] < 0.0} {
-    eco_reestimate
     repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -repair_tns 100
     source [file join [file dirname [info script]] vt_speed.tcl]
-    eco_reestimate
     report_eco_timing "after setup repair"
   }
 
@@ -153,7 +150,6 @@ if {$::env(ECO_ROUTE) && $eco_route_needed} {
   foreach inst $kept {
     $inst setPlacementStatus PLACED
   }
-  eco_reestimate
   report_eco_timing "after hold repair"
 
   # ROUTING
