@@ -206,8 +206,10 @@ the row. Engine bench runs are written ``engine:NAME`` and top bench runs
        repair covers the lead that remains at FF (about 20 ps at the tree
        stage).
      - Sign-off hold at FF and ``make check-flat-timing`` at FF on the routed
-       fifth pass: no miss into the engines' inputs. Hold misses by 5.9 ps
-       at FF on three timebase registers fed by ``seq_freeze``, open.
+       fifth and sixth passes: no miss into the engines' inputs. The sixth
+       pass misses hold by 21.6 ps at FF on 58 endpoints inside the top, the
+       worst into the registers of one core-register clock gate whose tree the leaf
+       split rebuilt (run record "Top, sixth pass"), open.
    * - R3-5
      - The plan does not say what the top's port budgets count from.
      - medium
@@ -240,6 +242,7 @@ the row. Engine bench runs are written ``engine:NAME`` and top bench runs
        limit applies at register clock pins, which sit behind the branch
        trees.
      - Sign-off ``clocks`` on the fifth pass: the trunk is not the cause of
-       the miss. 30 registers of the core register block read up to
-       190.9 ps at TT behind clock gates whose output nets got no buffer
-       tree, open.
+       the miss; 30 registers of the core register block read up to
+       190.9 ps at TT on 112 um wide leaves of the tree builder. On the sixth
+       pass, with those leaves split (``flow/common/leaf_split.tcl``), the
+       clocks check passes at every corner (run record "Top, sixth pass").

@@ -446,6 +446,20 @@ engine's insertion delay, the mean of its views' shortest and longest clock
 paths), and the chains are sized after the tree is built, a few cells per
 branch. No leaf gets a chain of its own.
 
+The tree builder splits a net's region alternately across its width and its
+height and stops once a sub-region holds few enough sinks for one buffer.
+Behind one clock gate of the core register block, 41 registers lie along
+225 um of the band and only 11 um of its height, so its leaves came out
+112 um wide (161 um of average sink wire) and 30 of them saw 190.9 ps of
+clock slew at TT on the fifth pass, against the 60 ps limit. Before the
+trunk is built, a clock gate whose registers lie more than 60 um from it
+loses the builder's tree, and its registers are split into groups at most
+40 um wide and of at most 12 registers, each behind a leaf buffer, on a
+binary tree of node buffers that starts beside the gate
+(``flow/common/leaf_split.tcl``). Nets that feed clock gates are left as the
+builder made them, so that the gates keep their balance against the
+branch chains.
+
 =========================================  ===================  ===================  ==================
 figure at SS                               fourth pass, tree    fifth pass, routed   third pass, routed
 =========================================  ===================  ===================  ==================
@@ -467,7 +481,10 @@ parasitics that take every clock wire as M5 (run record "Top, fourth pass").
 Each trunk stage of about 165 um reads about 145 ps there, because M5 has
 about 19 ohm/um against 12 on M6 and the trunk's double width halves that
 again, so the routed trunk was expected to be faster by about 100 ps at SS.
-It was not, because the router chose M4.
+It was not, because the router chose M4. On the sixth pass, with the same
+trunk and chains and the leaf split below, the routed top's registers read
+855 to 940 ps at SS (mean 871 ps, 84.9 ps of skew) and the engines' clock
+pins 491 to 499 ps (run record "Top, sixth pass").
 The estimate of a repeated M6 wire gives a floor of about 45 ps per 160 um
 stage at SS (half cell, half wire), so the far columns cannot be reached
 much sooner from the west pin, and the engine's own insertion delay sets
@@ -580,7 +597,12 @@ The lane outputs were planned to reach the north pins on M7 over the
 north-row engines (about 150 um). The global router reads every layer over
 an engine as blocked, M7 included, so they leave the band through the
 channels beside their column and run along the north strip, up to about
-230 um, with repeaters from the repair steps. The top routes on M1 to M7. Its grid has M7 straps every 1.8 um
+230 um, with repeaters from the repair steps. Left to itself, the router put
+them on M3 and M2, the layers of highest resistance (36 and 46 ohm/um
+against 19 and 20 on M5 and M4); global route therefore takes M3 out of the
+channels beside the engines and leaves a tenth of M2 in the north and south
+strips (``flow/ebino_fcg/grt_layers.tcl``), and the long runs there take M5
+and M4. The top routes on M1 to M7. Its grid has M7 straps every 1.8 um
 joining the engines' M6 supply pins, and an M8 and M9 mesh of 1.8 um straps
 every 6 um and 6.25 um, fed from a bump array at a 50 um pitch per rail with
 the VSS bumps 28.125 um east and 25 um north of the VDD bumps. The sizes come

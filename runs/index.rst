@@ -50,6 +50,13 @@ port buffers by pins, r2      top     global route  -31.9     -531      +15.0   
 port buffers by pins, r2      top     final         -42.0     -1,455    -2.6       n/a       0    231,322             :doc:`top_fifth_pass`
 threshold ECO, r2             top     ECO           -19.6     -96       -0.9       n/a       0    231,322             :doc:`top_fifth_pass`
 sign-off command, r2          top     sign-off      -39.8     -791      -5.9       0         0    231,322             :doc:`top_fifth_pass`
+leaf split, layers, r3        top     clock tree    +1.2      0         +14.9      n/a       n/a  231,322             :doc:`top_sixth_pass`
+layers, no leaf split, r3b    top     global route  -21.3     -24       +15.0      0         n/a  231,322             :doc:`top_sixth_pass`
+leaf split, layers, r3        top     global route  -26.3     -26       +15.0      0         n/a  231,322             :doc:`top_sixth_pass`
+leaf split, layers, r3        top     final         -68.5     -2,290    -27.4      n/a       0    231,322             :doc:`top_sixth_pass`
+threshold ECO, r3             top     ECO           -16.5     -89       -27.4      n/a       0    231,322             :doc:`top_sixth_pass`
+routed ECO, no dont-use, r3   top     ECO           -204.7    -14,060   +9.1       n/a       0    231,322             :doc:`top_sixth_pass`
+sign-off command, r3          top     sign-off      -23.4     -236      -21.6      0         0    231,322             :doc:`top_sixth_pass`
 ============================  ======  ============  ========  ========  =========  ========  ===  ==================  ========================
 
 The P = 8 runs were made at commit 52f5a28, the P = 6 placements at commit
@@ -71,5 +78,6 @@ sign-off rows of this session read the sign-off command; the top's
 dense-grid sign-off ran the timing and layout checks only. The fourth-pass rows were made with
 the new RTL of commit 6048d50 and the flow of commit b4f4fe3 with the
 placement hook that their record names; their overflow is from a trial
-global route of the tree stage. The checks' negative tests are recorded in
+global route of the tree stage. The sixth-pass rows were made with the flow of commits 209ba91 to 8775db2
+(tree and routing) and 958b385 (the threshold ECO), on r2's placement. The checks' negative tests are recorded in
 :doc:`test_checks`.

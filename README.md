@@ -15,60 +15,64 @@ the ASAP7 platform, and any instance of it fails the build.
 The engine is signed off: the sign-off command passes all of its checks on
 the routed engine (SIGNOFF PASS, run again at commit 6e24f7a against the
 locked outline; flow of commit 449e96b). The top is not signed off. Its
-current layout, the fifth pass (run record "Top, fifth pass"), places each
-lane in a region under its pins, clocks the top from one H-tree with delay
-chains at its branch roots and 69 clock gates, and is routed clean on the
-signed-off engine's views. The sign-off command's verdict on it is SIGNOFF
-OPEN: port register skew, IR drop, routing, DRC, LVS, equivalence, the
-benches and gate-level simulation pass, and the chip now idles at 14.46% of
-full load at SS. It misses setup on the lane outputs by 39.8 ps at SS, hold
-by 5.9 ps at FF on three endpoints, the clock pin slew at TT on 30 registers
-of the core register block, and the signal slew on 15 pins of the lane
-outputs, which leave the band through the channels because the global
-router gives the top no M7 over the engines. The mutant check stays open
-on its 'tool:' row (25 of 30, tried again with the sign-off command's
-version 1.6d). Every miss is listed in `signoff/pending`.
+current layout, the sixth pass (run record "Top, sixth pass"), keeps the
+fifth pass's placement (each lane in a region under its pins, one H-tree
+with delay chains at its branch roots, 69 clock gates), splits the tree
+builder's 112 um wide clock leaves behind one core-register gate into a
+binary tree of leaf buffers, and keeps the lane outputs' long wires off M2
+and M3 in the channels, and is routed clean on the signed-off engine's
+views. The sign-off command's verdict on it is SIGNOFF OPEN (26 checks pass;
+mutants, slack and electrical open on their pending rows): clocks (port
+register skew and clock pin slew), IR drop, routing, DRC, LVS, equivalence, the
+benches and gate-level simulation pass, and the chip idles at 14.46% of full
+load at SS. It misses setup on 30 lane outputs by up to 23.4 ps at SS
+(fifth pass: 85, 39.8 ps), hold by up to 21.6 ps at FF on 58 endpoints, the
+worst into the registers of the split gate, whose rebuilt tree came out
+later than its estimate, and the signal slew on 15 pins, nearly all on lane output wires.
+The mutant check stays open on its 'tool:' row. Every miss is listed in
+`signoff/pending`.
 
-The top's figures come from a run by hand of the flow at this commit on the
-signed-off engine's views, with the ECO stage's routed part left out
-(`make eco-top ECO_ROUTE=0`). That routed part (setup sizing, hold buffers
-and the route of their nets, `ECO_ROUTE = 1`, the default) brought the
-flow's setup to -4.9 ps, but its detailed route had not converged when the
-sign-off run had to start, and it stopped on a memory limit. A clean
-`make signoff` from an empty build has not been run to its end: the engine
-built by the current flow misses hold by 24 ps at SS on its first scan input
-after detailed routing, so it needs the routed ECO too.
+The top's figures come from a run by hand of the flow at commits 209ba91 to
+958b385 on the signed-off engine's views, with the ECO stage's routed part
+left out (`ECO_ROUTE = 0`): its first routed run took delay cells as
+repeaters and read -204.7 ps once extracted; the ECO now bars them, and has
+not run again since. A clean `make signoff` from an empty build has not been
+run to its end. The engine that the current flow builds passes the sign-off
+command's checks on its own (setup +30.6 ps, hold +6.5 ps; run outside the
+project's folder, so without the locked limits' comparison, and its record
+check fails against the signed-off engine's figures), but the top has not
+been built on its views.
 
 ## Targets and results
 
 Engine figures come from the sign-off command on the engine built with the
 flow of commit 449e96b (run record "Engine, second pass"), run again at commit
-6e24f7a. Top figures come from the sign-off command on the fifth pass, run
+6e24f7a. Top figures come from the sign-off command on the sixth pass, run
 at the commit that adds this text, and from the project's own checks on the
 same databases (`make check-*`, run by hand). Bench figures come from the
 sign-off command's function checks at both levels.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock, setup | 909 ps at SS | engine +10.3 ps; top -39.8 ps at SS on 85 of 381 lane output ports (0.79 ns in all), registers met; flat timing the same (99 endpoints, 0.99 ns) | engine met, top open |
-| hold | met at SS and FF | engine +5.4 ps at SS, +6.8 ps at FF; top -5.9 ps at FF on 3 endpoints (`seq_freeze` into the timebase), +6.7 ps at SS | engine met, top open |
+| core clock, setup | 909 ps at SS | engine +10.3 ps; top -23.4 ps at SS on 30 of 381 lane output ports (0.24 ns in all), registers met; flat timing the same | engine met, top open |
+| hold | met at SS and FF | engine +5.4 ps at SS, +6.8 ps at FF; top met at SS, -21.6 ps at FF on 58 endpoints (0.71 ns), the worst into the registers of one core-register clock gate, -0.8 ps at TT on 4 | engine met, top open |
 | throughput at ratio 8 | 1,000 permille | 1,000 (both benches, which now fail below it) | met in simulation |
 | missed slots | 0 | 0 (every run of both benches) | met in simulation |
 | latency, update slot to pins | at most 14 cycles | 9 with no stall, 11 at most | met in simulation |
 | top size, synthesized logic cells | at most 30,000 (20,000 planned) | 21,494 (buffers and ties aside; 22,731 cells in all) | met |
-| top mutants | 85% (26 of 30) | 25 of 30 with the default seed, 28 of 30 with seed 2; the two survivors on `band_flush` need engine behaviour that the mutant proof cannot see (`signoff/pending`, 'tool:' row) | open |
+| top mutants | 85% (26 of 30) | 25 of 30 with the default seed (sixth pass, sign-off command 1.6d), 28 of 30 with seed 2; the two survivors on `band_flush` need engine behaviour that the mutant proof cannot see (`signoff/pending`, 'tool:' row) | open |
 | withdrawn 256x128 macro | absent | absent from the platform copy, both final netlists and both GDS | met |
 | SLVT share | at most 25% | engine 24.0% of 55,200 cells, top 22.7% of 28,776 cells | met |
-| idle power | at most 15% of full load | chip (8 engines and the top's own cells) 14.46% at SS, 7.07% at TT; engine alone 12.56% at SS, 4.57% at TT; the top's own cells idle at 28.7% of their full load (66% on the third pass) | met |
+| idle power | at most 15% of full load | chip (8 engines and the top's own cells) 14.46% at SS, 7.08% at TT; engine alone 12.56% at SS, 4.57% at TT; the top's own cells idle at 28.7% of their full load | met |
 | static IR drop | 0.8% engine, 2.2% top | engine 0.53% VDD, 0.63% VSS; top 1.71% VDD, 1.64% VSS | met |
 | DRC and LVS | clean | DRC and LVS pass at both levels (ASAP7 has no device-level LVS deck: sign-off traces metal and vias to the cells' pins) | met |
 | port register skew | 5% of the period (45.5 ps) | engine 31.0 ps; top passes | met |
-| clock pin slew | 60 ps at TT | engine 24.3 ps; top 190.9 ps at TT on 30 registers of the core register block (`answered`, `result_rdata`), whose clock gates got no buffer tree | engine met, top open |
-| signal slew | 320 ps | engine met; top 15 pins over at SS, worst 555 ps, all on lane output wires through the channels | engine met, top open |
-| top clock tree | registers at about 550 ps at SS, delay at branch roots | registers 831 to 959 ps at SS (mean 853 ps), engine registers 781 to 910 ps; 10 trunk buffers, 122 delay buffers in 10 branch chains, 111 tree buffers, 260 dummy loads and 69 clock gates, against about 1,800 leaf padding buffers on the third pass | delay at roots met, insertion open |
+| clock pin slew | 60 ps at TT | engine 24.3 ps; top passes at every corner (fifth pass: 190.9 ps on 30 registers) | met |
+| signal slew | 320 ps | engine met; top 15 pins over at SS, worst 559 ps, on lane output wires and one scan input | engine met, top open |
+| top clock tree | registers at about 550 ps at SS, delay at branch roots | registers 855 to 940 ps at SS (mean 871 ps, skew 84.9 ps), engine registers 813 to 916 ps; 10 trunk buffers, delay chains at the branch roots, 13 buffers of the leaf split | delay at roots met, insertion open |
 | equivalence | final netlist equals synthesis and RTL | both levels prove equal to synthesis and to the RTL | met |
 | coverage | 90% of lines and branches | engine 99.3% lines, 98.8% branches; top 98.6% lines, 98.2% branches | met |
-| scan shift, 35 chains | every chain shifts | not run on this top: the engine's stitching log was overwritten by an aborted rebuild, and the check refuses a log from another run | open |
+| scan shift, 35 chains | every chain shifts | engine: 4 chains shift with the stitching log of a clean build whose global placement is byte for byte the engine's (the engine's own log was cut short); top: the 32 chains through the engines and the pclk chain shift, the top's own core_clk chains 32 and 33 shift 3 and 5 cycles short in the simulation, which has no delays (a clock race or the hold misses into the split gate's registers) | engine met, top open |
 | engine die | from synthesis at 54% | 148.5 um square, core 146.34 um | as planned |
 | top die | from the engine | 677.8 x 341.3 um | as planned |
 
@@ -110,8 +114,9 @@ clone of commit a4f9f01 while a top run shared the machine.
 `make signoff` builds both levels from the sources to GDS, with the ECO stage
 of each on the routed database (`flow/common/eco.tcl`: SLVT recovery, then
 threshold swaps for setup and for hold, which need no routing, then, with
-`ECO_ROUTE = 1`, port buffers, setup sizing and hold buffers and the route
-of the nets they change), runs
+`ECO_ROUTE = 1` and only where the swaps leave a miss, port buffers, slew
+repair, setup sizing and hold buffers, after which every net is routed
+again from its guide), runs
 the sign-off command on each level and then the project's own checks:
 `check-final` (no 256x128 in the final netlists and GDS), `check-slvt`,
 `check-flat-timing` (the top with its eight engines in `sta`, both levels'
