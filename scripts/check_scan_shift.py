@@ -58,12 +58,32 @@ def write_netlist(odb, build, name):
 # The kit ships RVT models only. The LVT and SLVT cells have the same
 # function, so their models are made by renaming. The UDPs carry include
 # guards, so the copies can be compiled together.
+#
+# The kit's models have no delays, so a clock that passes more buffers on its
+# way to one flop than to the flop ahead of it in a chain reaches it some
+# simulation steps later, after the flop ahead has already taken its new
+# value: the bit moves two places in one cycle and the chain reads short.
+# The sixth pass's core_clk chains 32 and 33 read 3 and 5 cycles short this
+# way, at the links into the registers behind the split clock gate, whose
+# leaves sit four buffers deeper. Every register and latch output therefore
+# gets a clock-to-output delay of 10 ps (the clock still reaches all flops in
+# zero time), so that each flop takes the value from before the edge. Hold
+# timing is sign-off's to judge; this check judges chain order and length.
+SEQUENTIAL_OUTPUT = re.compile(r"\bbuf \((QN?), (int_fwire_IQN?)\);")
+
+
 def cell_models(build):
     source = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
     paths = []
     for name in CELL_FILES:
         text = (source / name).read_text()
-        paths.append(source / name)
+        delayed, count = SEQUENTIAL_OUTPUT.subn(r"buf #(0.01) (\1, \2);", text)
+        if name.startswith("asap7sc7p5t_SEQ") and count < 20:
+            fail(f"{name}: only {count} register outputs found to delay")
+        text = delayed
+        path = build / f"R_{name}"
+        path.write_text(text)
+        paths.append(path)
         for vt in ("L", "SL"):
             path = build / f"{vt}_{name}"
             path.write_text(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{vt}", text))
