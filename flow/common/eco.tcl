@@ -17,6 +17,15 @@ foreach scene $::env(CORNERS) {
   read_spef -corner $scene $::env(RESULTS_DIR)/6_final.spef
 }
 
+# The repairs re-estimate each net they make or change from placement, and
+# keep the extraction on the others. Without a source they took a new net as
+# bare pins: the sixth pass's second routed ECO read +1.3 ps after its repairs
+# and -117.1 ps once routed (a hold buffer it had put on gain_ready[1] drove
+# 20 fF at 128 ps). Placement estimates ahead of the extraction stop
+# repair_design (EST-0104).
+source $::env(PLATFORM_DIR)/setRC.tcl
+est::set_parasitics_src placement
+
 proc report_eco_timing {label} {
   sta::find_requireds
   foreach scene $::env(CORNERS) {
@@ -108,15 +117,11 @@ if {$::env(ECO_ROUTE) && $eco_route_needed} {
   # With the extracted wires, long nets that global route's estimate passed
   # can break the limits; repair keeps the flow's margins.
   #
-  # A net that an edit makes or changes has no extracted wire, and the timer
-  # takes it as bare pins, so the figures after the edits are optimistic on
-  # the new nets (the sixth pass's first routed ECO read +1.3 ps after its
-  # repair and -204.7 ps once routed and extracted; its worst path ran
-  # through an HB1xp67 that it had used as a repeater, 237 ps, before the
-  # dont-use list above was set). Parasitics from global route after
-  # each edit were tried: the incremental route of 150 unplaced repair
-  # buffers ran for over 25 minutes, and with the buffers legalized first
-  # it ended with congestion (GRT-0116). Open.
+  # A net that an edit makes or changes is timed from its placement
+  # estimate (see PARASITICS). Parasitics from global route after each edit
+  # were tried: the incremental route of 150 unplaced repair buffers ran for
+  # over 25 minutes, and with the buffers legalized first it ended with
+  # congestion (GRT-0116).
   if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
     repair_design_helper
     report_eco_timing "after design repair"

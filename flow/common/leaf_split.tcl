@@ -147,6 +147,7 @@ proc leaf_tree {block master in_net groups base} {
       incr made [leaf_tree $block $master $in_net $half $base]
     } else {
       set node [leaf_buffer $block $::clock_node_master $in_net {*}[leaf_centre $half] $base]
+      assign_ndr -ndr clock_split -net [$node getName]
       incr made [expr {1 + [leaf_tree $block $master $node $half $base]}]
     }
   }
@@ -240,6 +241,11 @@ proc split_wide_leaves {reach_um span_um master_name node_name loads} {
     incr flattened
   }
 
+  # The nets between node buffers span half a net's width each and get
+  # double width and spacing: on the sixth pass the root's 56 fF of plain
+  # wire added 70 ps at FF, which the gate's balance, judged with buffers
+  # at slow, did not see.
+  create_ndr -name clock_split -width 2* -spacing 2*
   set wide {}
   foreach net [$block getNets] {
     set far [leaf_wide $net $reach]
@@ -273,6 +279,7 @@ proc split_wide_leaves {reach_um span_um master_name node_name loads} {
     # driver, such as a clock gate, sees one load beside it.
     set base [string map {/ _ \\ {} [ _ ] _} [$net getName]]
     set root [leaf_buffer $block $::clock_node_master $net $dx $dy $base]
+    assign_ndr -ndr clock_split -net [$root getName]
     set made [expr {1 + [leaf_tree $block $master $root $groups $base]}]
     incr added $made
     puts [format "leaf split: %s, farthest load %.1f um, %d loads, %d leaf buffers" \

@@ -383,6 +383,7 @@ proc gate_feed {gate place} {
     $feed setPlacementStatus PLACED
     set feed_net [odb::dbNet_create $block ${name}_clk]
     $feed_net setSigType CLOCK
+    assign_ndr -ndr clock_trunk -net [$feed_net getName]
     [$feed findITerm A] connect $source
     [$feed findITerm Y] connect $feed_net
     set old_net [$clock_pin getNet]
@@ -403,7 +404,10 @@ proc gate_feed {gate place} {
   dict set ::gate_feeds $gate [list [$feed getName] $place]
 }
 
-set ::feed_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# A feed runs from the chain to a gate across the branch, so it gets a strong
+# cell and the trunk's wide wire: on the sixth pass a BUFx4 feed drove 42 fF
+# of plain wire and the gate's clock pin saw 64 ps of slew at FF.
+set ::feed_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set ::gate_chains {}
 set ::gate_feeds {}
 # Arrival at the slow corner of the chain's nets, 0 being the tap.
@@ -434,13 +438,44 @@ proc gate_undelay {gate count} {
   return $count
 }
 
+# A gate's path holds more wire than the chains do, and wire delay hardly
+# changes between corners while a buffer's halves: a gate balanced at slow
+# alone came 140 ps late at fast on the sixth pass and its registers missed
+# hold by 21.6 ps. A gate's miss is therefore the mean of its misses at the
+# two corners, the fast one counted in slow chain steps, against the mean of
+# the band's free branches at each corner.
+set chain_ratio {}
+dict for {branch chain} $::delay_chains {
+  if {[llength $chain] < 4} continue
+  set first [sta::find_pin [lindex $chain 0]/A]
+  set last [sta::find_pin [lindex $chain end]/Y]
+  lappend chain_ratio [expr {([arrival_ps $last fast] - [arrival_ps $first fast]) / ([arrival_ps $last slow] - [arrival_ps $first slow])}]
+}
+set chain_ratio [expr {[llength $chain_ratio] ? [tcl::mathop::+ {*}$chain_ratio] / [llength $chain_ratio] : 0.55}]
+set free_fast {}
+dict for {branch times} [branch_means] {
+  if {[string match *_free $branch]} {
+    lappend free_fast [dict get $times fast]
+  }
+}
+set target_fast [expr {[tcl::mathop::+ {*}$free_fast] / [llength $free_fast]}]
+puts [format "clock trunk: gates balanced against %.1f ps at slow and %.1f ps at fast, chain delay at fast %.2f of slow" \
+  $target $target_fast $chain_ratio]
+
+proc gate_miss {times} {
+  upvar target target target_fast target_fast chain_ratio chain_ratio
+  set slow [expr {$target - [dict get $times slow]}]
+  set fast [expr {($target_fast - [dict get $times fast]) / $chain_ratio}]
+  return [expr {($slow + $fast) / 2.0}]
+}
+
 for {set round 1} {$round <= 4} {incr round} {
   set means [gate_means]
   set changed 0
   set early 0
   set late 0
   dict for {gate times} $means {
-    set miss [expr {$target - [dict get $times slow]}]
+    set miss [gate_miss $times]
     # Whole steps only, so that a gate is not moved back and forth.
     set steps [expr {int($miss / $step)}]
     if {$steps > 0} {
@@ -488,11 +523,14 @@ for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -placement
 }
 
-set spread {}
+set spread_slow {}
+set spread_fast {}
 dict for {gate times} [gate_means] {
-  lappend spread [expr {[dict get $times slow] - $target}]
+  lappend spread_slow [expr {[dict get $times slow] - $target}]
+  lappend spread_fast [expr {[dict get $times fast] - $target_fast}]
 }
-set spread [lsort -real $spread]
-puts [format "clock trunk: %d gates from %+.1f to %+.1f ps of the target at slow, %d gate delay buffers, %d feeds" \
-  [llength $spread] [lindex $spread 0] [lindex $spread end] \
+set spread_slow [lsort -real $spread_slow]
+set spread_fast [lsort -real $spread_fast]
+puts [format "clock trunk: %d gates from %+.1f to %+.1f ps of the target at slow, %+.1f to %+.1f at fast, %d gate delay buffers, %d feeds" \
+  [llength $spread_slow] [lindex $spread_slow 0] [lindex $spread_slow end] [lindex $spread_fast 0] [lindex $spread_fast end] \
   [tcl::mathop::+ 0 {*}[lmap chain [dict values $::gate_chains] {llength $chain}]] [dict size $::gate_feeds]]
