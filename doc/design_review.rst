@@ -209,7 +209,14 @@ the row. Engine bench runs are written ``engine:NAME`` and top bench runs
        fifth and sixth passes: no miss into the engines' inputs. The sixth
        pass misses hold by 21.6 ps at FF on 58 endpoints inside the top, the
        worst into the registers of one core-register clock gate whose tree the leaf
-       split rebuilt (run record "Top, sixth pass"), open.
+       split rebuilt (run record "Top, sixth pass"). The same cause reached
+       that gate: its feed and split tree are mostly wire, balanced at SS
+       only, and its registers came 140 ps after the band's at FF. The
+       seventh pass balances gates on both corners and puts those nets on a
+       wide rule (routed hold TNS at FF -726.5 ps to -151.2 ps before the
+       ECO), and the routed ECO's hold buffers close the rest: sign-off hold
+       passes at every corner on the sixth pass's placement with the routed
+       ECO (run record "Top, seventh pass").
    * - R3-5
      - The plan does not say what the top's port budgets count from.
      - medium

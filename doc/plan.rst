@@ -460,6 +460,20 @@ binary tree of node buffers that starts beside the gate
 builder made them, so that the gates keep their balance against the
 branch chains.
 
+A clock gate that comes late is fed from an earlier point of its branch's
+chain through a feed buffer beside the chain, so its path holds more wire
+than the chains do. Wire delay changes little between corners while a
+chain buffer's delay at FF is 0.56 of its delay at SS, so a gate balanced at
+SS alone comes late at FF: on the sixth pass the split gate's registers
+came 140 ps after the band's at FF and missed hold by 21.6 ps. Each gate is
+therefore balanced on the mean of its misses at SS and at FF (the FF miss
+counted in SS chain steps), the feeds are ``BUFx12f``, and the feed nets
+and the split tree's node nets take the trunk's double-width rule. The
+split tree still places each node at the centre of its half's registers,
+so a path can run east and back west (up to 193 um from the root to a leaf
+buffer 58 um away on the seventh pass); nodes at the midpoint of their two
+children would shorten it.
+
 =========================================  ===================  ===================  ==================
 figure at SS                               fourth pass, tree    fifth pass, routed   third pass, routed
 =========================================  ===================  ===================  ==================

@@ -57,6 +57,13 @@ leaf split, layers, r3        top     final         -68.5     -2,290    -27.4   
 threshold ECO, r3             top     ECO           -16.5     -89       -27.4      n/a       0    231,322             :doc:`top_sixth_pass`
 routed ECO, no dont-use, r3   top     ECO           -204.7    -14,060   +9.1       n/a       0    231,322             :doc:`top_sixth_pass`
 sign-off command, r3          top     sign-off      -23.4     -236      -21.6      0         0    231,322             :doc:`top_sixth_pass`
+leaf names extracted, rn      top     final         -68.5     -2,290    -21.6      n/a       0    231,322             :doc:`top_seventh_pass`
+routed ECO, no source, rn     top     ECO           -117.1    -1,333    -2.3       n/a       0    231,322             :doc:`top_seventh_pass`
+routed ECO, rn                top     ECO           -24.2     -78       +1.0       n/a       0    231,322             :doc:`top_seventh_pass`
+sign-off command, rn ECO      top     sign-off      -36.2     -234      +2.1       0         0    231,322             :doc:`top_seventh_pass`
+both-corner gates, r4         top     clock tree    +1.8      0         +14.9      n/a       n/a  231,322             :doc:`top_seventh_pass`
+both-corner gates, r4         top     global route  -44.7     -68       +8.4       0         n/a  231,322             :doc:`top_seventh_pass`
+both-corner gates, r4         top     final         -62.6     -1,906    -17.7      n/a       0    231,322             :doc:`top_seventh_pass`
 ============================  ======  ============  ========  ========  =========  ========  ===  ==================  ========================
 
 The P = 8 runs were made at commit 52f5a28, the P = 6 placements at commit
@@ -79,5 +86,7 @@ dense-grid sign-off ran the timing and layout checks only. The fourth-pass rows 
 the new RTL of commit 6048d50 and the flow of commit b4f4fe3 with the
 placement hook that their record names; their overflow is from a trial
 global route of the tree stage. The sixth-pass rows were made with the flow of commits 209ba91 to 8775db2
-(tree and routing) and 958b385 (the threshold ECO), on r2's placement. The checks' negative tests are recorded in
+(tree and routing) and 958b385 (the threshold ECO), on r2's placement. The seventh-pass rows were made on the same
+placement: the rn rows with r3's tree and routing and the ECO of commit ccf4ed4 (the row without a parasitics source
+with the ECO of 8cc7a3c), the r4 rows with the flow of commit ccf4ed4; hold in the ECO and final rows is at FF. The checks' negative tests are recorded in
 :doc:`test_checks`.

@@ -15,28 +15,33 @@ the ASAP7 platform, and any instance of it fails the build.
 The engine is signed off: the sign-off command passes all of its checks on
 the routed engine (SIGNOFF PASS, run again at commit 6e24f7a against the
 locked outline; flow of commit 449e96b). The top is not signed off. Its
-current layout, the sixth pass (run record "Top, sixth pass"), keeps the
-fifth pass's placement (each lane in a region under its pins, one H-tree
-with delay chains at its branch roots, 69 clock gates), splits the tree
-builder's 112 um wide clock leaves behind one core-register gate into a
-binary tree of leaf buffers, and keeps the lane outputs' long wires off M2
-and M3 in the channels, and is routed clean on the signed-off engine's
-views. The sign-off command's verdict on it is SIGNOFF OPEN (26 checks pass;
-mutants, slack and electrical open on their pending rows): clocks (port
-register skew and clock pin slew), IR drop, routing, DRC, LVS, equivalence, the
-benches and gate-level simulation pass, and the chip idles at 14.46% of full
-load at SS. It misses setup on 30 lane outputs by up to 23.4 ps at SS
-(fifth pass: 85, 39.8 ps), hold by up to 21.6 ps at FF on 58 endpoints, the
-worst into the registers of the split gate, whose rebuilt tree came out
-later than its estimate, and the signal slew on 15 pins, nearly all on lane output wires.
-The mutant check stays open on its 'tool:' row. Every miss is listed in
+recorded layout is the sixth pass's placement and tree (r3: each lane in a
+region under its pins, one H-tree with delay chains at its branch roots,
+69 clock gates, the wide leaves behind one core-register gate split into a
+binary tree, the lane outputs' long wires off M2 and M3 in the channels)
+with the routed ECO of commit ccf4ed4 (threshold swaps, then slew repair,
+setup sizing and hold buffers, every net routed again; run record "Top,
+seventh pass"). The sign-off command's verdict on it is SIGNOFF OPEN
+(26 checks pass; slack, electrical and mutants open on their pending rows):
+hold now passes at every corner (sixth pass: -21.6 ps at FF on 58
+endpoints), signal slew is over on 2 pins (from 15), and setup misses on 26
+of the 381 lane outputs by up to 36.2 ps at SS and on one path inside the
+core register block by 2.6 ps. The lane outputs leave the band through the
+channels beside the engines, and the ECO's repairs time each new or resized
+net from its placement estimate, which does not see that detour. The
+mutant check stays open on its 'tool:' row. Every miss is listed in
 `signoff/pending`.
 
-The top's figures come from a run by hand of the flow at commits 209ba91 to
-958b385 on the signed-off engine's views, with the ECO stage's routed part
-left out (`ECO_ROUTE = 0`): its first routed run took delay cells as
-repeaters and read -204.7 ps once extracted; the ECO now bars them, and has
-not run again since. A clean `make signoff` from an empty build has not been
+The seventh pass also built the tree stage again on the same placement with
+gate balance at both corners and wide-rule feed and split-tree nets (r4,
+flow of commit ccf4ed4): routed hold at FF before any ECO went from -21.6 ps
+with 726.5 ps of TNS to -17.7 ps with 151.2 ps. Its ECO was stopped by the
+machine running out of memory and has not run again, so r4 has no sign-off
+figures.
+
+The top's figures come from runs by hand of the flow (tree and routing of
+commits 209ba91 to 958b385, ECO of commit ccf4ed4) on the signed-off
+engine's views. A clean `make signoff` from an empty build has not been
 run to its end. The engine that the current flow builds passes the sign-off
 command's checks on its own (setup +30.6 ps, hold +6.5 ps; run outside the
 project's folder, so without the locked limits' comparison, and its record
@@ -47,32 +52,33 @@ been built on its views.
 
 Engine figures come from the sign-off command on the engine built with the
 flow of commit 449e96b (run record "Engine, second pass"), run again at commit
-6e24f7a. Top figures come from the sign-off command on the sixth pass, run
-at the commit that adds this text, and from the project's own checks on the
-same databases (`make check-*`, run by hand). Bench figures come from the
+6e24f7a. Top figures come from the sign-off command on the seventh pass
+(sixth pass's placement with the routed ECO of commit ccf4ed4,
+`build/signoff_rt2rec`, recorded in `runs/signoff.csv`), run at the commit
+that adds this text, and from the project's own checks on the same databases (`make check-*`, run by hand). Bench figures come from the
 sign-off command's function checks at both levels.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock, setup | 909 ps at SS | engine +10.3 ps; top -23.4 ps at SS on 30 of 381 lane output ports (0.24 ns in all), registers met; flat timing the same | engine met, top open |
-| hold | met at SS and FF | engine +5.4 ps at SS, +6.8 ps at FF; top met at SS, -21.6 ps at FF on 58 endpoints (0.71 ns), the worst into the registers of one core-register clock gate, -0.8 ps at TT on 4 | engine met, top open |
+| core clock, setup | 909 ps at SS | engine +10.3 ps; top -36.2 ps at SS on 26 of 381 lane output ports (0.23 ns in all) and -2.6 ps on one core-register path; flat timing the same | engine met, top open |
+| hold | met at SS and FF | engine +5.4 ps at SS, +6.8 ps at FF; top +2.1 ps, met at every corner in both modes; flat timing -2.9 ps at FF in shift on 4 scan-enable pins (its shift mode leaves `scan_en` free) | engine met, top met at sign-off |
 | throughput at ratio 8 | 1,000 permille | 1,000 (both benches, which now fail below it) | met in simulation |
 | missed slots | 0 | 0 (every run of both benches) | met in simulation |
 | latency, update slot to pins | at most 14 cycles | 9 with no stall, 11 at most | met in simulation |
 | top size, synthesized logic cells | at most 30,000 (20,000 planned) | 21,494 (buffers and ties aside; 22,731 cells in all) | met |
-| top mutants | 85% (26 of 30) | 25 of 30 with the default seed (sixth pass, sign-off command 1.6d), 28 of 30 with seed 2; the two survivors on `band_flush` need engine behaviour that the mutant proof cannot see (`signoff/pending`, 'tool:' row) | open |
+| top mutants | 85% (26 of 30) | 25 of 30 with the default seed (sign-off command 1.6d), 28 of 30 with seed 2; the two survivors on `band_flush` need engine behaviour that the mutant proof cannot see, and the other three change no pin under a legal APB master (`signoff/pending`, 'tool:' row) | open |
 | withdrawn 256x128 macro | absent | absent from the platform copy, both final netlists and both GDS | met |
-| SLVT share | at most 25% | engine 24.0% of 55,200 cells, top 22.7% of 28,776 cells | met |
-| idle power | at most 15% of full load | chip (8 engines and the top's own cells) 14.46% at SS, 7.08% at TT; engine alone 12.56% at SS, 4.57% at TT; the top's own cells idle at 28.7% of their full load | met |
+| SLVT share | at most 25% | engine 24.0% of 55,200 cells, top 22.4% of 28,989 cells | met |
+| idle power | at most 15% of full load | chip (8 engines and the top's own cells) 14.44% at SS, 7.07% at TT; engine alone 12.56% at SS, 4.57% at TT; the top's own cells idle at 28.5% of their full load at SS | met |
 | static IR drop | 0.8% engine, 2.2% top | engine 0.53% VDD, 0.63% VSS; top 1.71% VDD, 1.64% VSS | met |
 | DRC and LVS | clean | DRC and LVS pass at both levels (ASAP7 has no device-level LVS deck: sign-off traces metal and vias to the cells' pins) | met |
 | port register skew | 5% of the period (45.5 ps) | engine 31.0 ps; top passes | met |
 | clock pin slew | 60 ps at TT | engine 24.3 ps; top passes at every corner (fifth pass: 190.9 ps on 30 registers) | met |
-| signal slew | 320 ps | engine met; top 15 pins over at SS, worst 559 ps, on lane output wires and one scan input | engine met, top open |
-| top clock tree | registers at about 550 ps at SS, delay at branch roots | registers 855 to 940 ps at SS (mean 871 ps, skew 84.9 ps), engine registers 813 to 916 ps; 10 trunk buffers, delay chains at the branch roots, 13 buffers of the leaf split | delay at roots met, insertion open |
+| signal slew | 320 ps | engine met; top 2 pins over at SS, 383 ps on a core-register scan input and 370 ps on a lane output repeater (sixth pass: 15 pins, 559 ps) | engine met, top open |
+| top clock tree | registers at about 550 ps at SS, delay at branch roots | registers 858 to 944 ps at SS (mean 872 ps, skew 86.8 ps), engine registers 808 to 920 ps; 10 trunk buffers, delay chains at the branch roots, 13 buffers of the leaf split | delay at roots met, insertion open |
 | equivalence | final netlist equals synthesis and RTL | both levels prove equal to synthesis and to the RTL | met |
 | coverage | 90% of lines and branches | engine 99.3% lines, 98.8% branches; top 98.6% lines, 98.2% branches | met |
-| scan shift, 35 chains | every chain shifts | engine: 4 chains shift with the stitching log of a clean build whose global placement is byte for byte the engine's (the engine's own log was cut short); top: the 32 chains through the engines and the pclk chain shift, the top's own core_clk chains 32 and 33 shift 3 and 5 cycles short in the simulation, which has no delays (a clock race or the hold misses into the split gate's registers) | engine met, top open |
+| scan shift, 35 chains | every chain shifts | engine: 4 chains shift with the stitching log of a clean build whose global placement is byte for byte the engine's (the engine's own log was cut short); top: all 35 chains shift with their stitched lengths (seventh pass); the simulation's registers now have a 10 ps clock-to-output delay, without which the top's chains 32 and 33 read short by a clock race (run record "Top, seventh pass") | met |
 | engine die | from synthesis at 54% | 148.5 um square, core 146.34 um | as planned |
 | top die | from the engine | 677.8 x 341.3 um | as planned |
 
@@ -139,8 +145,9 @@ their scripts and settings changes (`flow/common/restart_stages.sh`).
 
 Known gaps of the own checks: flat timing in shift mode leaves `scan_en`
 free, because OpenSTA passes no clock edge through an ICG whose test enable
-is held at 1; the scan shift simulation has no delays and shifts the two
-clocks' chains one clock at a time; the chip's idle share adds the engine's
+is held at 1; the scan shift simulation gives every register a 10 ps
+clock-to-output delay and no other delay, so it checks chain order and
+length but not hold, and it shifts the two clocks' chains one clock at a time; the chip's idle share adds the engine's
 own run (its bench and window) to the top's, with the engines as black boxes
-in the top's power analysis. `check-scan-shift` takes about 15 minutes for
+in the top's power analysis. `check-scan-shift` takes about 20 minutes for
 the top.
