@@ -134,7 +134,10 @@ The split tree places each node at the centre of its half's registers, so
 the path from the root at x = 245 um runs east to 313 um and back west
 to 188 um, 193 um of wire for a leaf 58 um away. r4's routed ECO was killed
 by the kernel for memory while three other runs shared the machine (exit
-137 in detailed route); it has not run again.
+137 in detailed route). A second run on 8 threads repeated the first's
+repairs (setup +0.7 ps at SS and hold +6.9 ps at FF after them, 29,301 nets
+to route) and was stopped in its third routing iteration (12,184, 1,718,
+then about 970 violations), unfinished.
 
 Scan shift check
 ----------------

@@ -35,9 +35,9 @@ mutant check stays open on its 'tool:' row. Every miss is listed in
 The seventh pass also built the tree stage again on the same placement with
 gate balance at both corners and wide-rule feed and split-tree nets (r4,
 flow of commit ccf4ed4): routed hold at FF before any ECO went from -21.6 ps
-with 726.5 ps of TNS to -17.7 ps with 151.2 ps. Its ECO was stopped by the
-machine running out of memory and has not run again, so r4 has no sign-off
-figures.
+with 726.5 ps of TNS to -17.7 ps with 151.2 ps. Its routed ECO was killed once
+when the machine ran out of memory, and a second run was stopped unfinished
+in detailed route, so r4 has no sign-off figures.
 
 The top's figures come from runs by hand of the flow (tree and routing of
 commits 209ba91 to 958b385, ECO of commit ccf4ed4) on the signed-off
