@@ -10,7 +10,7 @@
 # ordered by x, go into groups at most CLOCK_LEAF_SPAN wide and of at most
 # CLOCK_LEAF_LOADS loads, each behind a leaf buffer (CLOCK_LEAF_CELL) at its
 # centre, and the leaf buffers hang on a binary tree over the groups, a
-# buffer (CLOCK_NODE_CELL) at the centre of each half, so that
+# buffer (CLOCK_NODE_CELL) for each half (see leaf_position), so that
 # every group sees about the same depth and no wire runs much longer than
 # half the net. A first version put every leaf buffer on the driver's net:
 # the wire to the far groups stayed 150 um long, and at global route the far
@@ -127,8 +127,24 @@ proc leaf_buffer {block master in_net x y base} {
   return $out
 }
 
-# A binary tree over the groups, ordered by x: each half gets a buffer at its
-# centre, down to one leaf buffer for each group. Returns the buffers made.
+# Where a subtree's buffer stands: a group's leaf buffer at the centre of its
+# loads, a node at the midpoint of its two halves' buffers. A node at the
+# centre of all its loads, as first written, drew paths east and back west:
+# on r4 a root at x = 245 um fed a node at 313, then 213 and 188, up to 193 um
+# of wire to a leaf 58 um from the root.
+proc leaf_position {groups} {
+  if {[llength $groups] == 1} {
+    return [leaf_centre $groups]
+  }
+  set middle [expr {[llength $groups] / 2}]
+  lassign [leaf_position [lrange $groups 0 [expr {$middle - 1}]]] x1 y1
+  lassign [leaf_position [lrange $groups $middle end]] x2 y2
+  return [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+}
+
+# A binary tree over the groups, ordered by x: each half gets a buffer (see
+# leaf_position), down to one leaf buffer for each group. Returns the buffers
+# made.
 proc leaf_tree {block master in_net groups base} {
   if {[llength $groups] == 1} {
     set group [lindex $groups 0]
@@ -146,7 +162,7 @@ proc leaf_tree {block master in_net groups base} {
     if {[llength $half] == 1} {
       incr made [leaf_tree $block $master $in_net $half $base]
     } else {
-      set node [leaf_buffer $block $::clock_node_master $in_net {*}[leaf_centre $half] $base]
+      set node [leaf_buffer $block $::clock_node_master $in_net {*}[leaf_position $half] $base]
       assign_ndr -ndr clock_split -net [$node getName]
       incr made [expr {1 + [leaf_tree $block $master $node $half $base]}]
     }
