@@ -327,10 +327,11 @@ ECO_HOLD_MARGIN ?= 4
 # pass, and a full route after the ECO moves slack by a few ps more.
 TOP_ECO_HOLD_MARGIN ?= 10
 ECO_ROUTE ?= 1
+ECO_SCRIPTS = flow/common/eco.tcl flow/common/vt_recover.tcl flow/common/vt_speed.tcl flow/common/vt_hold.tcl
 eco-engine: final-engine
 	$(MAKE) --no-print-directory $(ENGINE_ECO)/6_final.odb
 
-$(ENGINE_ECO)/6_final.odb: $(ENGINE_RESULTS)/6_1_fill.odb flow/common/eco.tcl flow/common/vt_recover.tcl flow/common/vt_speed.tcl flow/common/vt_hold.tcl
+$(ENGINE_ECO)/6_final.odb: $(ENGINE_RESULTS)/6_1_fill.odb $(ECO_SCRIPTS)
 	$(ORFS_ENGINE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco ECO_DIR=$(ENGINE_ECO) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE=$(ECO_ROUTE)
 	$(ORFS_ENGINE) FLOW_VARIANT=eco do-6_report do-gds
@@ -348,12 +349,35 @@ route-top: place-top
 final-top: route-top
 	$(ORFS_TOP) finish
 
+# The top takes two rounds: the first (variant eco1) works on the router's
+# result, the second (variant eco) on the first's routing and extraction,
+# where only the nets that it changes are timed from placement. Setup repair
+# aims at TOP_ECO_SETUP_MARGIN, since a net that an edit makes is timed from
+# its placement estimate and the lane outputs' nets take a detour through the
+# channels once routed. On the seventh pass one round read +1.3 ps after its
+# repairs and -36.2 ps at sign-off (12 ps of it from the SDC's port
+# reference, which the ECO now chooses again on the extracted routing). The
+# scan-enable hold margin covers flat timing's earlier port reference, and
+# two-pin nets across an engine row with over 240 ps of slew (the repair's
+# threshold at the flow's 25% margin) get a repeater at a channel's mouth
+# (run record "Top, eighth pass").
+TOP_ECO1 := $(TOP_WORK)/results/asap7/ebino_fcg/eco1
+TOP_ECO_SETUP_MARGIN ?= 45
+TOP_ECO_SCAN_EN_HOLD_MARGIN ?= 25
+TOP_ECO_CHANNEL_SLEW ?= 240
+TOP_ECO_ARGS = ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_ROUTE=$(ECO_ROUTE) \
+               ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SCAN_EN_HOLD_MARGIN=$(TOP_ECO_SCAN_EN_HOLD_MARGIN) \
+               ECO_CHANNEL_SLEW=$(TOP_ECO_CHANNEL_SLEW)
 eco-top: final-top
 	$(MAKE) --no-print-directory $(TOP_ECO)/6_final.odb
 
-$(TOP_ECO)/6_final.odb: $(TOP_RESULTS)/6_1_fill.odb flow/common/eco.tcl flow/common/vt_recover.tcl flow/common/vt_speed.tcl flow/common/vt_hold.tcl
-	$(ORFS_TOP) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco ECO_DIR=$(TOP_ECO) \
-	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_ROUTE=$(ECO_ROUTE)
+$(TOP_ECO1)/6_final.odb: $(TOP_RESULTS)/6_1_fill.odb $(ECO_SCRIPTS)
+	$(ORFS_TOP) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco1 ECO_DIR=$(TOP_ECO1) $(TOP_ECO_ARGS)
+	$(ORFS_TOP) FLOW_VARIANT=eco1 do-6_report
+
+$(TOP_ECO)/6_final.odb: $(TOP_ECO1)/6_final.odb $(ECO_SCRIPTS)
+	$(ORFS_TOP) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_DIR=$(TOP_ECO) $(TOP_ECO_ARGS)
 	$(ORFS_TOP) FLOW_VARIANT=eco do-6_report do-gds
 	$(CHECK_WITHDRAWN) $(TOP_ECO)/6_final.v $(TOP_ECO)/6_final.gds
 

@@ -1,7 +1,11 @@
 # ROUTED DATABASE
+# Read as load_design reads it, but without the stage's SDC (see
+# CONSTRAINTS).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_1_fill.odb 6_1_fill.sdc
-set_propagated_clock [all_clocks]
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db {*}[hier_options] $::env(RESULTS_DIR)/6_1_fill.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 # The flow's stages bar these cells each on their own; so must the ECO, or
 # its repair picks delay cells as repeaters (an HB1xp67 on a lane output
 # read 237 ps in the sixth pass's first routed ECO).
@@ -16,6 +20,22 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 foreach scene $::env(CORNERS) {
   read_spef -corner $scene $::env(RESULTS_DIR)/6_final.spef
 }
+# Threshold swaps keep the extraction (see vt_flip).
+set ::vt_extracted 1
+
+# CONSTRAINTS
+# The port budgets refer to the register nearest the mean clock arrival.
+# The stage's SDC holds the register chosen when the tree was built, and
+# sign-off chooses again on the final layout: on the seventh pass the
+# first came 12 ps after the second at SS (u_timebase/copy[4][37] at
+# 943.9 ps, u_crossbar/band_gain[121] at 931.9 ps), so the lane outputs
+# read 12 ps better here than at sign-off (-24.2 against -36.2 ps). The
+# project's SDC is read here on the extracted routing, as sign-off reads it,
+# and written out with the result.
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
 
 # The repairs re-estimate each net they make or change from placement, and
 # keep the extraction on the others. Without a source they took a new net as
@@ -66,12 +86,24 @@ proc eco_bare_ports {} {
   }
   return $bare
 }
+# Worst hold from scan_en at the fast scene (see SCAN ENABLE HOLD).
+proc eco_scan_en_hold {} {
+  sta::find_requireds
+  set worst 1e30
+  foreach path_end [find_timing_paths -from [get_ports scan_en] -path_delay min -scenes fast \
+                      -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [sta::time_sta_ui [$path_end slack]])}]
+  }
+  return $worst
+}
 set eco_misses [list \
   bare_ports [eco_bare_ports] \
-  setup [expr {[vt_worst -max $vt_setup_scene] < 0.0}] \
+  setup [expr {[vt_worst -max $vt_setup_scene] < $vt_setup_margin}] \
   hold [expr {min([vt_worst -min $vt_hold_scene], [vt_worst -min $vt_setup_scene]) < $::env(ECO_HOLD_MARGIN)}] \
   slew [sta::max_slew_violation_count] \
-  capacitance [sta::max_capacitance_violation_count]]
+  capacitance [sta::max_capacitance_violation_count] \
+  scan_en_hold [expr {[info exists ::env(ECO_SCAN_EN_HOLD_MARGIN)] && [llength [get_ports -quiet scan_en]]
+                      && [eco_scan_en_hold] < $::env(ECO_SCAN_EN_HOLD_MARGIN)}]]
 puts "eco: left by the threshold steps: $eco_misses"
 set eco_route_needed 0
 foreach {kind count} $eco_misses {
@@ -113,6 +145,114 @@ if {$::env(ECO_ROUTE) && $eco_route_needed} {
   }
   puts "eco: $added output ports buffered"
 
+  # CHANNEL REPEATERS
+  # A net between the band and an edge strip crosses a row of engines, and
+  # the router takes it up a channel beside them (the global router takes
+  # no track over an engine). Repair buffers such a net where the straight
+  # line between its pins runs, over the engine, and legalization puts the
+  # buffer back at the band's edge: on the eighth pass's first round,
+  # gain_data[100] came out of three rounds with three BUFx16f within 26 um
+  # of each other in the band and 34.5 fF of wire behind the last (424 ps of
+  # slew at its port buffer, which the ECO had timed from a straight
+  # 155 um). A two-pin net whose load sees more than ECO_CHANNEL_SLEW ps
+  # (unset: this step is skipped) and whose straight path crosses an engine
+  # in both of its L shapes gets a repeater at the mouth of the channel that
+  # makes the shortest path, on the load's side of the engine row. Both of
+  # its nets then run where their placement estimates run: along the band
+  # or strip and up the channel.
+  proc eco_engine_boxes {} {
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    return $boxes
+  }
+  # The engine that a horizontal (y fixed) or vertical (x fixed) run crosses,
+  # or an empty list.
+  proc eco_run_crosses {boxes fixed from to horizontal} {
+    set low [expr {min($from, $to)}]
+    set high [expr {max($from, $to)}]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$horizontal && $fixed > $y0 && $fixed < $y1 && $low < $x1 && $high > $x0} {
+        return $box
+      }
+      if {!$horizontal && $fixed > $x0 && $fixed < $x1 && $low < $y1 && $high > $y0} {
+        return $box
+      }
+    }
+    return {}
+  }
+  proc eco_channel_repeaters {threshold} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set boxes [eco_engine_boxes]
+    set cell [lindex [get_lib_cells */BUFx12f_ASAP7_75t_SL] 0]
+    set added 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+      set iterms [$net getITerms]
+      if {[llength $iterms] != 2} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set load [lindex $iterms [expr {[lindex $iterms 0] eq $driver ? 1 : 0}]]
+      if {[[[$driver getInst] getMaster] isBlock] || [[[$load getInst] getMaster] isBlock]} continue
+      lassign [[$driver getInst] getLocation] dx dy
+      lassign [[$load getInst] getLocation] lx ly
+      # Both L shapes must cross an engine.
+      set first [eco_run_crosses $boxes $lx $dy $ly 0]
+      set second [eco_run_crosses $boxes $dx $dy $ly 0]
+      if {![llength $first] || ![llength $second]} continue
+      set load_pin [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      if {$load_pin eq "NULL"} continue
+      set slew [get_property $load_pin slew_max]
+      if {![string is double -strict $slew] || $slew <= $threshold} continue
+      # The engine row: the crossed engine's y range. Channels are the gaps
+      # between the engines of that row and the strips at the die's sides.
+      lassign $first bx0 by0 bx1 by1
+      set lefts {}
+      foreach box $boxes {
+        if {[lindex $box 1] == $by0} {
+          lappend lefts [list [lindex $box 0] [lindex $box 2]]
+        }
+      }
+      set lefts [lsort -integer -index 0 $lefts]
+      set gaps [list [list [$die xMin] [lindex $lefts 0 0]]]
+      for {set i 0} {$i < [llength $lefts] - 1} {incr i} {
+        lappend gaps [list [lindex $lefts $i 1] [lindex $lefts [expr {$i + 1}] 0]]
+      }
+      lappend gaps [list [lindex $lefts end 1] [$die xMax]]
+      set best {}
+      foreach gap $gaps {
+        lassign $gap g0 g1
+        # In an edge strip, next to the engines.
+        set cx [expr {$g0 == [$die xMin] ? $g1 - 5 * $dbu : ($g1 == [$die xMax] ? $g0 + 5 * $dbu : ($g0 + $g1) / 2)}]
+        set cost [expr {abs($dx - $cx) + abs($cx - $lx)}]
+        if {![llength $best] || $cost < [lindex $best 0]} {
+          set best [list $cost $cx]
+        }
+      }
+      set cx [lindex $best 1]
+      set cy [expr {$ly > $by1 ? $by1 + 2 * $dbu : $by0 - 2 * $dbu}]
+      set name eco_channel_[incr added]
+      insert_buffer -buffer_cell $cell -net [$load_pin net] -buffer_name $name \
+        -location [list [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
+      puts [format "eco: %s on %s at (%.1f, %.1f): driver (%.1f, %.1f), load (%.1f, %.1f), slew %.1f ps" \
+        $name [$net getName] [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] \
+        [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}] [expr {double($lx) / $dbu}] \
+        [expr {double($ly) / $dbu}] $slew]
+    }
+    return $added
+  }
+  if {[info exists ::env(ECO_CHANNEL_SLEW)]} {
+    puts "eco: [eco_channel_repeaters $::env(ECO_CHANNEL_SLEW)] channel repeaters"
+    report_eco_timing "after the channel repeaters"
+  }
+
   # SLEW AND CAPACITANCE
   # With the extracted wires, long nets that global route's estimate passed
   # can break the limits; repair keeps the flow's margins.
@@ -130,9 +270,12 @@ if {$::env(ECO_ROUTE) && $eco_route_needed} {
   # SETUP BY SIZING
   # What the threshold swaps leave (a long wire behind a weak driver, such as
   # the top's lane outputs through the channels) is sized up or buffered
-  # here. Cells whose size changes may move in legalization.
-  if {[vt_worst -max $vt_setup_scene] < 0.0} {
-    repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -repair_tns 100
+  # here. Cells whose size changes may move in legalization. A net that
+  # repair makes or changes is timed from its placement estimate, which does
+  # not see a detour that routing will take: the repair aims at
+  # ECO_SETUP_MARGIN ps (0 if unset) rather than at zero.
+  if {[vt_worst -max $vt_setup_scene] < $vt_setup_margin} {
+    repair_timing -setup -setup_margin $vt_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -repair_tns 100
     source [file join [file dirname [info script]] vt_speed.tcl]
     report_eco_timing "after setup repair"
   }
@@ -143,6 +286,30 @@ if {$::env(ECO_ROUTE) && $eco_route_needed} {
       set inst
     }
   }
+  # SCAN ENABLE HOLD
+  # Flat timing (the top with its engines' netlists) refers the port budgets
+  # to the mean clock arrival of all core registers, the engines' included,
+  # which comes earlier than the mean of the top's own registers that this
+  # stage sees. The seventh pass met hold from scan_en by the ECO's margin
+  # here and missed it by 2.9 ps at FF in flat timing's shift mode, on four
+  # scan-enable pins. scan_en changes only between shift and capture, with
+  # five core cycles to set up, so delay behind its port costs no path that
+  # matters: buffers go in there one at a time until the worst hold from
+  # scan_en at the fast scene reaches ECO_SCAN_EN_HOLD_MARGIN ps (unset: no
+  # buffer).
+  if {[info exists ::env(ECO_SCAN_EN_HOLD_MARGIN)] && [llength [get_ports -quiet scan_en]]} {
+    set scan_en_buffer [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+    for {set count 1} {$count <= 4} {incr count} {
+      set worst [eco_scan_en_hold]
+      puts [format "eco: worst hold from scan_en at fast %.1f ps" $worst]
+      if {$worst >= $::env(ECO_SCAN_EN_HOLD_MARGIN)} break
+      set scan_en_net [[[ord::get_db_block] findBTerm scan_en] getNet]
+      insert_buffer -buffer_cell $scan_en_buffer -net [get_nets [$scan_en_net getName]] \
+        -buffer_name eco_scan_en_$count
+      puts "eco: buffer eco_scan_en_$count behind scan_en"
+    }
+  }
+
   set kept {}
   foreach inst [eco_old_cells $old_cells] {
     if {[[$inst getMaster] getName] eq [lindex [dict get $old_cells [$inst getName]] 0]} {
@@ -208,5 +375,5 @@ if {$::env(ECO_ROUTE) && $eco_route_needed} {
 # RESULT
 file mkdir $::env(ECO_DIR)
 write_db $::env(ECO_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(ECO_DIR)/6_1_fill.sdc
-file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(ECO_DIR)/6_final.sdc
+write_sdc -no_timestamp $::env(ECO_DIR)/6_1_fill.sdc
+write_sdc -no_timestamp $::env(ECO_DIR)/6_final.sdc

@@ -38,7 +38,11 @@ proc vt_slack {inst} {
 
 # SLVT to LVT or back. A master swap drops the estimated parasitics of the
 # instance's nets, so they are estimated again at once. Extracted parasitics
-# are kept by the swap.
+# are kept by the swap: where the caller has read an extraction it sets
+# ::vt_extracted, and nothing is estimated. With an extraction read and
+# placement set as the source for changed nets (eco.tcl), the estimate of
+# an extracted net crashed OpenROAD (segmentation fault in the engine's ECO
+# at its first swap, eighth pass).
 proc vt_flip {inst} {
   set name [[$inst getMaster] getName]
   if {[string match *_SL $name]} {
@@ -47,7 +51,7 @@ proc vt_flip {inst} {
     set twin [regsub {_L$} $name _SL]
   }
   $inst swapMaster [[ord::get_db] findMaster $twin]
-  if {![est::have_estimated_parasitics]} {
+  if {![est::have_estimated_parasitics] || ([info exists ::vt_extracted] && $::vt_extracted)} {
     return
   }
   foreach iterm [$inst getITerms] {

@@ -4,9 +4,10 @@
 # nothing is routed again. Clock-tree cells, clock gates and flops stay as
 # they are, and the SLVT share stays within VT_SHARE_TARGET. A round that
 # leaves hold at the fast scene negative, or worse than it was, is taken
-# back.
+# back. Setup counts as met at ECO_SETUP_MARGIN ps (0 if unset).
 # Needs vt_recover.tcl for vt_flip and vt_worst.
 set vt_speed_rounds [expr {[info exists ::env(VT_SPEED_ROUNDS)] ? $::env(VT_SPEED_ROUNDS) : 40}]
+set vt_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
 
 # Twin one threshold step faster (1) or slower (-1), or "" at the end.
 proc vt_twin {name step} {
@@ -65,9 +66,9 @@ proc vt_step {inst step} {
 set vt_speed_swapped 0
 for {set round 1} {$round <= $vt_speed_rounds} {incr round} {
   set setup [vt_worst -max $vt_setup_scene]
-  if {$setup >= 0.0} break
+  if {$setup >= $vt_setup_margin} break
   set hold [vt_worst -min $vt_hold_scene]
-  set candidates [vt_path_cells max $vt_setup_scene 0.0 1]
+  set candidates [vt_path_cells max $vt_setup_scene $vt_setup_margin 1]
   lassign [vt_share] share cells
   set room [expr {int(($vt_target - $share) / 100.0 * $cells)}]
   set candidates [lrange $candidates 0 [expr {$room - 1}]]
