@@ -468,11 +468,14 @@ SS alone comes late at FF: on the sixth pass the split gate's registers
 came 140 ps after the band's at FF and missed hold by 21.6 ps. Each gate is
 therefore balanced on the mean of its misses at SS and at FF (the FF miss
 counted in SS chain steps), the feeds are ``BUFx12f``, and the feed nets
-and the split tree's node nets take the trunk's double-width rule. The
-split tree still places each node at the centre of its half's registers,
-so a path can run east and back west (up to 193 um from the root to a leaf
-buffer 58 um away on the seventh pass); nodes at the midpoint of their two
-children would shorten it.
+and the split tree's node nets take the trunk's double-width rule. Each
+node of the split tree stands at the midpoint of its two halves' buffers
+(a leaf buffer at the centre of its group), so both wires out of a node are
+equally long. Nodes at the centre of their half's registers, as first built,
+drew paths east and back west: on r4's placement the tree paths from the
+split root to its 7 leaves ran 151.0 to 225.3 um, and with the midpoint
+151.0 to 167.4 um (tree stage again on the same placement, commit befa95d;
+run record "Top, eighth pass").
 
 =========================================  ===================  ===================  ==================
 figure at SS                               fourth pass, tree    fifth pass, routed   third pass, routed

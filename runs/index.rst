@@ -64,6 +64,11 @@ sign-off command, rn ECO      top     sign-off      -36.2     -234      +2.1    
 both-corner gates, r4         top     clock tree    +1.8      0         +14.9      n/a       n/a  231,322             :doc:`top_seventh_pass`
 both-corner gates, r4         top     global route  -44.7     -68       +8.4       0         n/a  231,322             :doc:`top_seventh_pass`
 both-corner gates, r4         top     final         -62.6     -1,906    -17.7      n/a       0    231,322             :doc:`top_seventh_pass`
+ECO round 2, 30 ps, eco_rt3a  top     ECO           -18.0     -71       +4.3       n/a       0    231,322             :doc:`top_eighth_pass`
+ECO round 2, 45 ps, eco_rt3b  top     ECO           -36.1     -56       +4.3       n/a       0    231,322             :doc:`top_eighth_pass`
+sign-off timing, eco_rt3b     top     sign-off      -35.6     -58       +5.7       n/a       n/a  231,322             :doc:`top_eighth_pass`
+midpoint split, r5            top     clock tree    +1.8      0         +14.8      n/a       n/a  231,322             :doc:`top_eighth_pass`
+midpoint split, r5            top     global route  -3.4      -4        +15.0      0         n/a  231,322             :doc:`top_eighth_pass`
 ============================  ======  ============  ========  ========  =========  ========  ===  ==================  ========================
 
 The P = 8 runs were made at commit 52f5a28, the P = 6 placements at commit
@@ -88,5 +93,9 @@ placement hook that their record names; their overflow is from a trial
 global route of the tree stage. The sixth-pass rows were made with the flow of commits 209ba91 to 8775db2
 (tree and routing) and 958b385 (the threshold ECO), on r2's placement. The seventh-pass rows were made on the same
 placement: the rn rows with r3's tree and routing and the ECO of commit ccf4ed4 (the row without a parasitics source
-with the ECO of 8cc7a3c), the r4 rows with the flow of commit ccf4ed4; hold in the ECO and final rows is at FF. The checks' negative tests are recorded in
+with the ECO of 8cc7a3c), the r4 rows with the flow of commit ccf4ed4; hold in the ECO and final rows is at FF. The eighth-pass ECO rows were made on the seventh pass's
+database with the ECO of commit 06995c6 (without the channel repeaters for eco_rt3a and eco_rt3b) and read with
+the flow's final report, whose SDC the ECO now writes; their sign-off row ran the sign-off command's timing checks
+only. The r5 rows were made with the flow of commit befa95d on r4's placement; global route is read after its
+repair. The checks' negative tests are recorded in
 :doc:`test_checks`.

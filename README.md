@@ -15,67 +15,75 @@ the ASAP7 platform, and any instance of it fails the build.
 The engine is signed off: the sign-off command passes all of its checks on
 the routed engine (SIGNOFF PASS, run again at commit 6e24f7a against the
 locked outline; flow of commit 449e96b). The top is not signed off. Its
-recorded layout is the sixth pass's placement and tree (r3: each lane in a
-region under its pins, one H-tree with delay chains at its branch roots,
-69 clock gates, the wide leaves behind one core-register gate split into a
-binary tree, the lane outputs' long wires off M2 and M3 in the channels)
-with the routed ECO of commit ccf4ed4 (threshold swaps, then slew repair,
-setup sizing and hold buffers, every net routed again; run record "Top,
-seventh pass"). The sign-off command's verdict on it is SIGNOFF OPEN
-(26 checks pass; slack, electrical and mutants open on their pending rows):
-hold now passes at every corner (sixth pass: -21.6 ps at FF on 58
-endpoints), signal slew is over on 2 pins (from 15), and setup misses on 26
-of the 381 lane outputs by up to 36.2 ps at SS and on one path inside the
-core register block by 2.6 ps. The lane outputs leave the band through the
-channels beside the engines, and the ECO's repairs time each new or resized
-net from its placement estimate, which does not see that detour. The
-mutant check stays open on its 'tool:' row. Every miss is listed in
+latest layout (eighth pass, eco_rt4) is the sixth pass's placement and tree
+(r3: each lane in a region under its pins, one H-tree with delay chains at
+its branch roots, 69 clock gates, the wide leaves behind one core-register
+gate split into a binary tree, the lane outputs' long wires off M2 and M3 in
+the channels) after three routed ECO rounds: the seventh pass's, with the
+ECO of commit ccf4ed4, and two with the ECO of commit 06995c6, which reads
+the SDC again on the extracted routing (its port reference register had come
+12 ps late), repairs setup to a 45 ps margin, buffers `scan_en` for flat
+timing's hold and, in the last round, puts repeaters at the channels' mouths
+(run record "Top, eighth pass"). The sign-off command's checks on it, all
+but DRC and the function checks (`build/so_rt4_nodrc`, not recorded), leave
+two items open: setup misses by up to 8.4 ps at SS on 7 registers of lane 5
+behind `gain_ready[5]`, whose net crosses engine 5 with two loads, and one
+pin is over the slew limit (381.5 ps, on the core reset's distribution along
+the band). Every lane output now meets setup (seventh pass: 26 of 381 missed
+by up to 36.2 ps), hold passes at every corner (+9.5 ps) and the clock checks
+pass. The last full sign-off run on record (`runs/signoff.csv`) is the
+seventh pass's, SIGNOFF OPEN with 26 checks passing; DRC has not been run on
+the eighth pass's database. The mutant check stays open on its 'tool:' row
+(25 of 30 again with sign-off 1.6d this pass). Every miss is listed in
 `signoff/pending`.
 
-The seventh pass also built the tree stage again on the same placement with
-gate balance at both corners and wide-rule feed and split-tree nets (r4,
-flow of commit ccf4ed4): routed hold at FF before any ECO went from -21.6 ps
-with 726.5 ps of TNS to -17.7 ps with 151.2 ps. Its routed ECO was killed once
-when the machine ran out of memory, and a second run was stopped unfinished
-in detailed route, so r4 has no sign-off figures.
+The eighth pass also built the tree stage again on r4's placement with the
+split tree's nodes at the midpoint of their halves (r5, flow of commit
+befa95d): tree paths from the split root to its leaves of 151.0 to 167.4 um
+(r4: 151.0 to 225.3 um), and at global route -3.4 ps of setup with 471 hold
+buffers (r4: -44.7 ps, 523). Its detailed route was stopped unfinished to
+free the machine, so r5 has no routed figures.
 
 The top's figures come from runs by hand of the flow (tree and routing of
-commits 209ba91 to 958b385, ECO of commit ccf4ed4) on the signed-off
-engine's views. A clean `make signoff` from an empty build has not been
-run to its end. The engine that the current flow builds passes the sign-off
-command's checks on its own (setup +30.6 ps, hold +6.5 ps; run outside the
-project's folder, so without the locked limits' comparison, and its record
-check fails against the signed-off engine's figures), but the top has not
-been built on its views.
+commits 209ba91 to 958b385, ECO of commits ccf4ed4 and 06995c6) on the
+signed-off engine's views. A clean `make signoff` from an empty build has
+not been run to its end. The engine's ECO with the scripts of commits
+ccf4ed4 to befa95d crashes at its first threshold swap (found and fixed in
+`vt_flip` at commit 06995c6; with the fix it ran through its repairs and was
+stopped in detailed route); the engine that the current flow builds has not been
+signed off again, and the top has not been built on its views.
 
 ## Targets and results
 
 Engine figures come from the sign-off command on the engine built with the
 flow of commit 449e96b (run record "Engine, second pass"), run again at commit
-6e24f7a. Top figures come from the sign-off command on the seventh pass
-(sixth pass's placement with the routed ECO of commit ccf4ed4,
-`build/signoff_rt2rec`, recorded in `runs/signoff.csv`), run at the commit
-that adds this text, and from the project's own checks on the same databases (`make check-*`, run by hand). Bench figures come from the
-sign-off command's function checks at both levels.
+6e24f7a. Top figures come from the sign-off command on the eighth pass
+(eco_rt4: all checks but DRC and the function checks, `build/so_rt4_nodrc`,
+run at commit 06995c6, not recorded) and from the project's own checks on
+the same databases (`make check-*`, run by hand); DRC is from the seventh
+pass's recorded run (`build/signoff_rt2rec`, `runs/signoff.csv`), and the
+mutant figure from the sign-off command's mutant check run again this pass.
+Bench figures come from the sign-off command's function checks at both
+levels.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock, setup | 909 ps at SS | engine +10.3 ps; top -36.2 ps at SS on 26 of 381 lane output ports (0.23 ns in all) and -2.6 ps on one core-register path; flat timing the same | engine met, top open |
-| hold | met at SS and FF | engine +5.4 ps at SS, +6.8 ps at FF; top +2.1 ps, met at every corner in both modes; flat timing -2.9 ps at FF in shift on 4 scan-enable pins (its shift mode leaves `scan_en` free) | engine met, top met at sign-off |
+| core clock, setup | 909 ps at SS | engine +10.3 ps; top -8.4 ps at SS on 7 registers of lane 5 behind `gain_ready[5]` (17.1 ps in all), every lane output met (eighth pass; flat timing -8.4 ps on 9 endpoints, the same registers; seventh pass: 26 of 381 lane outputs missed by up to 36.2 ps) | engine met, top open |
+| hold | met at SS and FF | engine +5.4 ps at SS, +6.8 ps at FF; top +9.5 ps, met at every corner in both modes; flat timing +5.3 ps at worst, met in both modes (eighth pass; its scan-enable hold miss of the seventh pass is mended) | met |
 | throughput at ratio 8 | 1,000 permille | 1,000 (both benches, which now fail below it) | met in simulation |
 | missed slots | 0 | 0 (every run of both benches) | met in simulation |
 | latency, update slot to pins | at most 14 cycles | 9 with no stall, 11 at most | met in simulation |
 | top size, synthesized logic cells | at most 30,000 (20,000 planned) | 21,494 (buffers and ties aside; 22,731 cells in all) | met |
-| top mutants | 85% (26 of 30) | 25 of 30 with the default seed (sign-off command 1.6d), 28 of 30 with seed 2; the two survivors on `band_flush` need engine behaviour that the mutant proof cannot see, and the other three change no pin under a legal APB master (`signoff/pending`, 'tool:' row) | open |
+| top mutants | 85% (26 of 30) | 25 of 30 with the default seed (sign-off command 1.6d, run again this pass with the same result), 28 of 30 with seed 2; the two survivors on `band_flush` need engine behaviour that the mutant proof cannot see, and the other three change no pin under a legal APB master (`signoff/pending`, 'tool:' row) | open |
 | withdrawn 256x128 macro | absent | absent from the platform copy, both final netlists and both GDS | met |
-| SLVT share | at most 25% | engine 24.0% of 55,200 cells, top 22.4% of 28,989 cells | met |
-| idle power | at most 15% of full load | chip (8 engines and the top's own cells) 14.44% at SS, 7.07% at TT; engine alone 12.56% at SS, 4.57% at TT; the top's own cells idle at 28.5% of their full load at SS | met |
-| static IR drop | 0.8% engine, 2.2% top | engine 0.53% VDD, 0.63% VSS; top 1.71% VDD, 1.64% VSS | met |
-| DRC and LVS | clean | DRC and LVS pass at both levels (ASAP7 has no device-level LVS deck: sign-off traces metal and vias to the cells' pins) | met |
+| SLVT share | at most 25% | engine 24.0% of 55,200 cells, top 24.1% of 29,056 cells (eighth pass) | met |
+| idle power | at most 15% of full load | chip (8 engines and the top's own cells) 14.48% at SS, 7.07% at TT (eighth pass); engine alone 12.56% at SS, 4.57% at TT; the top's own cells idle at 28.5% of their full load at SS | met |
+| static IR drop | 0.8% engine, 2.2% top | engine 0.53% VDD, 0.63% VSS; top 1.71% at worst (eighth pass; seventh pass 1.71% VDD, 1.64% VSS) | met |
+| DRC and LVS | clean | DRC and LVS pass at both levels (ASAP7 has no device-level LVS deck: sign-off traces metal and vias to the cells' pins); the top's LVS passes on the eighth pass, its DRC was last run on the seventh pass | met on the seventh pass; eighth pass DRC not run |
 | port register skew | 5% of the period (45.5 ps) | engine 31.0 ps; top passes | met |
 | clock pin slew | 60 ps at TT | engine 24.3 ps; top passes at every corner (fifth pass: 190.9 ps on 30 registers) | met |
-| signal slew | 320 ps | engine met; top 2 pins over at SS, 383 ps on a core-register scan input and 370 ps on a lane output repeater (sixth pass: 15 pins, 559 ps) | engine met, top open |
-| top clock tree | registers at about 550 ps at SS, delay at branch roots | registers 858 to 944 ps at SS (mean 872 ps, skew 86.8 ps), engine registers 808 to 920 ps; 10 trunk buffers, delay chains at the branch roots, 13 buffers of the leaf split | delay at roots met, insertion open |
+| signal slew | 320 ps | engine met; top 1 pin over at SS, 381.5 ps on the core reset's distribution along the band (eighth pass; seventh pass: 2 pins) | engine met, top open |
+| top clock tree | registers at about 550 ps at SS, delay at branch roots | registers 851 to 935 ps at SS (mean 864 ps, skew 84.6 ps), engine registers 801 to 912 ps (eighth pass); 10 trunk buffers, delay chains at the branch roots, 13 buffers of the leaf split | delay at roots met, insertion open |
 | equivalence | final netlist equals synthesis and RTL | both levels prove equal to synthesis and to the RTL | met |
 | coverage | 90% of lines and branches | engine 99.3% lines, 98.8% branches; top 98.6% lines, 98.2% branches | met |
 | scan shift, 35 chains | every chain shifts | engine: 4 chains shift with the stitching log of a clean build whose global placement is byte for byte the engine's (the engine's own log was cut short); top: all 35 chains shift with their stitched lengths (seventh pass); the simulation's registers now have a 10 ps clock-to-output delay, without which the top's chains 32 and 33 read short by a clock race (run record "Top, seventh pass") | met |
