@@ -43,7 +43,7 @@ third pass                    top     global route  +0.1      0         -278.4  
 third pass                    top     sign-off      -62.2     -5,917    -197.7     0         0    231,322             :doc:`top_third_pass`
 registers moved               top     clock tree    -88.3     -693      +15.6      n/a       n/a  231,322             :doc:`top_fourth_pass`
 lane cells moved              top     clock tree    -10.6     -90       +9.4       111,809   n/a  231,322             :doc:`top_fourth_pass`
-registers held, logic to nets top     clock tree    -145.9    -2,411    +30.0      n/a       n/a  231,322             :doc:`top_fourth_pass`
+registers held, logic nets   top     clock tree    -145.9    -2,411    +30.0      n/a       n/a  231,322             :doc:`top_fourth_pass`
 lane regions, r1              top     global route  -242.9    -4,178    +15.0      0         n/a  231,322             :doc:`top_fifth_pass`
 port buffers by pins, r2      top     clock tree    +1.3      0         +14.7      n/a       n/a  231,322             :doc:`top_fifth_pass`
 port buffers by pins, r2      top     global route  -31.9     -531      +15.0      0         n/a  231,322             :doc:`top_fifth_pass`
