@@ -327,7 +327,7 @@ ECO_HOLD_MARGIN ?= 4
 # pass, and a full route after the ECO moves slack by a few ps more.
 TOP_ECO_HOLD_MARGIN ?= 10
 ECO_ROUTE ?= 1
-ECO_SCRIPTS = flow/common/eco.tcl flow/common/vt_recover.tcl flow/common/vt_speed.tcl flow/common/vt_hold.tcl
+ECO_SCRIPTS = flow/common/eco.tcl flow/common/channel_repeaters.tcl flow/common/vt_recover.tcl flow/common/vt_speed.tcl flow/common/vt_hold.tcl
 eco-engine: final-engine
 	$(MAKE) --no-print-directory $(ENGINE_ECO)/6_final.odb
 
@@ -358,13 +358,14 @@ final-top: route-top
 # repairs and -36.2 ps at sign-off (12 ps of it from the SDC's port
 # reference, which the ECO now chooses again on the extracted routing). The
 # scan-enable hold margin covers flat timing's earlier port reference, and
-# two-pin nets across an engine row with over 240 ps of slew (the repair's
-# threshold at the flow's 25% margin) get a repeater at a channel's mouth
-# (run record "Top, eighth pass").
+# nets that pass an engine row through a channel with over 150 ps of slew at
+# a load get a repeater at the channel's mouth where the wires on both sides
+# run 50 um or more (run records "Top, eighth pass" and "Top, ninth pass":
+# gain_ready[5] reached lane 5 with 217.7 ps of slew and missed setup).
 TOP_ECO1 := $(TOP_WORK)/results/asap7/ebino_fcg/eco1
 TOP_ECO_SETUP_MARGIN ?= 45
 TOP_ECO_SCAN_EN_HOLD_MARGIN ?= 25
-TOP_ECO_CHANNEL_SLEW ?= 240
+TOP_ECO_CHANNEL_SLEW ?= 150
 TOP_ECO_ARGS = ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_ROUTE=$(ECO_ROUTE) \
                ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SCAN_EN_HOLD_MARGIN=$(TOP_ECO_SCAN_EN_HOLD_MARGIN) \
                ECO_CHANNEL_SLEW=$(TOP_ECO_CHANNEL_SLEW)

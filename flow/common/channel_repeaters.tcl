@@ -1,0 +1,210 @@
+# CHANNEL REPEATERS (sourced by eco.tcl)
+# A net between the band and an edge strip, or between the band and a
+# channel, passes a row of engines, and the router takes it along a channel
+# beside them (the global router takes no track over an engine). Repair
+# buffers such a net where the straight line between its pins runs, and
+# legalization puts the buffer back at the band's edge or bunches it in the
+# channel:
+# - on the eighth pass's first round, gain_data[100] came out of three
+#   rounds with three BUFx16f within 26 um of each other in the band and
+#   34.5 fF of wire behind the last (424 ps of slew at its port buffer, which
+#   the ECO had timed from a straight 155 um);
+# - on the eighth pass's last round (eco_rt4), gain_ready[5] went down the
+#   channel between engines 5 and 7 through three BUFx16f within 31 um of
+#   each other, and the last drove 142 um down the channel and along the band
+#   to two loads (28.8 fF, 217.6 ps of slew at a NAND2 that then took
+#   123 ps; the placement estimate read 170.9 ps): lane 5 missed setup by
+#   8.4 ps there.
+# A net gets a repeater at the mouth of a channel, at the edge of the engine
+# row, when a load sees more than the threshold's slew and
+# - the driver and the load lie on opposite sides of an engine row and both
+#   L shapes between them cross an engine (the net must take a channel), or
+# - one of them lies beside the row (in a channel or an edge strip) and the
+#   other outside it.
+# The repeater stands at the mouth on the load's side (across a row) or at
+# the mouth of the channel that holds the driver or the load, and it takes
+# every load on the far side of the mouth from the driver. It goes in only
+# where the wires on both of its sides run at least 50 um. Both of the nets
+# then run where their placement estimates run: along the band or strip and
+# up the channel.
+
+proc eco_engine_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+# The engine that a horizontal (y fixed) or vertical (x fixed) run crosses,
+# or an empty list.
+proc eco_run_crosses {boxes fixed from to horizontal} {
+  set low [expr {min($from, $to)}]
+  set high [expr {max($from, $to)}]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$horizontal && $fixed > $y0 && $fixed < $y1 && $low < $x1 && $high > $x0} {
+      return $box
+    }
+    if {!$horizontal && $fixed > $x0 && $fixed < $x1 && $low < $y1 && $high > $y0} {
+      return $box
+    }
+  }
+  return {}
+}
+
+# The gaps between the engines of the row that spans y0 to y1, the edge
+# strips included, each as {x_low x_high}.
+proc eco_row_gaps {boxes y0 y1} {
+  set die [[ord::get_db_block] getDieArea]
+  set spans {}
+  foreach box $boxes {
+    if {[lindex $box 1] == $y0 && [lindex $box 3] == $y1} {
+      lappend spans [list [lindex $box 0] [lindex $box 2]]
+    }
+  }
+  set spans [lsort -integer -index 0 $spans]
+  set gaps [list [list [$die xMin] [lindex $spans 0 0]]]
+  for {set i 0} {$i < [llength $spans] - 1} {incr i} {
+    lappend gaps [list [lindex $spans $i 1] [lindex $spans [expr {$i + 1}] 0]]
+  }
+  lappend gaps [list [lindex $spans end 1] [$die xMax]]
+  return $gaps
+}
+
+# The x of a repeater in a gap: next to the engines in an edge strip, in the
+# middle of a channel.
+proc eco_gap_x {gap} {
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign $gap g0 g1
+  if {$g0 == [$die xMin]} {
+    return [expr {$g1 - 5 * $dbu}]
+  }
+  if {$g1 == [$die xMax]} {
+    return [expr {$g0 + 5 * $dbu}]
+  }
+  return [expr {($g0 + $g1) / 2}]
+}
+
+# Where a repeater goes on a net from (dx, dy) to (lx, ly), as {x y}, or an
+# empty list where no engine row lies between them.
+proc eco_channel_mouth {boxes dx dy lx ly} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set rows {}
+  foreach box $boxes {
+    lappend rows [list [lindex $box 1] [lindex $box 3]]
+  }
+  foreach row [lsort -unique $rows] {
+    lassign $row y0 y1
+    set driver_beside [expr {$dy > $y0 && $dy < $y1}]
+    set load_beside [expr {$ly > $y0 && $ly < $y1}]
+    set gaps [eco_row_gaps $boxes $y0 $y1]
+    if {!$driver_beside && !$load_beside} {
+      if {!(($dy < $y0 && $ly > $y1) || ($dy > $y1 && $ly < $y0))} continue
+      # Across the row: both L shapes must cross an engine.
+      if {![llength [eco_run_crosses $boxes $lx $dy $ly 0]] || ![llength [eco_run_crosses $boxes $dx $dy $ly 0]]} {
+        return {}
+      }
+      set best {}
+      foreach gap $gaps {
+        set cx [eco_gap_x $gap]
+        set cost [expr {abs($dx - $cx) + abs($cx - $lx)}]
+        if {![llength $best] || $cost < [lindex $best 0]} {
+          set best [list $cost $cx]
+        }
+      }
+      set cy [expr {$ly > $y1 ? $y1 + 2 * $dbu : $y0 - 2 * $dbu}]
+      return [list [lindex $best 1] $cy]
+    }
+    if {$driver_beside && $load_beside} {
+      return {}
+    }
+    # One end beside the row, in a channel or strip: the mouth of its gap on
+    # the other end's side.
+    if {$driver_beside} {
+      set inside_x $dx
+      set outside_y $ly
+    } else {
+      set inside_x $lx
+      set outside_y $dy
+    }
+    foreach gap $gaps {
+      lassign $gap g0 g1
+      if {$inside_x >= $g0 && $inside_x <= $g1} {
+        set cy [expr {$outside_y > $y1 ? $y1 + 2 * $dbu : $y0 - 2 * $dbu}]
+        return [list [eco_gap_x $gap] $cy]
+      }
+    }
+    return {}
+  }
+  return {}
+}
+
+# Inserts the repeaters (with dry set, only reports them) and returns their
+# count.
+proc eco_channel_repeaters {threshold {dry 0}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes [eco_engine_boxes]
+  set cell [lindex [get_lib_cells */BUFx12f_ASAP7_75t_SL] 0]
+  # A repeater pays its own delay (about 20 ps) back only where it splits a
+  # long wire: each of its two wires must run at least 50 um (the eighth
+  # pass's lane outputs, from the band to their channel buffers, run about
+  # 45 um on each side of the mouth and meet their budgets).
+  set min_distance [expr {50 * $dbu}]
+  set plans {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
+    set loads {}
+    set worst {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || [$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq "NULL"} continue
+      lappend loads [list $pin $inst]
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $threshold && (![llength $worst] || $slew > [lindex $worst 0])} {
+        set worst [list $slew $inst]
+      }
+    }
+    if {![llength $worst]} continue
+    lassign [[$driver getInst] getLocation] dx dy
+    lassign [[lindex $worst 1] getLocation] lx ly
+    set mouth [eco_channel_mouth $boxes $dx $dy $lx $ly]
+    if {![llength $mouth]} continue
+    lassign $mouth cx cy
+    if {abs($dx - $cx) + abs($dy - $cy) < $min_distance || abs($lx - $cx) + abs($ly - $cy) < $min_distance} continue
+    # The loads on the far side of the mouth from the driver.
+    set moved {}
+    foreach load $loads {
+      lassign [[lindex $load 1] getLocation] x y
+      if {($y - $cy) * ($dy - $cy) < 0} {
+        lappend moved [lindex $load 0]
+      }
+    }
+    if {![llength $moved]} continue
+    lappend plans [list $net $moved $cx $cy $dx $dy $lx $ly [lindex $worst 0] [llength $loads]]
+  }
+  set added 0
+  foreach plan $plans {
+    lassign $plan net moved cx cy dx dy lx ly slew count
+    set name eco_channel_[incr added]
+    if {!$dry} {
+      insert_buffer -buffer_cell $cell -load_pins $moved -buffer_name $name \
+        -location [list [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
+    }
+    puts [format "eco: %s on %s at (%.1f, %.1f): driver (%.1f, %.1f), worst load (%.1f, %.1f), slew %.1f ps, %d of %d loads" \
+      $name [$net getName] [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] \
+      [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}] [expr {double($lx) / $dbu}] \
+      [expr {double($ly) / $dbu}] $slew [llength $moved] $count]
+  }
+  return $added
+}
