@@ -362,13 +362,18 @@ final-top: route-top
 # a load get a repeater at the channel's mouth where the wires on both sides
 # run 50 um or more (run records "Top, eighth pass" and "Top, ninth pass":
 # gain_ready[5] reached lane 5 with 217.7 ps of slew and missed setup).
+# Any other net whose load sees more than 240 ps of slew in the extraction
+# (the repair's own threshold, which it reads from placement there) gets a
+# repeater halfway to its farthest load (run record "Top, ninth pass": the
+# core reset's band net kept 371.5 ps through two rounds of slew repair).
 TOP_ECO1 := $(TOP_WORK)/results/asap7/ebino_fcg/eco1
 TOP_ECO_SETUP_MARGIN ?= 45
 TOP_ECO_SCAN_EN_HOLD_MARGIN ?= 25
 TOP_ECO_CHANNEL_SLEW ?= 150
+TOP_ECO_LONG_NET_SLEW ?= 240
 TOP_ECO_ARGS = ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_ROUTE=$(ECO_ROUTE) \
                ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SCAN_EN_HOLD_MARGIN=$(TOP_ECO_SCAN_EN_HOLD_MARGIN) \
-               ECO_CHANNEL_SLEW=$(TOP_ECO_CHANNEL_SLEW)
+               ECO_CHANNEL_SLEW=$(TOP_ECO_CHANNEL_SLEW) ECO_LONG_NET_SLEW=$(TOP_ECO_LONG_NET_SLEW)
 eco-top: final-top
 	$(MAKE) --no-print-directory $(TOP_ECO)/6_final.odb
 

@@ -144,13 +144,34 @@ proc eco_channel_mouth {boxes dx dy lx ly} {
   return {}
 }
 
+# Inserts a BUFx12f for each plan {net loads x y driver_x driver_y load_x
+# load_y slew load_count} (database units), named PREFIX_N, and reports it;
+# with dry set, only reports. Returns the count.
+proc eco_insert_repeaters {plans prefix load_label dry} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set cell [lindex [get_lib_cells */BUFx12f_ASAP7_75t_SL] 0]
+  set added 0
+  foreach plan $plans {
+    lassign $plan net moved cx cy dx dy lx ly slew count
+    set name ${prefix}_[incr added]
+    if {!$dry} {
+      insert_buffer -buffer_cell $cell -load_pins $moved -buffer_name $name \
+        -location [list [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
+    }
+    puts [format "eco: %s on %s at (%.1f, %.1f): driver (%.1f, %.1f), %s (%.1f, %.1f), slew %.1f ps, %d of %d loads" \
+      $name [$net getName] [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] \
+      [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}] $load_label [expr {double($lx) / $dbu}] \
+      [expr {double($ly) / $dbu}] $slew [llength $moved] $count]
+  }
+  return $added
+}
+
 # Inserts the repeaters (with dry set, only reports them) and returns their
 # count.
 proc eco_channel_repeaters {threshold {dry 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set boxes [eco_engine_boxes]
-  set cell [lindex [get_lib_cells */BUFx12f_ASAP7_75t_SL] 0]
   # A repeater pays its own delay (about 20 ps) back only where it splits a
   # long wire: each of its two wires must run at least 50 um (the eighth
   # pass's lane outputs, from the band to their channel buffers, run about
@@ -193,18 +214,64 @@ proc eco_channel_repeaters {threshold {dry 0}} {
     if {![llength $moved]} continue
     lappend plans [list $net $moved $cx $cy $dx $dy $lx $ly [lindex $worst 0] [llength $loads]]
   }
-  set added 0
-  foreach plan $plans {
-    lassign $plan net moved cx cy dx dy lx ly slew count
-    set name eco_channel_[incr added]
-    if {!$dry} {
-      insert_buffer -buffer_cell $cell -load_pins $moved -buffer_name $name \
-        -location [list [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
+  return [eco_insert_repeaters $plans eco_channel "worst load" $dry]
+}
+
+# LONG NETS
+# The slew repair re-estimates each net that it looks at from placement, so
+# a net whose routing runs longer or on thinner metal than the straight
+# lines between its pins passes there and fails at sign-off. On the ninth
+# pass's first round (eco_rt5), the core reset's distribution along the
+# band (one BUFx16f at x = 198.7 um, loads at 200.4, 273.8 and 346.0 um,
+# 41.0 fF extracted against 27.5 fF estimated) reached its last load with
+# 371.5 ps at SS, over the 320 ps limit, after two rounds of slew repair
+# that had read 160 ps there. A net outside the channel step whose load sees
+# more than the threshold's slew in the extraction gets a repeater at the
+# midpoint between its driver and its farthest load, which takes every load
+# beyond that midpoint. Returns the count (with dry set, only reports them).
+proc eco_long_net_repeaters {threshold {dry 0}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes [eco_engine_boxes]
+  set plans {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
+    lassign [[$driver getInst] getLocation] dx dy
+    set loads {}
+    set worst_slew 0
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || [$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq "NULL"} continue
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      lappend loads [list $pin $x $y $distance]
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $worst_slew} {
+        set worst_slew $slew
+      }
+      if {![llength $far] || $distance > [lindex $far 3]} {
+        set far [list $pin $x $y $distance]
+      }
     }
-    puts [format "eco: %s on %s at (%.1f, %.1f): driver (%.1f, %.1f), worst load (%.1f, %.1f), slew %.1f ps, %d of %d loads" \
-      $name [$net getName] [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] \
-      [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}] [expr {double($lx) / $dbu}] \
-      [expr {double($ly) / $dbu}] $slew [llength $moved] $count]
+    if {$worst_slew <= $threshold} continue
+    lassign $far far_pin fx fy half
+    if {[llength [eco_channel_mouth $boxes $dx $dy $fx $fy]]} continue
+    set half [expr {$half / 2}]
+    set moved {}
+    foreach load $loads {
+      if {[lindex $load 3] > $half} {
+        lappend moved [lindex $load 0]
+      }
+    }
+    set cx [expr {($dx + $fx) / 2}]
+    set cy [expr {($dy + $fy) / 2}]
+    lappend plans [list $net $moved $cx $cy $dx $dy $fx $fy $worst_slew [llength $loads]]
   }
-  return $added
+  return [eco_insert_repeaters $plans eco_long "farthest load" $dry]
 }

@@ -153,6 +153,12 @@ if {$::env(ECO_ROUTE) && $eco_route_needed} {
     puts "eco: [eco_channel_repeaters $::env(ECO_CHANNEL_SLEW)] channel repeaters"
     report_eco_timing "after the channel repeaters"
   }
+  # Long nets whose extracted slew the repair below would read from placement
+  # (unset ECO_LONG_NET_SLEW: skipped).
+  if {[info exists ::env(ECO_LONG_NET_SLEW)]} {
+    puts "eco: [eco_long_net_repeaters $::env(ECO_LONG_NET_SLEW)] long-net repeaters"
+    report_eco_timing "after the long-net repeaters"
+  }
 
   # SLEW AND CAPACITANCE
   # With the extracted wires, long nets that global route's estimate passed
