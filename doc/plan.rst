@@ -501,7 +501,10 @@ again, so the routed trunk was expected to be faster by about 100 ps at SS.
 It was not, because the router chose M4. On the sixth pass, with the same
 trunk and chains and the leaf split below, the routed top's registers read
 855 to 940 ps at SS (mean 871 ps, 84.9 ps of skew) and the engines' clock
-pins 491 to 499 ps (run record "Top, sixth pass").
+pins 491 to 499 ps (run record "Top, sixth pass"). On the ninth pass (the same placement and
+tree after five routed ECO rounds, eco_rt6) they read 843.7 to 929.4 ps (mean
+858.6 ps, 85.7 ps of skew) and the engines' clock pins 476.4 to 486.9 ps
+(run record "Top, ninth pass").
 The estimate of a repeated M6 wire gives a floor of about 45 ps per 160 um
 stage at SS (half cell, half wire), so the far columns cannot be reached
 much sooner from the west pin, and the engine's own insertion delay sets

@@ -69,6 +69,14 @@ ECO round 2, 45 ps, eco_rt3b  top     ECO           -36.1     -56       +4.3    
 sign-off timing, eco_rt3b     top     sign-off      -35.6     -58       +5.7       n/a       n/a  231,322             :doc:`top_eighth_pass`
 midpoint split, r5            top     clock tree    +1.8      0         +14.8      n/a       n/a  231,322             :doc:`top_eighth_pass`
 midpoint split, r5            top     global route  -3.4      -4        +15.0      0         n/a  231,322             :doc:`top_eighth_pass`
+ECO round 3, eco_rt4          top     ECO           -11.4     -38       +5.3       n/a       0    231,322             :doc:`top_eighth_pass`
+sign-off timing, eco_rt4      top     sign-off      -8.4      -17       +9.5       n/a       n/a  231,322             :doc:`top_eighth_pass`
+channel repeaters, eco_rt5    top     ECO           +24.2     0         +5.8       n/a       0    231,322             :doc:`top_ninth_pass`
+sign-off timing, eco_rt5      top     sign-off      +22.0     0         +5.5       n/a       n/a  231,322             :doc:`top_ninth_pass`
+long-net repeaters, eco_rt6   top     ECO           +26.5     0         +2.5       n/a       0    231,322             :doc:`top_ninth_pass`
+sign-off command, eco_rt6     top     sign-off      +26.3     0         +8.8       0         0    231,322             :doc:`top_ninth_pass`
+clean build                   engine  ECO           +30.6     0         -0.4       n/a       0    22,052              :doc:`top_ninth_pass`
+clean build                   engine  sign-off      +30.6     0         +6.5       0         0    22,052              :doc:`top_ninth_pass`
 ============================  ======  ============  ========  ========  =========  ========  ===  ==================  ========================
 
 The P = 8 runs were made at commit 52f5a28, the P = 6 placements at commit
@@ -97,5 +105,9 @@ with the ECO of 8cc7a3c), the r4 rows with the flow of commit ccf4ed4; hold in t
 database with the ECO of commit 06995c6 (without the channel repeaters for eco_rt3a and eco_rt3b) and read with
 the flow's final report, whose SDC the ECO now writes; their sign-off row ran the sign-off command's timing checks
 only. The r5 rows were made with the flow of commit befa95d on r4's placement; global route is read after its
-repair. The checks' negative tests are recorded in
+repair. The eco_rt4 rows were made with the ECO of commit 06995c6 on eco_rt3b. The ninth-pass
+rows: eco_rt5 with the ECO of commit 0acbc40 on eco_rt4, eco_rt6 with that of commit 567f97a on eco_rt5, both
+read with the flow's final report (one extraction for both corners) and the sign-off command; the clean-build
+engine rows come from a clean ``make signoff`` of commit 0acbc40 (the flow's final report after the ECO, then
+the sign-off command, recorded). The checks' negative tests are recorded in
 :doc:`test_checks`.

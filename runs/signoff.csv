@@ -2,30 +2,30 @@ name,figure,value
 ebino_fcg,bench_latency_cycles,9
 ebino_fcg,bench_missed_slots,0
 ebino_fcg,bench_throughput_permille,1000
-ebino_fcg,cell_area_um2,4104.24
+ebino_fcg,cell_area_um2,4124.54
 ebino_fcg,core_area_um2,226939
 ebino_fcg,die_area_um2,231322
 ebino_fcg,excepted_endpoints,375
 ebino_fcg,exceptions,19
-ebino_fcg,hold_slack_ns,0.002063
+ebino_fcg,hold_slack_ns,0.00884
 ebino_fcg,max_delays_ns,5.909
 ebino_fcg,period_ns,0.909
-ebino_fcg,power_mw,576.066
-ebino_fcg,setup_slack_ns,-0.036219
+ebino_fcg,power_mw,576.148
+ebino_fcg,setup_slack_ns,0.026281
 ebino_fcg,synth_cells,22731
 ebino_fcg,timed_endpoints,17941
-ebino_fcg,wire_length_um,542167
+ebino_fcg,wire_length_um,541903
 fcg_engine,bench_missed_slots,0
 fcg_engine,bench_throughput_permille,1000
-fcg_engine,cell_area_um2,7323.46
+fcg_engine,cell_area_um2,7322.12
 fcg_engine,core_area_um2,21415.4
 fcg_engine,die_area_um2,22052.2
 fcg_engine,excepted_endpoints,0
 fcg_engine,exceptions,2
-fcg_engine,hold_slack_ns,0.005437
+fcg_engine,hold_slack_ns,0.00651
 fcg_engine,period_ns,0.909
-fcg_engine,power_mw,70.9053
-fcg_engine,setup_slack_ns,0.010253
+fcg_engine,power_mw,70.9025
+fcg_engine,setup_slack_ns,0.030554
 fcg_engine,synth_cells,52243
 fcg_engine,timed_endpoints,26244
-fcg_engine,wire_length_um,232381
+fcg_engine,wire_length_um,232399

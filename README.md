@@ -12,81 +12,79 @@ the ASAP7 platform, and any instance of it fails the build.
 
 ![Top level after routing, eight engines in two rows around the band](doc/ebino_fcg_routed.png)
 
-The engine is signed off: the sign-off command passes all of its checks on
-the routed engine (SIGNOFF PASS, run again at commit 6e24f7a against the
-locked outline; flow of commit 449e96b). The top is not signed off. Its
-latest layout (eighth pass, eco_rt4) is the sixth pass's placement and tree
-(r3: each lane in a region under its pins, one H-tree with delay chains at
-its branch roots, 69 clock gates, the wide leaves behind one core-register
-gate split into a binary tree, the lane outputs' long wires off M2 and M3 in
-the channels) after three routed ECO rounds: the seventh pass's, with the
-ECO of commit ccf4ed4, and two with the ECO of commit 06995c6, which reads
-the SDC again on the extracted routing (its port reference register had come
-12 ps late), repairs setup to a 45 ps margin, buffers `scan_en` for flat
-timing's hold and, in the last round, puts repeaters at the channels' mouths
-(run record "Top, eighth pass"). The sign-off command's checks on it, all
-but DRC and the function checks (`build/so_rt4_nodrc`, not recorded), leave
-two items open: setup misses by up to 8.4 ps at SS on 7 registers of lane 5
-behind `gain_ready[5]`, whose net crosses engine 5 with two loads, and one
-pin is over the slew limit (381.5 ps, on the core reset's distribution along
-the band). Every lane output now meets setup (seventh pass: 26 of 381 missed
-by up to 36.2 ps), hold passes at every corner (+9.5 ps) and the clock checks
-pass. The last full sign-off run on record (`runs/signoff.csv`) is the
-seventh pass's, SIGNOFF OPEN with 26 checks passing; DRC has not been run on
-the eighth pass's database. The mutant check stays open on its 'tool:' row
-(25 of 30 again with sign-off 1.6d this pass). Every miss is listed in
-`signoff/pending`.
+The engine is signed off: the sign-off command passes all of its checks
+(SIGNOFF PASS, recorded in `runs/signoff.csv`) on the engine that the
+current flow builds from an empty build folder (a clean `make signoff` from
+a clone of commit 0acbc40, stopped by hand in the top's detailed route; the
+later commits change only steps of the top's ECO): setup +30.6 ps, hold +6.5 ps.
+The project's own engine checks pass on it as well (flat timing, SLVT
+24.0%, clock figures; run record "Top, ninth pass").
 
-The eighth pass also built the tree stage again on r4's placement with the
-split tree's nodes at the midpoint of their halves (r5, flow of commit
-befa95d): tree paths from the split root to its leaves of 151.0 to 167.4 um
-(r4: 151.0 to 225.3 um), and at global route -3.4 ps of setup with 471 hold
-buffers (r4: -44.7 ps, 523). Its detailed route was stopped unfinished to
-free the machine, so r5 has no routed figures.
+The top is not signed off. Its latest layout (ninth pass, eco_rt6) is the
+sixth pass's placement and tree (r3: each lane in a region under its pins,
+one H-tree with delay chains at its branch roots, 69 clock gates, the wide
+leaves behind one core-register gate split into a binary tree, the lane
+outputs' long wires off M2 and M3 in the channels) after five routed ECO
+rounds, the last two with the repeater steps of commits 0acbc40 (a repeater
+at a channel's mouth on a net that passes an engine row, such as lane 5's
+ready input) and 567f97a (a repeater halfway along a net whose extracted
+slew passes the repair's threshold). It was built on the views of the
+engine of commit 449e96b's flow, not on the engine above.
+The sign-off command's full run on it, recorded (`build/signoff_rt6rec`,
+commit 567f97a), gives SIGNOFF OPEN: 28 checks pass, DRC and LVS among
+them, and the only open item is the mutant check on its 'tool:' row (25 of
+30; `signoff/pending`). Setup passes at every corner in both modes (+26.3 ps
+at SS; the eighth pass missed by 8.4 ps on 7 registers of lane 5), hold
+passes (+8.8 ps at FF), no pin is over the slew limit (eighth pass: one at
+381.5 ps), and IR drop is 1.71% on VDD and 1.64% on VSS.
+
+What stands between this and a signed-off chip: the top has to be built
+again on the current engine by one clean `make signoff` (the clean run of
+this pass routed and signed off the engine, and was stopped in the top's
+detailed route to free memory for the sign-off of eco_rt6; its folder holds
+every stage up to the top's global route); the mutant check's 'tool:' row;
+flat timing of the top with its engines, which misses setup by 0.1 ps on one
+endpoint (the configuration's write data into engine 7, whose pin the
+band's last buffer reaches with 361 ps of slew; `signoff/pending`); and the
+top's clock insertion, about 859 ps at SS against the 550 ps aim.
 
 The top's figures come from runs by hand of the flow (tree and routing of
-commits 209ba91 to 958b385, ECO of commits ccf4ed4 and 06995c6) on the
-signed-off engine's views. A clean `make signoff` from an empty build has
-not been run to its end. The engine's ECO with the scripts of commits
-ccf4ed4 to befa95d crashes at its first threshold swap (found and fixed in
-`vt_flip` at commit 06995c6; with the fix it ran through its repairs and was
-stopped in detailed route); the engine that the current flow builds has not been
-signed off again, and the top has not been built on its views.
+commits 209ba91 to 958b385, ECO of commits ccf4ed4, 06995c6, 0acbc40 and
+567f97a) on the views of the engine of commit 449e96b's flow.
 
 ## Targets and results
 
-Engine figures come from the sign-off command on the engine built with the
-flow of commit 449e96b (run record "Engine, second pass"), run again at commit
-6e24f7a. Top figures come from the sign-off command on the eighth pass
-(eco_rt4: all checks but DRC and the function checks, `build/so_rt4_nodrc`,
-run at commit 06995c6, not recorded) and from the project's own checks on
-the same databases (`make check-*`, run by hand); DRC is from the seventh
-pass's recorded run (`build/signoff_rt2rec`, `runs/signoff.csv`), and the
-mutant figure from the sign-off command's mutant check run again this pass.
-Bench figures come from the sign-off command's function checks at both
-levels.
+Engine figures come from the sign-off command on the engine of the clean
+build (commit 0acbc40, run record "Top, ninth pass"), recorded in
+`runs/signoff.csv`, and from the project's engine checks on it. Top figures
+come from the sign-off command's recorded run on the ninth pass
+(eco_rt6, `build/signoff_rt6rec`, run at commit 567f97a) and from the
+project's own checks on the same databases (`make check-*`, run by hand,
+with the engine of commit 449e96b's flow, whose own checks are in run record
+"Engine, second pass"). Bench figures come from the sign-off command's
+function checks at both levels.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock, setup | 909 ps at SS | engine +10.3 ps; top -8.4 ps at SS on 7 registers of lane 5 behind `gain_ready[5]` (17.1 ps in all), every lane output met (eighth pass; flat timing -8.4 ps on 9 endpoints, the same registers; seventh pass: 26 of 381 lane outputs missed by up to 36.2 ps) | engine met, top open |
-| hold | met at SS and FF | engine +5.4 ps at SS, +6.8 ps at FF; top +9.5 ps, met at every corner in both modes; flat timing +5.3 ps at worst, met in both modes (eighth pass; its scan-enable hold miss of the seventh pass is mended) | met |
+| core clock, setup | 909 ps at SS | engine +30.6 ps; top +26.3 ps at SS (ninth pass; eighth pass -8.4 ps on 7 registers of lane 5); flat timing of the top with its engines -0.1 ps on one endpoint (configuration write data into engine 7) | engine met, top met at sign-off, flat timing open by 0.1 ps |
+| hold | met at SS and FF | engine +27.6 ps at SS, +6.5 ps at FF; top +8.8 ps at worst, met at every corner in both modes; flat timing +5.4 ps at worst, met in both modes (ninth pass) | met |
 | throughput at ratio 8 | 1,000 permille | 1,000 (both benches, which now fail below it) | met in simulation |
 | missed slots | 0 | 0 (every run of both benches) | met in simulation |
 | latency, update slot to pins | at most 14 cycles | 9 with no stall, 11 at most | met in simulation |
 | top size, synthesized logic cells | at most 30,000 (20,000 planned) | 21,494 (buffers and ties aside; 22,731 cells in all) | met |
 | top mutants | 85% (26 of 30) | 25 of 30 with the default seed (sign-off command 1.6d, run again this pass with the same result), 28 of 30 with seed 2; the two survivors on `band_flush` need engine behaviour that the mutant proof cannot see, and the other three change no pin under a legal APB master (`signoff/pending`, 'tool:' row) | open |
 | withdrawn 256x128 macro | absent | absent from the platform copy, both final netlists and both GDS | met |
-| SLVT share | at most 25% | engine 24.0% of 55,200 cells, top 24.1% of 29,056 cells (eighth pass) | met |
-| idle power | at most 15% of full load | chip (8 engines and the top's own cells) 14.48% at SS, 7.07% at TT (eighth pass); engine alone 12.56% at SS, 4.57% at TT; the top's own cells idle at 28.5% of their full load at SS | met |
-| static IR drop | 0.8% engine, 2.2% top | engine 0.53% VDD, 0.63% VSS; top 1.71% at worst (eighth pass; seventh pass 1.71% VDD, 1.64% VSS) | met |
-| DRC and LVS | clean | DRC and LVS pass at both levels (ASAP7 has no device-level LVS deck: sign-off traces metal and vias to the cells' pins); the top's LVS passes on the eighth pass, its DRC was last run on the seventh pass | met on the seventh pass; eighth pass DRC not run |
-| port register skew | 5% of the period (45.5 ps) | engine 31.0 ps; top passes | met |
-| clock pin slew | 60 ps at TT | engine 24.3 ps; top passes at every corner (fifth pass: 190.9 ps on 30 registers) | met |
-| signal slew | 320 ps | engine met; top 1 pin over at SS, 381.5 ps on the core reset's distribution along the band (eighth pass; seventh pass: 2 pins) | engine met, top open |
-| top clock tree | registers at about 550 ps at SS, delay at branch roots | registers 851 to 935 ps at SS (mean 864 ps, skew 84.6 ps), engine registers 801 to 912 ps (eighth pass); 10 trunk buffers, delay chains at the branch roots, 13 buffers of the leaf split | delay at roots met, insertion open |
+| SLVT share | at most 25% | engine 24.0% of 55,185 cells; top 24.0% of 29,089 cells (ninth pass) | met |
+| idle power | at most 15% of full load | chip (8 engines and the top's own cells) 14.48% at SS, 7.06% at TT (ninth pass, with the engine of commit 449e96b's flow); engine alone 12.56% at SS, 4.57% at TT (the same on the clean build's engine); the top's own cells idle at 28.5% of their full load at SS | met |
+| static IR drop | 0.8% engine, 2.2% top | engine 0.53% VDD, 0.63% VSS; top 1.71% VDD, 1.64% VSS (ninth pass) | met |
+| DRC and LVS | clean | DRC and LVS pass at both levels (engine of the clean build, top of the ninth pass) (ASAP7 has no device-level LVS deck: sign-off traces metal and vias to the cells' pins) | met |
+| port register skew | 5% of the period (45.5 ps) | engine 31.4 ps; top 11.2 ps at SS (ninth pass) | met |
+| clock pin slew | 60 ps at TT | engine 22.7 ps; top 37.2 ps (ninth pass) | met |
+| signal slew | 320 ps | engine and top met at every corner (ninth pass; eighth pass: one pin at 381.5 ps) | met |
+| top clock tree | registers at about 550 ps at SS, delay at branch roots | top registers 843.7 to 929.4 ps at SS (mean 858.6 ps, skew 85.7 ps), engine pins 476.4 to 486.9 ps and engine registers 798.5 to 904.0 ps (ninth pass); 10 trunk buffers, delay chains at the branch roots, 13 buffers of the leaf split | delay at roots met, insertion open |
 | equivalence | final netlist equals synthesis and RTL | both levels prove equal to synthesis and to the RTL | met |
 | coverage | 90% of lines and branches | engine 99.3% lines, 98.8% branches; top 98.6% lines, 98.2% branches | met |
-| scan shift, 35 chains | every chain shifts | engine: 4 chains shift with the stitching log of a clean build whose global placement is byte for byte the engine's (the engine's own log was cut short); top: all 35 chains shift with their stitched lengths (seventh pass); the simulation's registers now have a 10 ps clock-to-output delay, without which the top's chains 32 and 33 read short by a clock race (run record "Top, seventh pass") | met |
+| scan shift, 35 chains | every chain shifts | engine (clean build): 4 chains shift with their stitched lengths; top (ninth pass): all 35 chains shift with their stitched lengths (2,352 core_clk and 489 pclk cycles), with the engine of commit 449e96b's flow, whose stitching log comes from a clean build whose global placement is byte for byte the engine's; the simulation's registers have a 10 ps clock-to-output delay, without which the top's chains 32 and 33 read short by a clock race (run record "Top, seventh pass") | met |
 | engine die | from synthesis at 54% | 148.5 um square, core 146.34 um | as planned |
 | top die | from the engine | 677.8 x 341.3 um | as planned |
 
@@ -128,9 +126,12 @@ clone of commit a4f9f01 while a top run shared the machine.
 `make signoff` builds both levels from the sources to GDS, with the ECO stage
 of each on the routed database (`flow/common/eco.tcl`: SLVT recovery, then
 threshold swaps for setup and for hold, which need no routing, then, with
-`ECO_ROUTE = 1` and only where the swaps leave a miss, port buffers, slew
-repair, setup sizing and hold buffers, after which every net is routed
-again from its guide), runs
+`ECO_ROUTE = 1` and only where the swaps leave a miss, port buffers,
+repeaters (at the top, at a channel's mouth on nets that pass an engine row,
+and halfway along nets whose extracted slew passes the repair's threshold;
+`flow/common/channel_repeaters.tcl`), slew repair, setup sizing and hold
+buffers, after which every net is routed again from its guide; the top
+takes two rounds), runs
 the sign-off command on each level and then the project's own checks:
 `check-final` (no 256x128 in the final netlists and GDS), `check-slvt`,
 `check-flat-timing` (the top with its eight engines in `sta`, both levels'
