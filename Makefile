@@ -328,10 +328,18 @@ ECO_HOLD_MARGIN ?= 4
 TOP_ECO_HOLD_MARGIN ?= 10
 ECO_ROUTE ?= 1
 ECO_SCRIPTS = flow/common/eco.tcl flow/common/channel_repeaters.tcl flow/common/vt_recover.tcl flow/common/vt_speed.tcl flow/common/vt_hold.tcl
+# The ECO results, like the stages, redo when their scripts change in content,
+# not in date (flow/common/restart_stages.sh). channel_repeaters.tcl only
+# defines the procedures of the channel and long-net steps, which the engine
+# never calls (it sets neither threshold), so the engine's ECO leaves it out.
+comma := ,
+ECO_SCRIPTS_LIST = $(subst $(eval) ,$(comma),$(ECO_SCRIPTS))
+ENGINE_ECO_SCRIPTS_LIST = $(subst $(eval) ,$(comma),$(filter-out %/channel_repeaters.tcl,$(ECO_SCRIPTS)))
 eco-engine: final-engine
+	@$(RESTART) $(ENGINE_ECO) 6_final.odb:$(ENGINE_ECO_SCRIPTS_LIST)
 	$(MAKE) --no-print-directory $(ENGINE_ECO)/6_final.odb
 
-$(ENGINE_ECO)/6_final.odb: $(ENGINE_RESULTS)/6_1_fill.odb $(ECO_SCRIPTS)
+$(ENGINE_ECO)/6_final.odb: $(ENGINE_RESULTS)/6_1_fill.odb
 	$(ORFS_ENGINE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco ECO_DIR=$(ENGINE_ECO) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE=$(ECO_ROUTE)
 	$(ORFS_ENGINE) FLOW_VARIANT=eco do-6_report do-gds
@@ -375,13 +383,15 @@ TOP_ECO_ARGS = ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_ROUTE=$(ECO_ROUTE) \
                ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SCAN_EN_HOLD_MARGIN=$(TOP_ECO_SCAN_EN_HOLD_MARGIN) \
                ECO_CHANNEL_SLEW=$(TOP_ECO_CHANNEL_SLEW) ECO_LONG_NET_SLEW=$(TOP_ECO_LONG_NET_SLEW)
 eco-top: final-top
+	@$(RESTART) $(TOP_ECO1) 6_final.odb:$(ECO_SCRIPTS_LIST)
+	@$(RESTART) $(TOP_ECO) 6_final.odb:$(ECO_SCRIPTS_LIST)
 	$(MAKE) --no-print-directory $(TOP_ECO)/6_final.odb
 
-$(TOP_ECO1)/6_final.odb: $(TOP_RESULTS)/6_1_fill.odb $(ECO_SCRIPTS)
+$(TOP_ECO1)/6_final.odb: $(TOP_RESULTS)/6_1_fill.odb
 	$(ORFS_TOP) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco1 ECO_DIR=$(TOP_ECO1) $(TOP_ECO_ARGS)
 	$(ORFS_TOP) FLOW_VARIANT=eco1 do-6_report
 
-$(TOP_ECO)/6_final.odb: $(TOP_ECO1)/6_final.odb $(ECO_SCRIPTS)
+$(TOP_ECO)/6_final.odb: $(TOP_ECO1)/6_final.odb
 	$(ORFS_TOP) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_DIR=$(TOP_ECO) $(TOP_ECO_ARGS)
 	$(ORFS_TOP) FLOW_VARIANT=eco do-6_report do-gds
