@@ -373,7 +373,9 @@ final-top: route-top
 # Any other net whose load sees more than 240 ps of slew in the extraction
 # (the repair's own threshold, which it reads from placement there) gets a
 # repeater halfway to its farthest load (run record "Top, ninth pass": the
-# core reset's band net kept 371.5 ps through two rounds of slew repair).
+# core reset's band net kept 371.5 ps through two rounds of slew repair),
+# an engine's input pin counted as a load and the repeater kept outside the
+# engines (flat timing missed by 0.1 ps into engine 7 behind 361 ps of slew).
 TOP_ECO1 := $(TOP_WORK)/results/asap7/ebino_fcg/eco1
 TOP_ECO_SETUP_MARGIN ?= 45
 TOP_ECO_SCAN_EN_HOLD_MARGIN ?= 25

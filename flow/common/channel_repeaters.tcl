@@ -225,10 +225,37 @@ proc eco_channel_repeaters {threshold {dry 0}} {
 # band (one BUFx16f at x = 198.7 um, loads at 200.4, 273.8 and 346.0 um,
 # 41.0 fF extracted against 27.5 fF estimated) reached its last load with
 # 371.5 ps at SS, over the 320 ps limit, after two rounds of slew repair
-# that had read 160 ps there. A net outside the channel step whose load sees
-# more than the threshold's slew in the extraction gets a repeater at the
-# midpoint between its driver and its farthest load, which takes every load
-# beyond that midpoint. Returns the count (with dry set, only reports them).
+# that had read 160 ps there. A net whose load sees more than the
+# threshold's slew in the extraction gets a repeater at the midpoint between
+# its driver and its farthest load, which takes every load beyond that
+# midpoint. An engine's input pin counts as a load: on the ninth pass's last
+# round (eco_rt6), cfg_wdata[15] reached engine 7's pin from a BUFx3 in the
+# band over 47.5 fF with 361.0 ps of slew, which the top's timing reads
+# through the engine's Liberty view and passes, and flat timing, through the
+# engine's input buffer, missed by 0.1 ps. A midpoint inside an engine moves
+# to the nearest point 2 um outside it. A net that the channel step takes
+# (its farthest load a cell across or beside an engine row) is left to it.
+# Returns the count (with dry set, only reports them).
+proc eco_outside_engines {boxes x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set gap [expr {2 * $dbu}]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set best {}
+      foreach point [list [list [expr {$x0 - $gap}] $y] [list [expr {$x1 + $gap}] $y] \
+                       [list $x [expr {$y0 - $gap}]] [list $x [expr {$y1 + $gap}]]] {
+        set cost [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        if {![llength $best] || $cost < [lindex $best 0]} {
+          set best [list $cost $point]
+        }
+      }
+      return [lindex $best 1]
+    }
+  }
+  return [list $x $y]
+}
+
 proc eco_long_net_repeaters {threshold {dry 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -245,23 +272,30 @@ proc eco_long_net_repeaters {threshold {dry 0}} {
     foreach iterm [$net getITerms] {
       if {$iterm eq $driver || [$iterm getIoType] ne "INPUT"} continue
       set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock]} continue
       set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
       if {$pin eq "NULL"} continue
-      lassign [$inst getLocation] x y
+      set on_block [[$inst getMaster] isBlock]
+      if {$on_block} {
+        # An engine's pin stands on its edge, far from the engine's origin.
+        set pin_box [$iterm getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      } else {
+        lassign [$inst getLocation] x y
+      }
       set distance [expr {abs($x - $dx) + abs($y - $dy)}]
-      lappend loads [list $pin $x $y $distance]
+      lappend loads [list $pin $x $y $distance $on_block]
       set slew [get_property $pin slew_max]
       if {[string is double -strict $slew] && $slew > $worst_slew} {
         set worst_slew $slew
       }
       if {![llength $far] || $distance > [lindex $far 3]} {
-        set far [list $pin $x $y $distance]
+        set far [list $pin $x $y $distance $on_block]
       }
     }
     if {$worst_slew <= $threshold} continue
-    lassign $far far_pin fx fy half
-    if {[llength [eco_channel_mouth $boxes $dx $dy $fx $fy]]} continue
+    lassign $far far_pin fx fy half far_on_block
+    if {!$far_on_block && [llength [eco_channel_mouth $boxes $dx $dy $fx $fy]]} continue
     set half [expr {$half / 2}]
     set moved {}
     foreach load $loads {
@@ -269,8 +303,7 @@ proc eco_long_net_repeaters {threshold {dry 0}} {
         lappend moved [lindex $load 0]
       }
     }
-    set cx [expr {($dx + $fx) / 2}]
-    set cy [expr {($dy + $fy) / 2}]
+    lassign [eco_outside_engines $boxes [expr {($dx + $fx) / 2}] [expr {($dy + $fy) / 2}]] cx cy
     lappend plans [list $net $moved $cx $cy $dx $dy $fx $fy $worst_slew [llength $loads]]
   }
   return [eco_insert_repeaters $plans eco_long "farthest load" $dry]
