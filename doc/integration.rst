@@ -40,6 +40,14 @@ Note the following about the views:
   session, from the flow's final SDC with ``set_driving_cell`` taken out.
   With several corners loaded, every view would get the slow clock-to-output,
   and the clock port's driver would be counted into every arc.
+* The engine's Liberty views (``fcg_engine_{slow,typ,fast}.lib``) are the
+  files that the top was built and signed off on, written by ``make
+  views-engine`` (part of ``make signoff``) at SS, TT and FF, one corner per
+  session, from the routed engine's final SDC (the flow's constraints as its
+  ECO wrote them) with ``set_driving_cell`` taken out. The kit models
+  its memory macros at one typical corner only, and the engine's SDC derates
+  their cell delays by 10% (0.90 early, 1.10 late) at every corner, so every
+  arc that passes a macro is an estimate at SS and FF.
 * The LEF has no antenna data. Nets that the chip routes to the pins must be
   checked for antennas in the merged GDS.
 * The SDCs are the mode SDCs of ``flow/ebino_fcg/`` read on the final netlist
@@ -86,16 +94,21 @@ the same insertion delay, or take the difference from the budgets.
 ``make handoff`` prints the top's figures for each corner in
 ``build/handoff/logs/ebino_fcg/handoff_func.log``.
 
-========  ======  ==========================================
-clock     corner  mean register arrival, spread and skew
-========  ======  ==========================================
-core_clk  SS      to be filled from the release run
-core_clk  TT      to be filled from the release run
-core_clk  FF      to be filled from the release run
-pclk      SS      to be filled from the release run
-pclk      TT      to be filled from the release run
-pclk      FF      to be filled from the release run
-========  ======  ==========================================
+========  ======  =====  ========  =======  =====  ==================
+clock     corner  mean   earliest  latest   skew   port register skew
+========  ======  =====  ========  =======  =====  ==================
+core_clk  SS      857.7  835.0     939.6    104.7  21.9
+core_clk  TT      678.8  657.2     759.9    102.6  20.9
+core_clk  FF      574.5  553.0     657.7    104.7  20.6
+pclk      SS      159.4  155.0     163.7    8.7    4.4
+pclk      TT      119.0  114.2     123.7    9.5    4.8
+pclk      FF      96.3   91.4      101.2    9.8    4.9
+========  ======  =====  ========  =======  =====  ==================
+
+The arrivals are in ps from the clock pin, from the hand-off log of release
+1.0; the port register skew (the largest offset of a port register from the
+mean) comes from that release's sign-off run (limit 45.5 ps for
+``core_clk``).
 
 The top's figures count only its own registers, which hold every port. The
 engines' registers sit behind their own trees, and the top's tree is built so
@@ -109,9 +122,9 @@ hand-off log, and the port register skew from the engine's sign-off run.
 ======  ========  =====  ======  =====  ==================
 corner  earliest  mean   latest  skew   port register skew
 ======  ========  =====  ======  =====  ==================
-SS      372.2     401.8  432.8   60.6   31.0
-TT      274.4     299.0  323.1   48.7   24.0
-FF      220.2     241.9  265.6   45.4   20.0
+SS      371.0     401.3  432.7   61.7   31.4
+TT      273.2     298.6  323.7   50.5   24.4
+FF      219.0     241.5  266.6   47.6   20.4
 ======  ========  =====  ======  =====  ==================
 
 Port budgets
@@ -183,8 +196,8 @@ Power
 1.8 um wide at a 6.25 um pitch across the die, with each ``VSS`` strap
 3.125 um east of a ``VDD`` strap. The chip connects them through bumps on M9.
 At the sign-off workload (909 ps, TT) each engine draws 70.9 mW, and the
-previous pass of the top drew about 585 mW in all, which is about 835 mA on
-each rail at 0.7 V.
+top of release 1.0 draws 576.2 mW in all, which is about 823 mA on each rail
+at 0.7 V.
 
 The bump pattern below is the one that the IR analysis used
 (``signoff/ebino_fcg.bumps.toml``, written from the routed top by
@@ -214,7 +227,7 @@ left out of the pattern raises the drop inside.
 share                  limit   drop on VDD and VSS
 =====================  ======  ==========================================
 engine                 0.8%    0.53% (3.7 mV) and 0.63% (4.4 mV)
-top over the engines   2.2%    to be filled from the release run
+top over the engines   2.2%    1.71% (12.0 mV) and 1.64% (11.5 mV)
 =====================  ======  ==========================================
 
 Scan
@@ -234,14 +247,14 @@ chain       clock     flops of                      length                      
 ==========  ========  ============================  =================================  ========
 4e, 4e+2    core_clk  chains 0 and 2 of engine e    1,543                              inverted
 4e+1, 4e+3  core_clk  chains 1 and 3 of engine e    1,544                              true
-32, 33      core_clk  the top                       to be filled from the release run
-34          pclk      the top                       to be filled from the release run
+32, 33      core_clk  the top                       1,952                              true
+34          pclk      the top                       89                                 inverted
 ==========  ========  ============================  =================================  ========
 
-The engine's chains are those of the signed-off engine. In the previous pass
-of the top, chains 32 and 33 held 1,902 flops each and chain 34 held 89, and
-all 35 chains shifted in a simulation of the final netlists
-(``make check-scan-shift``).
+The engine's chains are those of the signed-off engine. All 35 chains shift
+with these lengths and polarities in a simulation of the final netlists of
+release 1.0 (``make check-scan-shift``: 2,352 core_clk and 489 pclk cycles;
+run record "Top, tenth pass: the clean build").
 
 Modes and sign-off
 ------------------
@@ -267,16 +280,15 @@ and no view may hold the withdrawn 256x128 memory.
 Open items
 ----------
 
-* The top is not signed off. Its last sign-off run ended SIGNOFF OPEN, with
-  setup, hold, port register skew, clock pin slew, signal slew, flat timing
-  and idle power listed in ``signoff/pending``. The run record
-  (``runs/top_third_pass.rst``) gives the figures.
-* The lanes changed after the RTL freeze (commit 6048d50), and the top is
-  being built again. Every figure above marked "to be filled from the
-  release run" comes from that build, and views of earlier databases serve
-  only for trials.
-* The top's functional SDC gained the false path from ``scan_in`` after its
-  last sign-off run, so ``make handoff`` fails its check until the top is
-  signed off again.
+* The top is not signed off on one item: its sign-off run ends SIGNOFF OPEN
+  with every check passing but the mutant check (25 of 30 mutants caught,
+  bar 26), which stays on its 'tool:' row in ``signoff/pending``; the
+  release bars accept no open item, so the top's release run fails on it
+  (run record "Release 1.0"). The engine is signed off.
+* The top's clock reaches its registers about 858 ps after the pin at SS,
+  against the clock plan's aim of about 550 ps. The port budgets above
+  count from that arrival, so the chip's registers that face the ports
+  need the insertion delay of the table above, or the difference taken from
+  the budgets.
 * The memory layouts, antenna data at the pins and timing at other RC
   corners are not part of the views.

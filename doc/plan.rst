@@ -487,7 +487,7 @@ top registers                              -9 to +7 ps of the   831 to 959 ps,  
                                            engines' mean        mean 853 ps
 clock gates against the engines            -30 to +13 ps        -9 to +12 ps (tree)  no gates
 delay and padding cells of the top's tree  about 125            122, and 260 dummy   about 1,800
-                                                                loads of the builder
+                                                                loads (builder's)
 =========================================  ===================  ===================  ==================
 
 The fifth-pass figures come from the project's clock-figures script on the
@@ -504,7 +504,11 @@ trunk and chains and the leaf split below, the routed top's registers read
 pins 491 to 499 ps (run record "Top, sixth pass"). On the ninth pass (the same placement and
 tree after five routed ECO rounds, eco_rt6) they read 843.7 to 929.4 ps (mean
 858.6 ps, 85.7 ps of skew) and the engines' clock pins 476.4 to 486.9 ps
-(run record "Top, ninth pass").
+(run record "Top, ninth pass"). On the tenth pass, the top built again on
+the current engine by a clean ``make signoff`` (commit d8526de), they read
+835.0 to 939.6 ps at SS (mean 857.7 ps, 104.7 ps of skew) and the engines'
+clock pins 463.4 to 491.2 ps; the port registers' skew is 21.9 ps at SS
+(run record "Top, tenth pass: the clean build").
 The estimate of a repeated M6 wire gives a floor of about 45 ps per 160 um
 stage at SS (half cell, half wire), so the far columns cannot be reached
 much sooner from the west pin, and the engine's own insertion delay sets

@@ -63,9 +63,10 @@ target                     files
 =========================  =========================================================
 
 ``make test-checks`` shows it failing on a copy of the engine's netlist with
-one 256x64 instance renamed to 256x128. On the final databases of the
-previous top pass it finds no 256x128 in either level's netlist or GDS, nor in
-the hand-off views written from them. Note that the GDS of both levels only
+one 256x64 instance renamed to 256x128. On the final databases of release
+1.0 (the clean ``make signoff`` of run record "Top, tenth pass: the clean
+build") it finds no 256x128 in either level's netlist or GDS, nor in the
+hand-off views written from them (``make handoff``). Note that the GDS of both levels only
 references the memory macros, whose layouts the chip supplies, so the GDS
 check covers the structure names and not the memories' own layouts.
 
@@ -73,11 +74,10 @@ Measured latency and throughput
 -------------------------------
 
 The figures come from the sign-off command's bench check, which runs the
-benches on the RTL, as recorded in ``runs/signoff.csv``. The top's rows were
-recorded by commit b39b42c from the sign-off run of the top's third pass,
-whose report lists the checksums of the sources it read, and those match the
-sources of that commit. The engine's rows were recorded by commit 11b9a4b,
-for the engine built with the flow of commit 449e96b.
+benches on the RTL, in the clean ``make signoff`` of release 1.0 (commit
+d8526de; run record "Top, tenth pass: the clean build"), and agree with the
+rows of ``runs/signoff.csv``, which the top's ninth pass and the clean
+build's engine recorded.
 
 =====================================  ==========  ===========================  ==========
 figure                                 limit       measured                     level
@@ -88,10 +88,11 @@ latency, update slot to north pins     14 cycles   9 in the workload run,       
                                                    11 at most over the runs
 =====================================  ==========  ===========================  ==========
 
-The top's bench fails on a missed slot and on a latency over 14 cycles. Its
-runs pass at gate level too, on the synthesized and the final netlists
-without delays, so those limits hold there, but the figures themselves are
-taken from the RTL runs only. The lanes and the top's bench have changed since
-(commits 6048d50 and 7c42c13). The sign-off run of the top's fifth pass
-gave the same figures (1,000 permille, no missed slot, latency 9 cycles),
-and the benches now fail the run on a miss of either bound.
+Both benches fail a run on a missed slot, a throughput below 1,000 permille
+at ratio 8, or (the top's) a latency over 14 cycles. In the clean
+``make signoff`` the sign-off command's gate-level check ran every top bench
+test (workload, stalls, freeze, epoch, apb, resets, restart, epochs,
+crossbar, seam) on the synthesized and on the final netlist, without
+delays, from three random start states and from all ones, and all passed,
+so both bounds hold on the final netlists too; the figures themselves are
+read from the RTL runs only.

@@ -43,7 +43,7 @@ third pass                    top     global route  +0.1      0         -278.4  
 third pass                    top     sign-off      -62.2     -5,917    -197.7     0         0    231,322             :doc:`top_third_pass`
 registers moved               top     clock tree    -88.3     -693      +15.6      n/a       n/a  231,322             :doc:`top_fourth_pass`
 lane cells moved              top     clock tree    -10.6     -90       +9.4       111,809   n/a  231,322             :doc:`top_fourth_pass`
-registers held, logic nets   top     clock tree    -145.9    -2,411    +30.0      n/a       n/a  231,322             :doc:`top_fourth_pass`
+registers held, logic nets    top     clock tree    -145.9    -2,411    +30.0      n/a       n/a  231,322             :doc:`top_fourth_pass`
 lane regions, r1              top     global route  -242.9    -4,178    +15.0      0         n/a  231,322             :doc:`top_fifth_pass`
 port buffers by pins, r2      top     clock tree    +1.3      0         +14.7      n/a       n/a  231,322             :doc:`top_fifth_pass`
 port buffers by pins, r2      top     global route  -31.9     -531      +15.0      0         n/a  231,322             :doc:`top_fifth_pass`
@@ -77,6 +77,14 @@ long-net repeaters, eco_rt6   top     ECO           +26.5     0         +2.5    
 sign-off command, eco_rt6     top     sign-off      +26.3     0         +8.8       0         0    231,322             :doc:`top_ninth_pass`
 clean build                   engine  ECO           +30.6     0         -0.4       n/a       0    22,052              :doc:`top_ninth_pass`
 clean build                   engine  sign-off      +30.6     0         +6.5       0         0    22,052              :doc:`top_ninth_pass`
+clean build                   top     global route  -46.6     -181      n/a        0         n/a  231,322             :doc:`top_tenth_pass`
+clean build                   top     final         -57.7     -2,099    -7.0       n/a       0    231,322             :doc:`top_tenth_pass`
+clean build, eco1             top     ECO           -15.9     -16       -2.8       n/a       0    231,322             :doc:`top_tenth_pass`
+clean build, eco              top     ECO           +15.4     0         +7.9       n/a       0    231,322             :doc:`top_tenth_pass`
+clean build, make signoff     top     sign-off      +14.0     0         +9.6       0         0    231,322             :doc:`top_tenth_pass`
+clean build, make signoff     engine  sign-off      +30.6     0         +6.5       0         0    22,052              :doc:`top_tenth_pass`
+release 1.0, --release        top     sign-off      +14.0     0         +9.6       0         0    231,322             :doc:`release_1_0`
+release 1.0, --release        engine  sign-off      +30.6     0         +6.5       0         0    22,052              :doc:`release_1_0`
 ============================  ======  ============  ========  ========  =========  ========  ===  ==================  ========================
 
 The P = 8 runs were made at commit 52f5a28, the P = 6 placements at commit
@@ -109,5 +117,9 @@ repair. The eco_rt4 rows were made with the ECO of commit 06995c6 on eco_rt3b. T
 rows: eco_rt5 with the ECO of commit 0acbc40 on eco_rt4, eco_rt6 with that of commit 567f97a on eco_rt5, both
 read with the flow's final report (one extraction for both corners) and the sign-off command; the clean-build
 engine rows come from a clean ``make signoff`` of commit 0acbc40 (the flow's final report after the ECO, then
-the sign-off command, recorded). The checks' negative tests are recorded in
+the sign-off command, recorded). The tenth-pass rows come from one clean ``make signoff`` that ran its ECO
+rounds and everything after them on commit d8526de (the stages before the ECO have the same inputs at
+commits 0acbc40 to d8526de); final and ECO rows are read with the flow's final report, hold at its worst
+corner. The release rows are the sign-off command's ``--release`` runs on the same databases. The checks'
+negative tests are recorded in
 :doc:`test_checks`.

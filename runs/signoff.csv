@@ -2,19 +2,19 @@ name,figure,value
 ebino_fcg,bench_latency_cycles,9
 ebino_fcg,bench_missed_slots,0
 ebino_fcg,bench_throughput_permille,1000
-ebino_fcg,cell_area_um2,4124.54
+ebino_fcg,cell_area_um2,4199.96
 ebino_fcg,core_area_um2,226939
 ebino_fcg,die_area_um2,231322
 ebino_fcg,excepted_endpoints,375
 ebino_fcg,exceptions,19
-ebino_fcg,hold_slack_ns,0.00884
+ebino_fcg,hold_slack_ns,0.009622
 ebino_fcg,max_delays_ns,5.909
 ebino_fcg,period_ns,0.909
-ebino_fcg,power_mw,576.148
-ebino_fcg,setup_slack_ns,0.026281
+ebino_fcg,power_mw,576.235
+ebino_fcg,setup_slack_ns,0.014005
 ebino_fcg,synth_cells,22731
 ebino_fcg,timed_endpoints,17941
-ebino_fcg,wire_length_um,541903
+ebino_fcg,wire_length_um,548636
 fcg_engine,bench_missed_slots,0
 fcg_engine,bench_throughput_permille,1000
 fcg_engine,cell_area_um2,7322.12
