@@ -6,7 +6,7 @@ Release 1.0 is the design as built by one clean ``make signoff`` (run record
 build folder, started on commit 0acbc40 and resumed twice in the same folder,
 whose ECO rounds and every step after them ran on commit d8526de. The stages
 before the ECO have the same inputs at every commit from 0acbc40 to d8526de.
-The release commit adds to d8526de only documents, run records, the layout
+The release commit, 002e32f, adds to d8526de only documents, run records, the layout
 pictures and the removal of the flat-timing row from ``signoff/pending``. After
 ``make signoff``, the sign-off command ran with ``--release`` on both levels
 in the same clone, and ``make handoff`` wrote the views.

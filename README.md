@@ -41,8 +41,8 @@ same inputs at all three commits).
 
 ## Release 1.0
 
-Release 1.0 is the design of the clean `make signoff` above. The release
-commit adds to commit d8526de, on which that run built its ECO rounds and
+Release 1.0 is the design of the clean `make signoff` above, released as
+commit 002e32f. The release commit adds to commit d8526de, on which that run built its ECO rounds and
 everything after them, only documents, run records, the layout pictures and
 the removal of the flat-timing row from `signoff/pending`. The sign-off command's
 release runs (`--release`, in the same clone): SIGNOFF PASS for the
