@@ -76,7 +76,7 @@ build folder, outside the working copy. It started from commit 0acbc40 in
 the previous pass: it built the engine from its sources (synthesis to its
 ECO and views, with the engine's global placement byte for byte that of the
 signed-off engine), signed it off, built the top to its global route, and
-was stopped by hand in the top's detailed route (run record "Top, ninth
+was stopped in the top's detailed route (run record "Top, ninth
 pass"). This pass pulled it to commit 0c9375b and ran ``make signoff`` again
 in the same folder, which went on from the top's global route; commit
 d8526de was pulled during the top's detailed route, before its ECO. Between
@@ -150,9 +150,9 @@ bench                                   1,000 permille, no missed slot, latency 
 mutants                                 25 of 30 ('tool:' row)
 ======================================  ============================================
 
-The project's own checks, run by hand on the same databases while the
-sign-off command ran (the same make targets, which ``make signoff`` then
-ran again):
+The project's own checks, run apart from ``make signoff`` on the same
+databases while its sign-off command ran (the same make targets, which
+``make signoff`` then ran again):
 
 * ``check-final``: no 256x128 in either final netlist or GDS;
 * ``check-slvt``: engine 24.0% of 55,185 cells, top 24.1% of 29,844;
@@ -185,7 +185,7 @@ ran again):
 
 ``make signoff`` ended without an error: both sign-off runs returned their
 verdicts above, and every own check passed in its own loop as well (the same
-figures as the runs by hand). Its top part took from 12:05 to 16:43 on the
+figures as the runs apart from it). Its top part took from 12:05 to 16:43 on the
 machine's clock: detailed route 58 minutes, the two ECO rounds 85 and 65
 minutes (most of each in the full detailed route), sign-off 6 minutes for
 the engine and 26 for the top, the own checks 28 minutes.
@@ -195,7 +195,7 @@ levels (run record "Release 1.0") and ``make handoff``. A run
 with ``--record`` of the top, started beside the own checks, was stopped by
 the kernel for memory (its process held 8.6 GB while flat timing's two
 timers held 13 GB and the engine's release run 15 GB); its orphaned tool
-processes were ended by hand and the run was started again once the own
+processes were ended and the run was started again once the own
 checks were done: SIGNOFF OPEN, 28 checks passing and the mutant check open
 (the record check does not apply while it records). Its figures are the
 top's rows of ``runs/signoff.csv`` (setup +14.0 ps, hold +9.6 ps, power
