@@ -618,17 +618,24 @@ height, 341.3 um        2 x 148.5 um engines, a 31.3 um band (whole row
 ======================  ==============================================
 
 The lane outputs were planned to reach the north pins on M7 over the
-north-row engines (about 150 um). The global router reads every layer over
-an engine as blocked, M7 included, so they leave the band through the
-channels beside their column and run along the north strip, up to about
-230 um, with repeaters from the repair steps. Left to itself, the router put
-them on M3 and M2, the layers of highest resistance (36 and 46 ohm/um
-against 19 and 20 on M5 and M4); global route therefore takes M3 out of the
-channels beside the engines and leaves a tenth of M2 in the north and south
-strips (``flow/ebino_fcg/grt_layers.tcl``), and the long runs there take M5
-and M4. The top routes on M1 to M7. Its grid has M7 straps every 1.8 um
-joining the engines' M6 supply pins, and an M8 and M9 mesh of 1.8 um straps
-every 6 um and 6.25 um, fed from a bump array at a 50 um pitch per rail with
+north-row engines (about 150 um). The engine's abstract obstructs M1 to M6
+only, but the global router also removes capacity on the layer above a
+block's obstruction, and over the abstract's M6 obstruction, which covers the
+whole engine, it removes all of M7. The router finds 0.02 free M7 tracks per
+0.57 um gcell over a north engine, against 1.94 in the channels. The M7
+straps are not the cause. They cover 60% of M7 over the engines as elsewhere
+and leave 470 of the 2,320 M7 tracks over an engine free, and the two lanes
+that cross an engine need 78 (run record "M7 over the engines"). So the lane
+outputs leave the band through the channels beside their column and run
+along the north strip, up to about 230 um, with repeaters from the repair
+steps. Left to itself, the router put them on M3 and M2, the layers of
+highest resistance (36 and 46 ohm/um against 19 and 20 on M5 and M4); global
+route therefore takes M3 out of the channels beside the engines and leaves a
+tenth of M2 in the north and south strips
+(``flow/ebino_fcg/grt_layers.tcl``), and the long runs there take M5 and M4.
+The top routes on M1 to M7. Its grid has M7 straps every 1.8 um joining the
+engines' M6 supply pins, and an M8 and M9 mesh of 1.8 um straps every 6 um
+and 6.25 um, fed from a bump array at a 50 um pitch per rail with
 the VSS bumps 28.125 um east and 25 um north of the VDD bumps. The sizes come
 from a drop study in the run record on the top's power grid.
 

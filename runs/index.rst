@@ -85,6 +85,7 @@ clean build, make signoff     top     sign-off      +14.0     0         +9.6    
 clean build, make signoff     engine  sign-off      +30.6     0         +6.5       0         0    22,052              :doc:`top_tenth_pass`
 release 1.0, --release        top     sign-off      +14.0     0         +9.6       0         0    231,322             :doc:`release_1_0`
 release 1.0, --release        engine  sign-off      +30.6     0         +6.5       0         0    22,052              :doc:`release_1_0`
+M7 capacity, release 1.0      top     global route  n/a       n/a       n/a        0         n/a  231,322             :doc:`m7_over_engines`
 ============================  ======  ============  ========  ========  =========  ========  ===  ==================  ========================
 
 The P = 8 runs were made at commit 52f5a28, the P = 6 placements at commit
