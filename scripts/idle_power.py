@@ -26,10 +26,15 @@ COVERAGE_PERCENT = 90.0
 # Run cycles count from the rise of ctl_run. One window is a whole frame
 # period at ratio 8 (224 samples of R * P = 48 cycles), so the full load
 # holds every frame of the six processes and the idle time between them.
+# The epoch comes shortly before the freeze and commits 32 updates on, so
+# the freeze leaves it pending. The ready falls with the freeze, while gains
+# are still in flight, because a lane that is already empty does not stall.
 WINDOW = 10752
 WORKLOADS = {
     "full": ["+window_at=1000"],
     "idle": ["+freeze_at=1000", "+window_at=2500"],
+    "epoch": ["+freeze_at=1000", "+epoch_at=996", "+window_at=2500"],
+    "stall": ["+freeze_at=1000", "+stall_at=1000", "+window_at=2500"],
 }
 
 # At the top, run cycles count from the fall of seq_freeze, and the full-load
@@ -39,7 +44,16 @@ TOP_WINDOW = 3072
 TOP_WORKLOADS = {
     "full": ["+window_at=1000"],
     "idle": ["+freeze_at=1000", "+window_at=2500"],
+    "epoch": ["+freeze_at=1000", "+epoch_at=980", "+window_at=2500"],
+    "stall_all": ["+freeze_at=1000", "+stall_at=1000", "+stall_lanes=ff", "+window_at=2500"],
+    "stall_one": ["+freeze_at=1000", "+stall_at=1000", "+stall_lanes=01", "+window_at=2500"],
 }
+
+# Engine workload that stands for each engine in a state of the chip. In a
+# stall state only the engines whose lanes the bench stalls take the stall
+# figure, and the others the plain idle one.
+ENGINE_STATES = ["full", "idle", "epoch", "stall"]
+CHIP_ENGINE_STATE = {"full": "full", "idle": "idle", "epoch": "epoch", "stall_all": "stall", "stall_one": "stall"}
 
 
 @dataclass
@@ -376,7 +390,9 @@ def simulate(binary, build, name, plusargs, level):
     updates = int(re.search(rf"with (\d+) {level.counted}", runs["through"][1]).group(1))
     gains = int(re.search(r"(\d+) gains checked", runs["through"][1]).group(1))
     cycles = int(re.search(r"closes in cycle (\d+)", runs["through"][1]).group(1))
-    return {"saif": saif, "updates": updates, "gains": gains, "cycles": cycles}
+    stalled = {int(lane): int(engine)
+               for lane, engine in re.findall(r"lane (\d+) stalled, carries engine (\d+)", runs["through"][1])}
+    return {"saif": saif, "updates": updates, "gains": gains, "cycles": cycles, "stalled": stalled}
 
 
 # The two files list the same nets in the same order, so they are walked
@@ -471,17 +487,35 @@ def engine_figures(summary):
     if summary is None or not summary.exists():
         raise CheckError(f"engine summary not found: {summary}")
     figures = {}
-    row = re.compile(r"^(\w+)\s+(full|idle)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s")
+    row = re.compile(r"^(\w+)\s+(\w+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s")
     for line in summary.read_text().splitlines():
         match = row.match(line)
-        if match and match.group(1) in CORNERS:
+        if match and match.group(1) in CORNERS and match.group(2) in ENGINE_STATES:
             figures[(match.group(1), match.group(2))] = float(match.group(6)) * 1e-3
     if "idle_power: PASS" not in summary.read_text() and "idle_power: FAIL" not in summary.read_text():
         raise CheckError(f"{summary}: the engine's run did not finish")
-    missing = [key for key in ((corner, name) for corner in CORNERS for name in ("full", "idle")) if key not in figures]
+    missing = [key for key in ((corner, name) for corner in CORNERS for name in ENGINE_STATES) if key not in figures]
     if missing:
         raise CheckError(f"{summary}: no figures for {missing}")
     return figures
+
+
+def engine_mix(name, stalled):
+    """Engines by engine workload in a state of the chip, and their wording."""
+    state = CHIP_ENGINE_STATE.get(name)
+    if state is None:
+        raise CheckError(f"no engine workload stands for the chip's {name} workload")
+    if state != "stall":
+        return {state: ENGINES}, "" if state == "idle" else f"{state} workload for all {ENGINES}"
+    engines = sorted(set(stalled.values()))
+    if not engines:
+        raise CheckError(f"the {name} workload stalls no lane")
+    fed = ", ".join(f"engine {engine} (lane {lane})"
+                    for lane, engine in sorted(stalled.items(), key=lambda item: item[1]))
+    wording = f"stall workload for {fed}"
+    if len(engines) < ENGINES:
+        wording += f", idle workload for the other {ENGINES - len(engines)}"
+    return {"stall": len(engines), "idle": ENGINES - len(engines)}, wording
 
 
 def milliwatts(watts):
@@ -517,6 +551,8 @@ def run_check(args, level, workloads, lines):
     finished = time.time()
 
     failures = []
+    order = list(workloads)
+    states = [name for name in workloads if name != "full"]
     lines.append(f"cell models     {cell_types} cell types from the liberty functions")
     lines.append(f"window          {level.window} cycles of 909 ps")
     for name, simulation in simulations.items():
@@ -527,13 +563,18 @@ def run_check(args, level, workloads, lines):
     if simulations["full"]["updates"] != expected:
         failures.append(f"full load gives {simulations['full']['updates']} {level.counted} in {level.window} cycles, "
                         f"not {expected}")
+    for name in states:
+        if name != "idle" and simulations[name]["updates"]:
+            failures.append(f"the {name} workload gives {simulations[name]['updates']} {level.counted} in the window, "
+                            f"so it is not frozen")
 
-    lines += ["", "corner  workload  sequential  combinational   clock   cells   macros  annotated pins",
-              "                        (mW)           (mW)    (mW)    (mW)     (mW)"]
-    for (name, corner), result in sorted(results.items(), key=lambda item: (item[0][1], item[0][0])):
+    width = max(8, *(len(name) for name in workloads))
+    lines += ["", f"corner  {'workload':{width}}  sequential  combinational   clock   cells   macros  annotated pins",
+              f"{'':{width + 16}}(mW)           (mW)    (mW)    (mW)     (mW)"]
+    for (name, corner), result in sorted(results.items(), key=lambda item: (item[0][1], order.index(item[0][0]))):
         groups = result["groups"]
         coverage = 100.0 * result["annotated"] / result["pins"] if result["pins"] else 0.0
-        lines.append(f"{corner:6}  {name:8}  {milliwatts(groups['Sequential'][3]):>10}  "
+        lines.append(f"{corner:6}  {name:{width}}  {milliwatts(groups['Sequential'][3]):>10}  "
                      f"{milliwatts(groups['Combinational'][3]):>13}  {milliwatts(groups['Clock'][3]):>6}  "
                      f"{milliwatts(result['cells']):>6}  {milliwatts(result['macros']):>7}  "
                      f"{result['annotated']} of {result['pins']} ({coverage:.1f}%)")
@@ -544,37 +585,43 @@ def run_check(args, level, workloads, lines):
     if level.design == "fcg_engine":
         for corner in CORNERS:
             full = results[("full", corner)]["cells"]
-            idle = results[("idle", corner)]["cells"]
-            share = 100.0 * idle / full if full > 0 else float("inf")
-            lines.append(f"{corner} idle share {share:.2f}% of full-load standard-cell power "
-                         f"(limit {LIMIT_PERCENT:.0f}%) {'ok' if share <= LIMIT_PERCENT else 'FAIL'}")
-            if share > LIMIT_PERCENT:
-                failures.append(f"idle share at {corner} is {share:.2f}%, above {LIMIT_PERCENT:.0f}%")
+            for name in states:
+                share = 100.0 * results[(name, corner)]["cells"] / full if full > 0 else float("inf")
+                lines.append(f"{corner} {name} share {share:.2f}% of full-load standard-cell power "
+                             f"(limit {LIMIT_PERCENT:.0f}%) {'ok' if share <= LIMIT_PERCENT else 'FAIL'}")
+                if share > LIMIT_PERCENT:
+                    failures.append(f"{name} share at {corner} is {share:.2f}%, above {LIMIT_PERCENT:.0f}%")
     else:
         # The limit holds for the whole chip: the top's own cells and its eight
         # engines, whose figures come from the engine's own run of this check.
         engine = engine_figures(args.engine_summary)
+        mixes = {name: engine_mix(name, simulations[name]["stalled"]) for name in states}
+        for name in states:
+            if mixes[name][1]:
+                lines.append(f"{name:16}engine figures: {mixes[name][1]}")
         for corner in CORNERS:
             full = results[("full", corner)]["cells"]
-            idle = results[("idle", corner)]["cells"]
-            own = 100.0 * idle / full if full > 0 else float("inf")
             chip_full = ENGINES * engine[(corner, "full")] + full
-            chip_idle = ENGINES * engine[(corner, "idle")] + idle
-            share = 100.0 * chip_idle / chip_full
-            lines.append(f"{corner} top's own cells: idle {own:.2f}% of full load")
-            lines.append(f"{corner} idle share {share:.2f}% of full-load standard-cell power of the chip, "
-                         f"{milliwatts(chip_idle)} of {milliwatts(chip_full)} mW with {ENGINES} engines "
-                         f"(limit {LIMIT_PERCENT:.0f}%) {'ok' if share <= LIMIT_PERCENT else 'FAIL'}")
-            if share > LIMIT_PERCENT:
-                failures.append(f"idle share of the chip at {corner} is {share:.2f}%, above {LIMIT_PERCENT:.0f}%")
+            for name in states:
+                cells = results[(name, corner)]["cells"]
+                own = 100.0 * cells / full if full > 0 else float("inf")
+                chip = cells + sum(count * engine[(corner, state)] for state, count in mixes[name][0].items())
+                share = 100.0 * chip / chip_full
+                lines.append(f"{corner} top's own cells: {name} {own:.2f}% of full load")
+                lines.append(f"{corner} {name} share {share:.2f}% of full-load standard-cell power of the chip, "
+                             f"{milliwatts(chip)} of {milliwatts(chip_full)} mW with {ENGINES} engines "
+                             f"(limit {LIMIT_PERCENT:.0f}%) {'ok' if share <= LIMIT_PERCENT else 'FAIL'}")
+                if share > LIMIT_PERCENT:
+                    failures.append(f"{name} share of the chip at {corner} is {share:.2f}%, "
+                                    f"above {LIMIT_PERCENT:.0f}%")
     lines.append(f"runtime {built - began:.0f} s netlist and simulator build, {simulated - built:.0f} s simulation, "
                  f"{finished - simulated:.0f} s power")
     return failures
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Idle against full-load standard-cell power of the engine netlist, "
-                                                 "or of the top's own cells.")
+    parser = argparse.ArgumentParser(description="Standard-cell power of each frozen state against full load, of "
+                                                 "the engine netlist or of the chip.")
     parser.add_argument("--level", choices=sorted(LEVELS), default="fcg_engine")
     parser.add_argument("--netlist", type=Path, help="default: the engine's synthesis netlist, or the top's "
                                                      "final netlist with its parasitics")

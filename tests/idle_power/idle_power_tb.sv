@@ -16,10 +16,13 @@ module idle_power_tb;
   logic        rst_n = 1'b0;
   logic        ctl_start = 1'b0;
   logic        ctl_run = 1'b0;
+  logic        ctl_epoch = 1'b0;
+  logic [15:0] ctl_target = '0;
   logic        cfg_req = 1'b0;
   logic        cfg_write = 1'b0;
   logic [9:0]  cfg_addr = '0;
   logic [31:0] cfg_wdata = '0;
+  logic        out_ready = 1'b1;
   wire         ctl_primed;
   wire         ctl_issue;
   wire         cfg_ack;
@@ -35,8 +38,8 @@ module idle_power_tb;
     .rst_n      (rst_n),
     .ctl_start  (ctl_start),
     .ctl_run    (ctl_run),
-    .ctl_epoch  (1'b0),
-    .ctl_target (16'd0),
+    .ctl_epoch  (ctl_epoch),
+    .ctl_target (ctl_target),
     .ctl_primed (ctl_primed),
     .ctl_issue  (ctl_issue),
     .cfg_req    (cfg_req),
@@ -49,7 +52,7 @@ module idle_power_tb;
     .out_gain   (out_gain),
     .out_proc   (out_proc),
     .out_valid  (out_valid),
-    .out_ready  (1'b1),
+    .out_ready  (out_ready),
     .scan_en    (1'b0),
     .scan_mode  (1'b0),
     .scan_in    (4'd0),
@@ -61,6 +64,8 @@ module idle_power_tb;
   string  case_name = "eng_aligned";
   string  saif = "activity.saif";
   int     freeze_at = -1;                            // run cycle that drops ctl_run, never if negative
+  int     epoch_at = -1;                             // run cycle of the ctl_epoch pulse, never if negative
+  int     stall_at = -1;                             // run cycle that drops out_ready for good, never if negative
   int     window_at = 1000;                          // run cycle that opens the window
   int     window = 10752;
   bit     stop_at_window = 1'b0;                     // end the run where the window would open
@@ -78,8 +83,10 @@ module idle_power_tb;
   longint cycle = 0;
   int     run_cycle = -1;
   int     checked = 0;
+  int     issued = 0;
   int     window_updates = 0;
   bit     in_window = 1'b0;
+  bit     ready_last = 1'b1;                         // out_ready of the cycle before
 
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
@@ -87,8 +94,12 @@ module idle_power_tb;
   end
 
   always @(negedge core_clk) begin
+    if (ctl_issue) issued++;
     if (in_window && ctl_issue) window_updates++;
-    if (out_valid) begin
+    if (in_window && !out_ready && !out_valid) begin
+      if (errors++ < 10) $display("idle_power_tb: out_valid low in cycle %0d of the stall", cycle);
+    end
+    if (out_valid && ready_last) begin
       if (checked >= gain_count) begin
         if (errors++ < 10) $display("idle_power_tb: gain %0d lies beyond the golden file", checked);
       end else if (out_gain !== golden[checked] || out_proc !== 3'(checked % processes)) begin
@@ -98,6 +109,7 @@ module idle_power_tb;
       end
       checked++;
     end
+    ready_last = out_ready;
   end
 
   // STIMULUS
@@ -132,6 +144,30 @@ module idle_power_tb;
     end
   endtask
 
+  task automatic cfg_read(input logic [9:0] address, output logic [31:0] data);
+    int waited = 0;
+    drive_edge();
+    cfg_req = 1'b1;
+    cfg_write = 1'b0;
+    cfg_addr = address;
+    drive_edge();
+    cfg_req = 1'b0;
+    forever begin
+      @(negedge core_clk);
+      if (cfg_ack) break;
+      if (++waited > 64) begin
+        $display("idle_power_tb: no cfg_ack for word %03h", address);
+        errors++;
+        break;
+      end
+    end
+    data = cfg_rdata;
+    if (cfg_error) begin
+      $display("idle_power_tb: read of word %03h rejected", address);
+      errors++;
+    end
+  endtask
+
   task automatic wait_run_cycle(input int target);
     while (run_cycle < target) @(negedge core_clk);
   endtask
@@ -141,6 +177,8 @@ module idle_power_tb;
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("saif=%s", saif));
     void'($value$plusargs("freeze_at=%d", freeze_at));
+    void'($value$plusargs("epoch_at=%d", epoch_at));
+    void'($value$plusargs("stall_at=%d", stall_at));
     void'($value$plusargs("window_at=%d", window_at));
     void'($value$plusargs("window=%d", window));
     stop_at_window = $test$plusargs("stop_at_window");
@@ -192,6 +230,39 @@ module idle_power_tb;
         ctl_run = 1'b0;
         $display("idle_power_tb: ctl_run low from cycle %0d", cycle);
       end
+
+      // The top sends an epoch 32 updates ahead of the largest count, so a
+      // freeze soon after leaves it pending.
+      if (epoch_at >= 0) begin
+        logic [31:0] status;
+        wait_run_cycle(epoch_at);
+        drive_edge();
+        ctl_epoch = 1'b1;
+        ctl_target = 16'(issued + 32);
+        $display("idle_power_tb: epoch for update %0d in cycle %0d", ctl_target, cycle);
+        drive_edge();
+        ctl_epoch = 1'b0;
+        wait_run_cycle(freeze_at + 200);
+        cfg_read(10'h200, status);
+        $display("idle_power_tb: engine status %02h in cycle %0d", status[7:0], cycle);
+        if (status[1] || !status[2]) begin
+          $display("idle_power_tb: FAIL, the engine is not frozen with its epoch pending");
+          errors++;
+        end
+        if (run_cycle >= window_at) begin
+          $display("idle_power_tb: FAIL, the status read ends after the window opens");
+          errors++;
+        end
+      end
+
+      // Held until the end, as a lane stalled by its consumer.
+      if (stall_at >= 0) begin
+        wait_run_cycle(stall_at);
+        drive_edge();
+        out_ready = 1'b0;
+        $display("idle_power_tb: out_ready low from cycle %0d", cycle);
+      end
+
       begin
         wait_run_cycle(window_at);
         #0.2 in_window = 1'b1;

@@ -6,6 +6,7 @@ module idle_power_top_tb;
   localparam logic [15:0] REG_ID = 16'h0000;
   localparam logic [15:0] REG_MAP = 16'h0004;
   localparam logic [15:0] REG_STATUS = 16'h000C;
+  localparam logic [15:0] ENGINE_STATUS = 16'h0800;   // word 0x200 of an engine region
 
   // CLOCKS
   logic core_clk = 1'b0;
@@ -37,10 +38,11 @@ module idle_power_top_tb;
   wire          pslverr;
   logic         seq_start = 1'b0;
   logic         seq_freeze = 1'b1;
+  logic         seq_epoch = 1'b0;
   wire  [255:0] gain_data;
   wire  [47:0]  gain_pid;
   wire  [7:0]   gain_valid;
-  wire  [7:0]   gain_ready = '1;
+  logic [7:0]   gain_ready = '1;
   wire  [34:0]  scan_out;
 
   ebino_fcg dut (
@@ -60,7 +62,7 @@ module idle_power_top_tb;
     .pslverr    (pslverr),
     .seq_start  (seq_start),
     .seq_freeze (seq_freeze),
-    .seq_epoch  (1'b0),
+    .seq_epoch  (seq_epoch),
     .gain_data  (gain_data),
     .gain_pid   (gain_pid),
     .gain_valid (gain_valid),
@@ -76,6 +78,9 @@ module idle_power_top_tb;
   string  case_name = "top_aligned";
   string  saif = "activity.saif";
   int     freeze_at = -1;                            // run cycle that raises seq_freeze, never if negative
+  int     epoch_at = -1;                             // run cycle that raises seq_epoch, never if negative
+  int     stall_at = -1;                             // run cycle that drops gain_ready of the stalled lanes
+  logic [7:0] stall_lanes = '0;                      // lanes held stalled from stall_at
   int     window_at = 1000;                          // run cycle that opens the window
   int     window = 3072;
   bit     stop_at_window = 1'b0;                     // end the run where the window would open
@@ -112,6 +117,10 @@ module idle_power_top_tb;
     logic [5:0]  pid;
     logic [31:0] expected;
     if (in_window) window_gains += $countones(gain_valid & gain_ready);
+    if (in_window && (stall_lanes & ~gain_ready & ~gain_valid) != '0) begin
+      if (errors++ < 10) $display("idle_power_top_tb: lanes %02h not stalled in cycle %0d",
+                                  stall_lanes & ~gain_ready & ~gain_valid, cycle);
+    end
     for (int lane = 0; lane < LANES; lane++) begin
       if (gain_valid[lane] && gain_ready[lane]) begin
         engine = int'(case_map[3*lane +: 3]);
@@ -192,6 +201,9 @@ module idle_power_top_tb;
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("saif=%s", saif));
     void'($value$plusargs("freeze_at=%d", freeze_at));
+    void'($value$plusargs("epoch_at=%d", epoch_at));
+    void'($value$plusargs("stall_at=%d", stall_at));
+    void'($value$plusargs("stall_lanes=%h", stall_lanes));
     void'($value$plusargs("window_at=%d", window_at));
     void'($value$plusargs("window=%d", window));
     stop_at_window = $test$plusargs("stop_at_window");
@@ -248,6 +260,11 @@ module idle_power_top_tb;
       repeat (200) drive_edge();
     end
     $display("idle_power_top_tb: case %s, primed in cycle %0d", case_name, cycle);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (stall_lanes[lane]) begin
+        $display("idle_power_top_tb: lane %0d stalled, carries engine %0d", lane, case_map[3*lane +: 3]);
+      end
+    end
 
     // run, freeze and window
     drive_edge();
@@ -260,6 +277,46 @@ module idle_power_top_tb;
         seq_freeze = 1'b1;
         $display("idle_power_top_tb: seq_freeze high from cycle %0d", cycle);
       end
+
+      // An epoch shortly before the freeze reaches every engine while it
+      // runs, and its commit count lies 32 updates ahead, so the freeze
+      // leaves it pending.
+      if (epoch_at >= 0) begin
+        wait_run_cycle(epoch_at);
+        drive_edge();
+        seq_epoch = 1'b1;
+        $display("idle_power_top_tb: seq_epoch high from cycle %0d", cycle);
+        repeat (2) drive_edge();
+        seq_epoch = 1'b0;
+        wait_run_cycle(freeze_at + 200);
+        apb_access(1'b0, REG_STATUS, '0, data, error);
+        $display("idle_power_top_tb: top status %02h", data[7:0]);
+        if (error || data[0] || !data[3]) begin
+          $display("idle_power_top_tb: FAIL, the top is not frozen with an epoch pending");
+          errors++;
+        end
+        for (int engine = 0; engine < LANES; engine++) begin
+          apb_access(1'b0, ENGINE_STATUS + 16'((engine + 1) << 12), '0, data, error);
+          $display("idle_power_top_tb: engine %0d status %02h in cycle %0d", engine, data[7:0], cycle);
+          if (error || data[1] || !data[2]) begin
+            $display("idle_power_top_tb: FAIL, engine %0d is not frozen with its epoch pending", engine);
+            errors++;
+          end
+        end
+        if (run_cycle >= window_at) begin
+          $display("idle_power_top_tb: FAIL, the status reads end after the window opens");
+          errors++;
+        end
+      end
+
+      // Held until the end, as a consumer that stops taking gains.
+      if (stall_at >= 0) begin
+        wait_run_cycle(stall_at);
+        drive_edge();
+        gain_ready = ~stall_lanes;
+        $display("idle_power_top_tb: gain_ready %02h from cycle %0d", gain_ready, cycle);
+      end
+
       begin
         wait_run_cycle(window_at);
         #0.2 in_window = 1'b1;
