@@ -213,13 +213,17 @@ check-clock-figures:
 	$(PYTHON) scripts/clock_figures.py --level ebino_fcg --variant eco --engine-views $(ENGINE_VIEWS) \
 	  --out build/checks/clock_figures/ebino_fcg
 
-# Idle power against full load at SS and TT, of the routed engine after its
-# ECO, and of the whole chip: the top's own cells with eight engines.
+# Idle power against full load at SS and TT in every frozen state, of the
+# routed engine after its ECO, and of the whole chip: the top's own cells with
+# eight engines. The chip runs even when the engine misses, since it reads
+# the engine's figures of every state.
 check-idle-power:
+	status=0; \
 	$(PYTHON) scripts/idle_power.py --netlist $(ENGINE_ECO)/6_final.v --spef $(ENGINE_ECO)/6_final.spef \
-	  --build build/checks/idle_power
+	  --build build/checks/idle_power || status=1; \
 	$(PYTHON) scripts/idle_power.py --level ebino_fcg --netlist $(TOP_ECO)/6_final.v --spef $(TOP_ECO)/6_final.spef \
-	  --engine-views $(ENGINE_VIEWS) --build build/checks/idle_power_top
+	  --engine-views $(ENGINE_VIEWS) --build build/checks/idle_power_top || status=1; \
+	exit $$status
 
 check-reset-x:
 	$(PYTHON) scripts/check_reset_x.py
