@@ -187,8 +187,15 @@ the row. Engine bench runs are written ``engine:NAME`` and top bench runs
      - Not changed: the engine's RTL is frozen and signed off. A commit needs
        ``ctl_run``, so the pending flag could leave the enable in a later
        engine revision.
-     - Open. ``make check-idle-power`` freezes with no epoch pending and with
-       ``gain_ready`` high, so it does not measure these cases.
+     - ``make check-idle-power`` measures both cases on release 1.0's
+       databases (run record "Release 1.1"). A stalled lane keeps the root
+       gate of the engine that feeds it open, because the held ``out_valid``
+       and ``pipeline_busy`` are in the gate's enable. The engine then idles
+       at 61.91% of full load at SS, and the chip at 58.48% with every lane
+       stalled and 20.02% with one. This misses the 15% target and stands in
+       ``signoff/pending``. An epoch pending through a freeze keeps no gate
+       open, since ``epoch_pending`` is not in the enable and the epoch flag
+       lasts one cycle (chip 14.53% at SS, as with no epoch).
    * - R3-3
      - Port registers in column 0 and column 3 differ over about 550 ps of
        clock path, so 5% derate on each side alone gives about 55 ps of skew
@@ -253,3 +260,58 @@ the row. Engine bench runs are written ``engine:NAME`` and top bench runs
        190.9 ps at TT on 112 um wide leaves of the tree builder. On the sixth
        pass, with those leaves split (``flow/common/leaf_split.tcl``), the
        clocks check passes at every corner (run record "Top, sixth pass").
+
+Known weaknesses of the top bench
+---------------------------------
+
+The sign-off mutant check of the top (sign-off 1.6d, default seed) catches 26
+of 30 mutants. The four survivors are mutants that no legal input sequence
+brings to a pin. We looked for each by running top bench runs with the mutant
+switched on and comparing them with the same runs of the unchanged design, pin
+by pin in every cycle, through a hash of ``prdata``, ``pready`` and
+``pslverr`` per ``pclk`` cycle and of all lane outputs per core cycle. No pair
+below differed unless stated. The numbers and lines are those of the check's
+mutant list.
+
+* Mutant 0, ``fcg_core_regs.sv`` line 100: ``acknowledge_toggle`` stuck at 0
+  in the copy condition of the command registers. The core then also copies
+  the request registers in idle cycles in which the synchronized request
+  toggle is high. Those registers change only together with the toggle, and
+  the toggle reaches the copy condition two core cycles later, so the last
+  copy before the decode holds the new request in both designs. Only a skew
+  between the request data and the toggle could show the mutant, which a
+  zero-delay simulation does not have. We ran the eleven bench runs at
+  ``pclk`` periods of 2.6, 4.3, 7, 10, 13 and 17.4 ns, and ten more seeds of
+  ``top:apb`` (back-to-back accesses, each right after the acknowledge of the
+  one before) and six of ``top:resets``. Of these 82 pairs, 81 ran to the
+  end (``top:resets`` at 17.4 ns hit its watchdog).
+* Mutant 3, ``fcg_timebase.sv`` line 229: reset value of ``ctl_run`` bit 0
+  inverted. Engine 0 sees ``ctl_run`` high during the core reset and in the
+  first cycle after it. The engine clears its run flag on ``rst_n`` itself,
+  and ``rst_n`` rises on the same edge on which the timebase leaves reset, so
+  the flag is high for one cycle while the engine is not primed (priming
+  needs a start and over 1,000 cycles). No update is issued, and a config read
+  of the engine's STATUS reaches the engine several cycles later. We ran the
+  eleven runs, ``top:resets`` with core resets of 40.9, 45.5 and 60 ns at
+  seeds 6, 21, 22 and 23, ``top:resets``, ``top:restart``, ``top:crossbar``
+  and ``top:stalls`` at seeds 20 to 25 (the seed draws the order in which
+  ``core_rst_n`` and ``presetn`` rise), 47 pairs, and ``core_rst_n`` pulses
+  of 0.5, 1.3 and 40 ns in the middle of ``top:workload``, 12 pairs.
+* Mutant 7, ``fcg_crossbar.sv`` line 39: reset value of ``band_flush``
+  inverted in engine 0's band. The band then drops a transfer in the first
+  cycle after its reset copy falls. The engine's ``rst_n`` rises on the same
+  edge and its registered reset lasts one cycle longer, so ``out_valid`` is
+  low in that cycle. Only a core reset that reaches the band for a single core
+  cycle, far below the 44-cycle minimum, shows the mutant. In two of the 12
+  ``core_rst_n`` pulses above (0.5 and 1.3 ns) the unchanged design let one
+  gain of the old run out of lane 0 and the mutant did not. The legal runs
+  are those of mutant 3.
+* Mutant 15, ``fcg_crossbar.sv`` line 39: ``band_flush`` of engine 6 stuck
+  at 0. After a start the lane's own flush drops every transfer from two
+  cycles before ``ctl_start`` up to the fifth cycle after it, and the band
+  flush alone covers the sixth and seventh cycles after ``ctl_start``. The
+  engine keeps ``out_valid`` low from the second to the eighth cycle after
+  ``ctl_start``, which the engine bench checks. The runs are those of mutant
+  3, and ``top:restart`` among them starts with a full skid, twice in a row
+  and in the middle of priming. Mutant 8 of seed 3 (``!band_flush[e]`` stuck
+  at 1 in ``band_valid``) is the same case.

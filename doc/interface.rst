@@ -70,7 +70,24 @@ the k-th gain of process p is its k-th update (from k = 0) as defined in
 
 At a start, gains that are already in a lane's skid buffer leave normally
 before the new run's first gain. Every other gain of the earlier run is
-discarded.
+discarded. With ``seq_start`` first high in cycle n and the lane not stalled
+in cycles n - 16 to n - 1, the gains of update slots up to n - 5 leave and
+those of later slots are discarded.
+
+``gain_data`` and ``gain_pid`` come straight from the six-entry skid buffer
+of the lane, whose entries have no reset. Their value in the cycles without a
+transfer is:
+
+==========================================  ==========  ====================================
+case                                        gain_valid  ``gain_data`` and ``gain_pid``
+==========================================  ==========  ====================================
+stalled (``gain_ready`` low)                1           held
+skid empty, six or more transfers since     0           the gain and ID of the sixth most
+the last core reset                                     recent transfer of the lane
+skid empty, fewer than six transfers since  0           undefined
+the last core reset, or none yet
+in core reset                               0           undefined
+==========================================  ==========  ====================================
 
 Timing seen at the pins, with the engines primed and no late frame:
 
@@ -111,8 +128,29 @@ An access completes with PSLVERR and has no effect when:
   epoch is pending (see below). For a broadcast write the error is the OR of
   the eight engines' errors, and engines without an error take the write.
 
-A read with PSLVERR returns zero data. ``prdata`` is defined only in the cycle
-that completes a read (``pready`` high).
+A read with PSLVERR returns zero data.
+
+``prdata``, ``pready`` and ``pslverr`` are registers on ``pclk`` and have a
+defined value in every cycle once ``presetn`` has acted. ``presetn`` passes a
+two-flop synchronizer, so a ``presetn`` that is low at rising edge k of
+``pclk`` clears the slave at edge k + 2. Before the first such edge the
+outputs are undefined. A core reset does not touch them. An answer stands for
+exactly one cycle, and ``prdata`` then holds until the next answer.
+
+===========================================  ======  =======  =====================
+cycle                                        pready  pslverr  prdata
+===========================================  ======  =======  =====================
+cleared by ``presetn``, and up to the first  0       0        0
+answer after it
+answer of a read, OKAY                       1       0        read data
+answer of a write, OKAY                      1       0        0
+answer with PSLVERR                          1       1        0
+any other cycle                              0       0        as in the last answer
+===========================================  ======  =======  =====================
+
+Any other cycle includes the idle cycles between accesses, the setup cycle
+and the wait states of an access, and the cycles during and after a core
+reset.
 
 Top registers
 -------------

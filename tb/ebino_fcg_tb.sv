@@ -294,6 +294,37 @@ module ebino_fcg_tb;
     if (!error) fail($sformatf("read of %04h not rejected", address));
   endtask
 
+  // APB OUTPUTS IN EVERY CYCLE
+  // A copy of the slave's presetn synchronizer tells which pclk edge cleared the slave. The outputs
+  // are judged at the falling edge, once the first such edge has passed.
+  logic [1:0] presetn_line = 2'b11;
+  logic apb_cleared = 0;                              // the last rising edge cleared the slave
+  logic apb_judged = 0;
+  logic [31:0] prdata_held = '0;
+
+  always @(posedge pclk) begin
+    apb_cleared = !presetn_line[1];
+    presetn_line = {presetn_line[0], presetn};
+  end
+
+  always @(negedge pclk) begin
+    if (apb_cleared) begin
+      if (prdata != 0 || pready || pslverr)
+        fail($sformatf("APB reset leaves PRDATA %08h, PREADY %0d, PSLVERR %0d", prdata, pready, pslverr));
+      prdata_held = '0;
+      apb_judged = 1;
+    end else if (apb_judged) begin
+      if (pready) begin
+        if ((pslverr || pwrite) && prdata != 0)
+          fail($sformatf("%s answer with PSLVERR %0d carries PRDATA %08h", pwrite ? "write" : "read", pslverr, prdata));
+        prdata_held = prdata;
+      end else begin
+        if (pslverr) fail("PSLVERR high without PREADY");
+        if (prdata != prdata_held) fail($sformatf("PRDATA %08h between answers, held %08h", prdata, prdata_held));
+      end
+    end
+  end
+
   // READY DRIVER
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
@@ -350,6 +381,9 @@ module ebino_fcg_tb;
   logic previous_stalled [LANES];
   logic [31:0] previous_data [LANES];
   logic [5:0] previous_pid [LANES];
+  longint pops [LANES];                               // transfers since the lane's reset
+  logic [31:0] popped_data [LANES][6];                // last six transfers, by count modulo 6
+  logic [5:0] popped_pid [LANES][6];
   longint stall_total [LANES];
   longint stall_record [LANES][HISTORY];
   longint stall_begin [LANES];
@@ -395,6 +429,7 @@ module ebino_fcg_tb;
       previous_stalled[lane] = 0;
       previous_data[lane] = '0;
       previous_pid[lane] = '0;
+      pops[lane] = 0;
       stall_total[lane] = 0;
       stall_begin[lane] = 0;
       for (int i = 0; i < HISTORY; i++) stall_record[lane][i] = 0;
@@ -510,6 +545,12 @@ module ebino_fcg_tb;
         for (int i = 0; i < slot_count[lane]; i++)
           if (slot_cycle[lane][(slot_head[lane] + i) % RING] <= stall_begin[lane] - 3) held++;
         leftover_expected[lane] = held;
+      end else if (timed && cycle > 16
+                   && stall_record[lane][(cycle - 1) % HISTORY] == stall_record[lane][(cycle - 17) % HISTORY]) begin
+        // A lane free of stalls for 16 cycles keeps the gains of slots up to the start minus 5.
+        for (int i = 0; i < slot_count[lane]; i++)
+          if (slot_cycle[lane][(slot_head[lane] + i) % RING] <= cycle - 5) held++;
+        leftover_expected[lane] = held;
       end
     end
   endfunction
@@ -554,6 +595,7 @@ module ebino_fcg_tb;
 
     if (reset_edges >= RESET_ACTED) begin
       if (valid) fail($sformatf("lane %0d: gain_valid high while the core is in reset", lane));
+      pops[lane] = 0;
       stall_line[lane] = {stall_line[lane][6:0], 1'b0};
       stall_record[lane][cycle % HISTORY] = stall_total[lane];
       return;
@@ -575,6 +617,17 @@ module ebino_fcg_tb;
       push_slot(lane, stalls_so_far, stall_record[lane][(cycle - 3) % HISTORY]);
 
     if (valid && !previous_stalled[lane]) arrival(lane, data, pid);
+
+    // An empty skid shows the entry that the next gain will take, last filled six transfers ago.
+    if (!valid && pops[lane] >= 6
+        && (data != popped_data[lane][pops[lane] % 6] || pid != popped_pid[lane][pops[lane] % 6]))
+      fail($sformatf("lane %0d: idle pins show %08h pid %02h, expected %08h pid %02h from six transfers ago",
+                     lane, data, pid, popped_data[lane][pops[lane] % 6], popped_pid[lane][pops[lane] % 6]));
+    if (valid && ready) begin
+      popped_data[lane][pops[lane] % 6] = data;
+      popped_pid[lane][pops[lane] % 6] = pid;
+      pops[lane]++;
+    end
 
     previous_stalled[lane] = stalled;
     previous_data[lane] = data;
