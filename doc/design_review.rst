@@ -184,9 +184,9 @@ the row. Engine bench runs are written ``engine:NAME`` and top bench runs
        during a freeze, keeps every engine's root gate open, so the frozen
        chip idles near its full-load clock power.
      - medium
-     - Not changed: the engine's RTL is frozen and signed off. A commit needs
-       ``ctl_run``, so the pending flag could leave the enable in a later
-       engine revision.
+     - Not changed in release 1.1, whose RTL is that of release 1.0. The
+       stalled case needs a change of the engine's gate enable, which will
+       follow as an ECO.
      - ``make check-idle-power`` measures both cases on release 1.0's
        databases (run record "Release 1.1"). A stalled lane keeps the root
        gate of the engine that feeds it open, because the held ``out_valid``

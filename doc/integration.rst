@@ -280,11 +280,14 @@ and no view may hold the withdrawn 256x128 memory.
 Open items
 ----------
 
-* The top is not signed off on one item: its sign-off run ends SIGNOFF OPEN
-  with every check passing but the mutant check (25 of 30 mutants caught,
-  bar 26), which stays on its 'tool:' row in ``signoff/pending``; the
-  release bars accept no open item, so the top's release run fails on it
-  (run record "Release 1.0"). The engine is signed off.
+* The sign-off command passes at both levels (run record "Release 1.1"),
+  but the design is not signed off: frozen with a stalled lane
+  (``gain_ready`` low), the engine behind that lane keeps its root clock
+  gate open, and the chip idles at 58.48% of its full-load standard-cell
+  power at SS with every lane stalled and 20.02% with one, against 15%.
+  This stands in ``signoff/pending``, and a fix will follow as an ECO.
+  Integration should expect the stalled engines' full clock power while a
+  lane is held.
 * The top's clock reaches its registers about 858 ps after the pin at SS,
   against the clock plan's aim of about 550 ps. The port budgets above
   count from that arrival, so the chip's registers that face the ports

@@ -86,6 +86,10 @@ clean build, make signoff     engine  sign-off      +30.6     0         +6.5    
 release 1.0, --release        top     sign-off      +14.0     0         +9.6       0         0    231,322             :doc:`release_1_0`
 release 1.0, --release        engine  sign-off      +30.6     0         +6.5       0         0    22,052              :doc:`release_1_0`
 M7 capacity, release 1.0      top     global route  n/a       n/a       n/a        0         n/a  231,322             :doc:`m7_over_engines`
+release 1.1, sign-off         top     sign-off      +14.0     0         +9.6       0         0    231,322             :doc:`release_1_1`
+release 1.1, sign-off         engine  sign-off      +30.6     0         +6.5       0         0    22,052              :doc:`release_1_1`
+release 1.1, --release        top     sign-off      +14.0     0         +9.6       0         0    231,322             :doc:`release_1_1`
+release 1.1, --release        engine  sign-off      +30.6     0         +6.5       0         0    22,052              :doc:`release_1_1`
 ============================  ======  ============  ========  ========  =========  ========  ===  ==================  ========================
 
 The P = 8 runs were made at commit 52f5a28, the P = 6 placements at commit
@@ -121,6 +125,6 @@ engine rows come from a clean ``make signoff`` of commit 0acbc40 (the flow's fin
 the sign-off command, recorded). The tenth-pass rows come from one clean ``make signoff`` that ran its ECO
 rounds and everything after them on commit d8526de (the stages before the ECO have the same inputs at
 commits 0acbc40 to d8526de); final and ECO rows are read with the flow's final report, hold at its worst
-corner. The release rows are the sign-off command's ``--release`` runs on the same databases. The checks'
+corner. The release rows are the sign-off command's ``--release`` runs on the same databases. The release 1.1 rows are the sign-off command's runs on the same databases with the repository at commit 9a94262. The checks'
 negative tests are recorded in
 :doc:`test_checks`.

@@ -12,52 +12,59 @@ the ASAP7 platform, and any instance of it fails the build.
 
 ![Top level after routing, eight engines in two rows around the band](doc/ebino_fcg_routed.png)
 
-The figures below come from one `make signoff` in a clean clone with an
-empty build folder, which built both levels from their sources to GDS and
-ran its ECO rounds and everything after them on commit d8526de (run record
-"Top, tenth pass: the clean build"; it was started on commit 0acbc40 and
-resumed twice in the same folder, and the stages before the ECO have the
-same inputs at all three commits).
+Release 1.1 keeps the layout of release 1.0. The figures below come from
+the databases of one `make signoff` in a clean clone with an empty build
+folder, which built both levels from their sources to GDS and ran its ECO
+rounds and everything after them on commit d8526de (run record "Top, tenth
+pass: the clean build"), and from the sign-off command and the own checks
+run again on those databases with the repository at commit 9a94262, whose
+top bench and idle-power check are new (run record "Release 1.1").
 
-- The engine is signed off: SIGNOFF PASS (28 checks), setup +30.6 ps at SS,
-  hold +6.5 ps at FF. Both levels' figures are recorded in
-  `runs/signoff.csv` from this build.
-- The top is not signed off on one item. The sign-off command gives SIGNOFF
-  OPEN: 29 checks pass, DRC, LVS, IR, timing at every corner in both modes
-  and the lock among them, and the mutant check stays open on its 'tool:'
-  row (25 of 30 caught, bar 26; `signoff/pending` gives the cause: the
-  proof step cuts the engines out, and three survivors change no pin under
-  a legal APB master). Setup +14.0 ps at SS, hold +9.6 ps at FF, port
-  register skew 21.9 ps, clock pin slew 53.6 ps at TT, IR drop 1.71% VDD and
-  1.64% VSS.
-- The project's own checks pass on both levels: flat timing of the top with
-  its eight engines (+12.2 ps setup at SS, +6.0 ps hold at FF), clock
-  figures, idle power (chip 14.53% at SS, 7.09% at TT), the four-state reset
-  check, scan shift through all 35 chains, the SLVT share (24.0% engine,
-  24.1% top), the scan-input check and the absence of the 256x128 macro.
-- Open besides the mutant row: the top's clock insertion, 857.7 ps mean at SS
-  against the 550 ps aim of the clock plan (not a sign-off limit; the
-  specification, section Clocks, resets and modes).
+- The sign-off command passes at both levels. The engine: SIGNOFF PASS (29
+  checks), setup +30.6 ps at SS, hold +6.5 ps at FF. The top: SIGNOFF PASS (30 checks),
+  setup +14.0 ps at SS, hold +9.6 ps at FF, port register skew 21.9 ps,
+  clock pin slew 53.6 ps at TT, IR drop 1.71% VDD and 1.64% VSS, 26 of 30
+  mutants caught (bar 26). The `--release`
+  runs give SIGNOFF PASS at both levels as well.
+- The design is not signed off, because one target that the command does
+  not measure is missed. Frozen with a stalled lane (`gain_ready` low), the
+  engine behind that lane keeps its root clock gate open, and the chip
+  idles at 58.48% of its full-load standard-cell power at SS with every
+  lane stalled and 20.02% with one, against 15%. `make check-idle-power`
+  fails on it, and it stands in `signoff/pending`. The fix will follow as an
+  ECO on the released databases. Frozen with no stall, with or without an
+  epoch pending, the chip idles at 14.53% at SS and 7.09% at TT.
+- The other own checks pass on both levels: flat timing of the top with its
+  eight engines (+12.2 ps setup at SS, +6.0 ps hold at FF), clock figures,
+  the four-state reset check, scan shift through all 35 chains, the SLVT
+  share (24.0% engine, 24.1% top), the scan-input check and the absence of
+  the 256x128 macro.
+- Open besides: the top's clock insertion, 857.7 ps mean at SS against the
+  550 ps aim of the clock plan (not a sign-off limit; the specification,
+  section Clocks, resets and modes).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the design of the clean `make signoff` above, released as
-commit 002e32f. The release commit adds to commit d8526de, on which that run built its ECO rounds and
-everything after them, only documents, run records, the layout pictures and
-the removal of the flat-timing row from `signoff/pending`. The sign-off command's
-release runs (`--release`, in the same clone): SIGNOFF PASS for the
-engine (29 checks), SIGNOFF FAIL for the top (29 checks pass, the mutant
-check fails under the release bars, which accept no open item).
-The design is not signed off on the top's mutant check; the release notes are the run record "Release 1.0", and the
-views for chip integration come from `make handoff` ("Ebino-FCG
-integration"). To rebuild: `make signoff`, then `make handoff`.
+Release 1.1 (run record "Release 1.1") adds to release 1.0 a top bench that
+judges every held output in every cycle, the idle-power check of every
+frozen state, and a corrected account of M7 over the engines in the
+specification (run record "M7 over the engines"). Its RTL, flow scripts and
+settings are those of release 1.0. The views for chip integration come from
+`make handoff` ("Ebino-FCG integration").
+
+Release 1.0 (commit 002e32f, run record "Release 1.0") is the design of the
+clean `make signoff` above. Its top was SIGNOFF OPEN on the mutant check
+(25 of 30), and its top's release run failed on that item.
+
+To rebuild: `make signoff`, then `make handoff`.
 
 ## Targets and results
 
-Engine and top figures come from the sign-off command in the clean
-`make signoff` above (`build/signoff/`), and from the project's own checks
-on the same databases (`make check-*`). Bench figures come from the
-sign-off command's function checks at both levels.
+Engine and top figures come from the sign-off command on the databases of
+the clean `make signoff` above, run at commit 9a94262 (`build/signoff/`),
+and from the project's own checks on the same databases (`make check-*`).
+Bench figures come from the sign-off command's function checks at both
+levels.
 
 | target | limit | measured | state |
 |---|---|---|---|
@@ -67,10 +74,10 @@ sign-off command's function checks at both levels.
 | missed slots | 0 | 0 (every run of both benches) | met in simulation |
 | latency, update slot to pins | at most 14 cycles | 9 with no stall, 11 at most | met in simulation |
 | top size, synthesized logic cells | at most 30,000 (20,000 planned) | 21,494 (buffers and ties aside; 22,731 cells in all) | met |
-| top mutants | 85% (26 of 30) | 25 of 30 with the default seed (run again on its own this pass with sign-off 1.6d: the same five survivors), 28 of 30 with seed 2; the two survivors on `band_flush` need engine behaviour that the mutant proof cannot see, and the other three change no pin under a legal APB master (`signoff/pending`, 'tool:' row) | open |
+| top mutants | 85% (26 of 30) | 26 of 30 with the default seed (survivors 0, 3, 7 and 15, which no legal bench run brings to a pin: design review, section Known weaknesses of the top bench), 29 with seed 2, 28 with seed 3 | met |
 | withdrawn 256x128 macro | absent | absent from the platform copy, both final netlists and both GDS | met |
 | SLVT share | at most 25% | engine 24.0% of 55,185 cells; top 24.1% of 29,844 cells | met |
-| idle power | at most 15% of full load | chip (8 engines and the top's own cells) 14.53% at SS, 7.09% at TT; engine alone 12.56% at SS, 4.57% at TT; the top's own cells idle at 28.7% of their full load at SS | met |
+| idle power | at most 15% of full load, in every frozen state | chip (8 engines and the top's own cells) 14.53% at SS and 7.09% at TT with no stall, the same with an epoch pending; 58.48% at SS and 54.23% at TT with every lane stalled, 20.02% at SS and 12.98% at TT with one; engine alone 12.56%, 12.55% and 61.91% at SS | open (stalled lane) |
 | static IR drop | 0.8% engine, 2.2% top | engine 0.53% VDD, 0.63% VSS; top 1.71% VDD, 1.64% VSS | met |
 | DRC and LVS | clean | DRC (0 violations) and LVS pass at both levels (ASAP7 has no device-level LVS deck: sign-off traces metal and vias to the cells' pins) | met |
 | port register skew | 5% of the period (45.5 ps) | engine 31.4 ps; top 21.9 ps at SS | met |
@@ -115,8 +122,8 @@ The test command, which CI runs:
 It runs the function checks of both levels (bench, coverage, mutants), the
 engine through placement with its holding checks (constraints, macros,
 supplies, floorplan and scan targets), and the early sign-off of both levels
-on the placed engine and the top's netlist. It took 24 minutes on a clean
-clone of commit d8526de with an empty HOME while sign-off runs shared the
+on the placed engine and the top's netlist. It took 12 minutes on a clean
+clone of commit 9a94262 with an empty HOME while sign-off runs shared the
 machine.
 
 `make signoff` builds both levels from the sources to GDS, with the ECO stage
@@ -137,12 +144,13 @@ alone and the whole chip), `check-reset-x` (four-state reset of both levels),
 `check-scan-shift` (the engine's 4 chains, then all 35 of the top with its
 engines) and `check-scan-inputs` (every scan input reaches only scan
 inputs of flops enabled by `scan_en`, which proves the functional false
-path from `scan_in`). It takes about 8 hours on this machine from an
-empty build folder (in the release run: the engine about 2 hours on 8
-threads, the top about 4.5 hours on 12, its two ECO rounds with their full
-detailed routes 2.5 hours of that, then sign-off and the own checks about an
-hour); each stage keeps its database, so a stopped run goes on from the
-last stage it finished.
+path from `scan_in`). From an empty build folder it took about 8 hours on
+the machine that made release 1.0 (the engine about 2 hours on 8 threads,
+the top about 4.5 hours on 12, its two ECO rounds with their full detailed
+routes 2.5 hours of that, then sign-off and the own checks about an hour).
+These times hold for that machine only: a slower machine of the same kind
+took 3.5 hours for the engine alone. Each stage keeps its database, so a
+stopped run goes on from the last stage it finished.
 
 `make handoff` then writes the views that chip integration receives (GDS,
 LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF
@@ -159,5 +167,6 @@ is held at 1; the scan shift simulation gives every register a 10 ps
 clock-to-output delay and no other delay, so it checks chain order and
 length but not hold, and it shifts the two clocks' chains one clock at a time; the chip's idle share adds the engine's
 own run (its bench and window) to the top's, with the engines as black boxes
-in the top's power analysis. `check-scan-shift` takes about 20 minutes for
+in the top's power analysis, and a stalled engine takes the figure of the
+engine's own stall run, whose `out_ready` falls in the freeze cycle. `check-scan-shift` takes about 20 minutes for
 the top.
