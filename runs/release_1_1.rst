@@ -100,14 +100,19 @@ was still undecided after the command's time allowance, so it counted as a
 survivor. The top's sign-off run gave the survivors of the seed-1 row above
 (26 of 30, 86.7%; control 17 of 20, 85%).
 
-We did not run a comparison for the seeded survivors. Seed 2's mutant 4,
-seed 3's mutant 94 and seed 1's control mutant 106 change what the APB
-request registers load in cycles without a launch; the request is copied by
-the core only after its toggle, and the master holds address and data until
-``pready``, so we expect no pin to show them, but that is reasoning only.
-Seed 3's mutants 2 and 8 and the control mutants 90 (seed 2) and 103 and
-106 (seeds 1 and 3, timebase copy) were not looked at. Mutant 8 of seed 3
-(``!band_flush[e]`` stuck at 1) is the same case as mutant 15 of seed 1.
+We did not run a comparison for the other survivors. Seed 2's mutant 4,
+seed 3's control mutant 94 and seed 1's control mutant 106 change what the APB
+request registers load in cycles without a launch, and seed 1's control
+mutant 110 inverts the core's copy condition of the request, like mutant 0.
+The core copies the request only after its toggle, and the master holds
+address and data until ``pready``, so we expect no pin to show them, but
+that is reasoning only. Seed 3's mutant 2 and the control mutants 90
+(seed 2, the load of ``cfg_wdata``), 103 (seed 1, ``answered``) and 106
+(seed 3, the timebase's count copy) were not looked at. Mutant 8 of seed 3
+(``!band_flush[e]`` stuck at 1) is the same case as mutant 15 of seed 1. The
+engine's seed-2 survivor 12 inverts the root clock gate's test enable, so
+the gate passes every edge in functional mode. That changes power but no
+pin, and no bench judges power.
 
 Idle power in every frozen state
 --------------------------------
