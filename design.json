@@ -40,7 +40,7 @@
     "seconds": 20,
     "plusargs": ["+test=workload", "+test=stalls +seed=2", "+test=stalls +seed=11", "+test=freeze +seed=5",
                  "+test=epoch +seed=3", "+test=apb +seed=4", "+test=resets +seed=6", "+test=restart +seed=7",
-                 "+test=epochs +seed=8", "+test=crossbar +seed=9", "+test=seam +seed=12"]
+                 "+test=epochs +seed=8", "+test=crossbar +seed=9", "+test=seam +seed=12", "+test=reset_epoch +seed=13"]
   },
   "spec": "doc/plan.rst",
   "model": "model/fcg_model.py",

@@ -315,3 +315,79 @@ mutant list.
   3, and ``top:restart`` among them starts with a full skid, twice in a row
   and in the middle of priming. Mutant 8 of seed 3 (``!band_flush[e]`` stuck
   at 1 in ``band_valid``) is the same case.
+
+The control draw of the check (seed 1 draws the same mutants as the default
+seed) and the draws of seeds 2 and 3 leave the survivors below, named by seed
+and draw. Each was compared in the same way with the mutant list of its seed.
+``pclk`` periods other than 10 ns lie outside the interface and only widen
+the search. ``top:resets`` at 2.6 ns fails in both designs with the same
+errors.
+
+* Seed 3, mutant 2, ``fcg_timebase.sv`` line 90: the next value of
+  ``started`` inverted outside reset. ``started`` then toggles in every cycle
+  and is low in the cycle after a start, so ``primed_seen_low`` takes in a
+  low ``ctl_primed`` only in every other cycle, and already before the first
+  start. An engine keeps ``ctl_primed`` low from its core reset until a start
+  has primed it, and after a start for over 1,000 cycles, so both designs see
+  the low and ``all_primed`` agrees in every cycle. Only an engine whose
+  ``ctl_primed`` falls for a single cycle could show the mutant. We ran the
+  eleven runs, ``top:restart`` at seeds 20 to 33 (a second start during
+  priming), ``top:stalls``, ``top:freeze`` and ``top:resets`` at six seeds
+  each and ``top:crossbar`` at seeds 20 and 21, 45 pairs.
+* Seed 2, control mutant 90, ``fcg_core_regs.sv`` line 242: ``state ==
+  DECODE`` stuck at 1, so ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``
+  follow the command registers in every cycle. The command registers change
+  only in the idle cycle before a decode, or in a core reset, which answers
+  the access with an error and never decodes it. ``cfg_req`` is high only in
+  the cycle after a decode, when both designs carry the same command on the
+  config bus, and the engine loads the bus only with ``cfg_req``. We ran the
+  eleven runs, ``top:apb`` at seeds 20 to 43, ``top:resets`` at seeds 20 to
+  31 and the eleven runs at ``pclk`` periods of 2.6, 7 and 13 ns, 80 pairs.
+* Seed 1, control mutant 103, ``fcg_core_regs.sv`` line 201: the case match
+  of ``DECODE`` inverted for ``answered``. The ``ENGINE`` arm keeps its
+  priority, so ``answered`` is cleared in the idle and respond cycles instead
+  of the decode cycle and holds through the decode. Every access passes an
+  idle cycle right before its decode, and ``answered`` is read only in the
+  engine state, so it is zero there in both designs under any inputs. We ran
+  the eleven runs, ``top:apb`` at seeds 20 to 43 and ``top:epochs``
+  (broadcast writes against a held engine) at seeds 20 to 31, 47 pairs.
+* Seed 1, control mutant 110, ``fcg_core_regs.sv`` line 100: the copy
+  condition of ``command_word`` inverted, so the register loads in every
+  cycle except the copy cycle. As for mutant 0, the request word changes
+  together with the toggle, which reaches the copy condition two core cycles
+  later, so the register already holds the new word in the skipped cycle. The
+  request word then holds until the next launch, which waits for the
+  acknowledge. Only a skew between the request data and the toggle could show
+  the mutant. The runs are those of seed 2, control mutant 90, 80 pairs.
+* Seed 1, control mutant 106, ``fcg_apb_slave.sv`` line 105: ``launch``
+  stuck at 1 as the load condition of ``request_word``, which then follows
+  ``paddr`` in every ``pclk`` cycle. APB4 holds ``paddr`` from the setup
+  cycle until ``pready``, and ``pready`` needs the acknowledge, which the core
+  gives only after it has copied the command. A ``presetn`` during the access
+  lets ``paddr`` change, but the core copies the command within three core
+  cycles (2.7 ns) of the launch, before the next ``pclk`` edge 10 ns later.
+  The runs are those of seed 2, control mutant 90, 80 pairs.
+* Seed 2, mutant 4, ``fcg_apb_slave.sv`` line 105: ``launch`` inverted as the
+  load condition of ``request_wdata``. The register then loads in every
+  ``pclk`` cycle except the launch, and at the launch it holds the value of
+  the setup cycle, which APB4 requires to equal that of the access. After the
+  launch the case is that of seed 1, control mutant 106. The write data of a
+  read is used neither by the core nor by the engines. The runs are those of
+  seed 2, control mutant 90, 80 pairs.
+* Seed 3, control mutant 94, ``fcg_apb_slave.sv`` line 105: the same change
+  for ``request_region``, with the same reasoning. The runs are those of seed
+  2, control mutant 90, 80 pairs. In ``top:resets`` at seed 28 the designs
+  differ in ``pclk`` cycles 15 to 19. The mutant answers PSLVERR in cycle 15,
+  and the unchanged design answers OKAY with ``prdata`` 0xFFFFFFFF in cycle
+  16. This lies in the random inputs that the run applies before its first
+  ``presetn``, which do not follow APB4 and come before the outputs are
+  defined. From the first ``presetn`` on the pins agree.
+
+Seed 3's control mutant 106 (``fcg_timebase.sv`` line 128, the reset term
+of the engines' count copies stuck at 0, which leaves engine 2's copy through
+a core reset) was shown at a pin by a legal sequence: a run of over 2^15
+updates, a core reset, and an epoch before any start. The epoch then reached
+engine 2 alone, and the other engines' STATUS showed no epoch pending where
+the interface requires every engine to accept it. The bench run
+``top:reset_epoch`` checks that sequence, and the mutant check with seed 3
+now catches the mutant there.

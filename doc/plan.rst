@@ -707,7 +707,8 @@ Verification
   SPEF at SS and FF in both modes (``make check-flat-timing``), clock
   insertion, skew and clock pin slew (``make check-clock-figures``) and idle
   power against full load from gate-level activity at SS and TT, of the engine
-  and of the chip (``make check-idle-power``). ``make test-checks`` shows each of them failing on a
+  and of the chip, frozen with no stall, with an epoch pending, and with
+  every lane or one lane stalled (``make check-idle-power``). ``make test-checks`` shows each of them failing on a
   bad input.
 
 RTL freeze

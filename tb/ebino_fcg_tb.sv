@@ -1209,6 +1209,38 @@ module ebino_fcg_tb;
     check_late();
   endtask
 
+  // EPOCH AFTER A CORE RESET
+  // More than 2^15 updates before the reset, so a count that survived the reset in any engine's copy
+  // would leave the other engines out of reach of the commit count. An epoch before any start must
+  // then still be pending in every engine.
+  localparam int LONG_RUN = 34000;
+
+  task automatic test_reset_epoch();
+    load_case("top_aligned");
+    reset_all();
+    configure_case();
+    start_and_prime();
+    arm();
+    release_freeze();
+    core_cycles(LONG_RUN);
+    freeze_and_drain();
+    check_updates();
+    for (int lane = 0; lane < LANES; lane++)
+      if (run_slots[lane] <= 32768) fatal($sformatf("lane %0d: only %0d updates before the reset", lane, run_slots[lane]));
+
+    reset_all();
+    core_cycles(20);
+    pulse_epoch();
+    core_cycles(40);
+    expect_read(REG_EPOCHS, 1);
+    expect_read(REG_EPOCHS_DROPPED, 0);
+    expect_read(REG_STATUS, 32'h08, 32'h0F);
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      expect_read(engine_address(engine, ENGINE_STATUS), 32'h4, 32'h7);
+      expect_read(engine_address(engine, ENGINE_EPOCHS), 0, 32'hFFFF);
+    end
+  endtask
+
   // REGISTERS OVER APB
   task automatic check_top_resets();
     expect_read(REG_ID, {16'h4643, 8'd8, 8'(processes)});
@@ -1969,6 +2001,7 @@ module ebino_fcg_tb;
       "resets": test_resets();
       "restart": test_restart();
       "epochs": test_epochs();
+      "reset_epoch": test_reset_epoch();
       "crossbar": test_crossbar();
       "seam": test_seam();
       default: fatal({"unknown test ", test_name});
