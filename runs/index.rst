@@ -125,6 +125,6 @@ engine rows come from a clean ``make signoff`` of commit 0acbc40 (the flow's fin
 the sign-off command, recorded). The tenth-pass rows come from one clean ``make signoff`` that ran its ECO
 rounds and everything after them on commit d8526de (the stages before the ECO have the same inputs at
 commits 0acbc40 to d8526de); final and ECO rows are read with the flow's final report, hold at its worst
-corner. The release rows are the sign-off command's ``--release`` runs on the same databases. The release 1.1 rows are the sign-off command's runs on the same databases with the repository at commit 9a94262. The checks'
+corner. The release rows are the sign-off command's ``--release`` runs on the same databases. The release 1.1 rows are the sign-off command's runs on the same databases with the repository at commit 137d510. The checks'
 negative tests are recorded in
 :doc:`test_checks`.

@@ -11,7 +11,9 @@ the top bench, the idle-power check and the documents:
   (``prdata``, ``pready`` and ``pslverr`` from the APB reset on, and
   ``gain_data`` and ``gain_pid`` of an empty skid buffer), as the interface
   specification now defines them, and cuts the old gains at a start exactly
-  for a lane that was not stalled.
+  for a lane that was not stalled. A twelfth run (``top:reset_epoch``) sends
+  an epoch after a core reset that follows a run of over 2^15 updates, and
+  checks that every engine accepts it.
 * ``make check-idle-power`` measures three more frozen states besides the
   one with no epoch and every ``gain_ready`` high: an epoch pending in every
   engine, every lane stalled, and one lane stalled.
@@ -20,11 +22,15 @@ the top bench, the idle-power check and the documents:
 
 The sign-off command and the own checks ran in a clone of the repository
 whose ``build`` is that folder. The top's runs and ``make handoff`` ran at
-commit 9a94262. The engine's two runs and the own checks ran at commits
-from e5cd9c0 on, which differ from 9a94262 only in the top bench, the
-documents, ``signoff/pending`` and, before 509b0b3, the Makefile's recipe
-of the idle-power check. The stages restart by the content of their inputs,
-and none of those changed, so no stage ran again.
+commit 137d510. The engine's two runs and the own checks ran at commits
+from e5cd9c0 on, which differ from 137d510 only in the top bench and its
+list of runs, the documents, ``signoff/pending`` and, before 509b0b3, the
+Makefile's recipe of the idle-power check. The top's runs were first made
+at commit 9a94262, before the twelfth bench run, with the same verdicts and
+figures (SIGNOFF PASS, 30 checks, plain and ``--release``). The stages
+restart by the content of their inputs, and none of those changed, so no
+stage ran again. The top's gate-level check ran all twelve bench runs on
+the synthesized and on the final netlist, and passed.
 
 Verdicts
 --------
@@ -85,14 +91,16 @@ level   seed  caught (bar 26 of 30)  survivors            control (bar 14/20)
 ======  ====  =====================  ===================  ====================
 top     1     26                     0, 3, 7, 15          17 (103, 106, 110)
 top     2     29                     4                    19 (90)
-top     3     28                     2, 8                 18 (94, 106)
+top     3     28                     2, 8                 19 (94)
 engine  1     30 (sign-off run)      none                 17 (90, 97, 104)
 engine  1     29 (``--only`` run)    16                   17 (90, 97, 104)
 engine  2     29                     12                   19 (109)
 ======  ====  =====================  ===================  ====================
 
 Seed 1 is the default. The seeded runs and the engine's ``--only`` run were
-``signoff run ... --only mutants`` runs on this release's sources. The
+``signoff run ... --only mutants`` runs on this release's sources, the
+top's with all twelve bench runs. Before the twelfth run, seed 3 left control
+mutant 106 as well (18 of 20), and seeds 1 and 2 gave the same counts. The
 engine's mutant 16 (``bin_q_sum[2]`` stuck at 0 in the shaper) was proved to
 change no output in the engine's sign-off run and was replaced; in the
 ``--only mutants`` run, made while other runs loaded the machine, its proof
@@ -100,18 +108,23 @@ was still undecided after the command's time allowance, so it counted as a
 survivor. The top's sign-off run gave the survivors of the seed-1 row above
 (26 of 30, 86.7%; control 17 of 20, 85%).
 
-We did not run a comparison for the other survivors. Seed 2's mutant 4,
-seed 3's control mutant 94 and seed 1's control mutant 106 change what the APB
-request registers load in cycles without a launch, and seed 1's control
-mutant 110 inverts the core's copy condition of the request, like mutant 0.
-The core copies the request only after its toggle, and the master holds
-address and data until ``pready``, so we expect no pin to show them, but
-that is reasoning only. Seed 3's mutant 2 and the control mutants 90
-(seed 2, the load of ``cfg_wdata``), 103 (seed 1, ``answered``) and 106
-(seed 3, the timebase's count copy) were not looked at. Mutant 8 of seed 3
-(``!band_flush[e]`` stuck at 1) is the same case as mutant 15 of seed 1. The
-engine's seed-2 survivor 12 inverts the root clock gate's test enable, so
-the gate passes every edge in functional mode. That changes power but no
+The seeded and control survivors were then compared in the same way, pin
+by pin against the unchanged design (design review, section "Known
+weaknesses of the top bench"). Seven reach no pin under any sequence that we
+ran: seed 3's mutant 2, seed 2's mutant 4, and the control mutants 103, 106
+and 110 of seed 1, 90 of seed 2 and 94 of seed 3. Seed 3's mutant 8 is the
+case of mutant 15. One did reach a pin: seed 3's control mutant 106 keeps
+engine 2's count copy through a core reset, so that after a run of over
+2^15 updates an epoch before any start reaches engine 2 alone. The twelfth
+bench run checks that case, and the seed-3 mutant check now catches the
+mutant there::
+
+    106,control,caught,"test=reset_epoch,seed=13","rtl/fcg_timebase.sv:128:
+    'rst || start_edge' stuck at 0 in 'rst || start_edge || flush', in the
+    logic of u_timebase.copy"
+
+The engine's seed-2 survivor 12 inverts the root clock gate's test enable,
+so the gate passes every edge in functional mode. That changes power but no
 pin, and no bench judges power.
 
 Idle power in every frozen state

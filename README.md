@@ -17,7 +17,7 @@ the databases of one `make signoff` in a clean clone with an empty build
 folder, which built both levels from their sources to GDS and ran its ECO
 rounds and everything after them on commit d8526de (run record "Top, tenth
 pass: the clean build"), and from the sign-off command and the own checks
-run again on those databases with the repository at commit 9a94262, whose
+run again on those databases with the repository at commit 137d510, whose
 top bench and idle-power check are new (run record "Release 1.1").
 
 - The sign-off command passes at both levels. The engine: SIGNOFF PASS (29
@@ -61,7 +61,7 @@ To rebuild: `make signoff`, then `make handoff`.
 ## Targets and results
 
 Engine and top figures come from the sign-off command on the databases of
-the clean `make signoff` above, run at commit 9a94262 (`build/signoff/`),
+the clean `make signoff` above, run at commit 137d510 (`build/signoff/`),
 and from the project's own checks on the same databases (`make check-*`).
 Bench figures come from the sign-off command's function checks at both
 levels.
