@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 keeps the layout of release 1.0. The RTL, the flow scripts and
+Release 1.1 is commit d654582, and keeps the layout of release 1.0. The RTL, the flow scripts and
 their settings are those of release 1.0, and so are both levels' databases:
 every run below read the build folder of the clean ``make signoff`` of
 release 1.0 (run record "Top, tenth pass: the clean build"). What changed is

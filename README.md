@@ -45,7 +45,7 @@ top bench and idle-power check are new (run record "Release 1.1").
 
 ## Releases
 
-Release 1.1 (run record "Release 1.1") adds to release 1.0 a top bench that
+Release 1.1 (commit d654582, run record "Release 1.1") adds to release 1.0 a top bench that
 judges every held output in every cycle, the idle-power check of every
 frozen state, and a corrected account of M7 over the engines in the
 specification (run record "M7 over the engines"). Its RTL, flow scripts and
@@ -122,8 +122,8 @@ The test command, which CI runs:
 It runs the function checks of both levels (bench, coverage, mutants), the
 engine through placement with its holding checks (constraints, macros,
 supplies, floorplan and scan targets), and the early sign-off of both levels
-on the placed engine and the top's netlist. It took 12 minutes on a clean
-clone of commit 9a94262 with an empty HOME while sign-off runs shared the
+on the placed engine and the top's netlist. It took 11 minutes on a clean
+clone of commit d654582 with an empty HOME while other runs shared the
 machine.
 
 `make signoff` builds both levels from the sources to GDS, with the ECO stage
