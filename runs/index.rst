@@ -107,7 +107,7 @@ with its parasitics. The engine's second-pass rows were made with the flow of co
 449e96b (the first without the scan output buffers), the top's dense-grid
 rows with the flow of commit febef09 before the fold's port routes were cut
 back, and its third-pass rows with the flow of commit febef09. The
-sign-off rows of this session read the sign-off command; the top's
+sign-off rows of the third pass read the sign-off command; the top's
 dense-grid sign-off ran the timing and layout checks only. The fourth-pass rows were made with
 the new RTL of commit 6048d50 and the flow of commit b4f4fe3 with the
 placement hook that their record names; their overflow is from a trial
