@@ -196,6 +196,12 @@ test-checks:
 	$(PYTHON) tests/cases/drive_d_from_scan_in.py $(TOP_ECO)/6_final.v build/checks/scan_inputs_d/top_d.v --port 23
 	@$(call expect_failure,$(PYTHON) scripts/check_scan_inputs.py --top build/checks/scan_inputs_d/top_d.v \
 	  --engine $(ENGINE_ECO)/6_final.v,FAIL scan_in.23.: reaches pin D,check_scan_inputs)
+	@$(call expect_failure,$(PYTHON) scripts/check_gate_hold.py --parts engine --patch tests/cases/gate_hold_stage_no_ready.patch \
+	  --build build/checks/gate_hold_stage_no_ready,move with the patched enable low only,check_gate_hold)
+	@$(call expect_failure,$(PYTHON) scripts/check_gate_hold.py --parts engine --patch tests/cases/gate_hold_output_on_valid.patch \
+	  --build build/checks/gate_hold_output_on_valid,stage registers that move while stalled,check_gate_hold stalled)
+	@$(call expect_failure,$(PYTHON) scripts/check_gate_hold.py --parts crossbar --patch tests/cases/gate_hold_band_on_ready.patch \
+	  --build build/checks/gate_hold_band_on_ready,crossbar equivalence FAIL,check_gate_hold crossbar)
 	@echo "test-checks: every check failed on its bad input"
 
 # OWN CHECKS
@@ -224,6 +230,13 @@ check-idle-power:
 	$(PYTHON) scripts/idle_power.py --level ebino_fcg --netlist $(TOP_ECO)/6_final.v --spef $(TOP_ECO)/6_final.spef \
 	  --engine-views $(ENGINE_VIEWS) --build build/checks/idle_power_top || status=1; \
 	exit $$status
+
+# The patched root-gate enable stops no gated register that release 1.1's
+# shut gate does not stop, the update stages hold while stalled, and the
+# patched crossbar matches release 1.1's.
+.PHONY: check-gate-hold
+check-gate-hold: $(ECO_RTL)/applied
+	$(PYTHON) scripts/check_gate_hold.py --rtl $(ECO_RTL) --build build/checks/gate_hold
 
 check-reset-x:
 	$(PYTHON) scripts/check_reset_x.py
@@ -402,6 +415,92 @@ $(TOP_ECO)/6_final.odb: $(TOP_ECO1)/6_final.odb
 	  ECO_DIR=$(TOP_ECO) $(TOP_ECO_ARGS)
 	$(ORFS_TOP) FLOW_VARIANT=eco do-6_report do-gds
 	$(CHECK_WITHDRAWN) $(TOP_ECO)/6_final.v $(TOP_ECO)/6_final.gds
+
+# FUNCTIONAL ECO
+# The ECO's RTL is release 1.1's with the patch in eco/ applied, in a copy
+# under build/eco/rtl. Each level's design description is copied there too,
+# naming the patched sources, so that the ECO configurations judge them.
+ECO_RTL := build/eco/rtl
+ECO_PATCH := eco/idle_gate.patch
+
+.PHONY: eco-rtl
+eco-rtl: $(ECO_RTL)/applied
+
+$(ECO_RTL)/applied: $(ECO_PATCH) $(wildcard rtl/*.sv) design.json designs/fcg_engine.json
+	rm -rf $(ECO_RTL)
+	mkdir -p $(ECO_RTL)
+	cp rtl/*.sv $(ECO_RTL)/
+	patch -p2 --no-backup-if-mismatch -d $(ECO_RTL) < $(ECO_PATCH)
+	for design in design.json designs/fcg_engine.json; do \
+	  $(PYTHON) -c 'import json,sys; d=json.load(open(sys.argv[1])); d["files"]=[f.replace("rtl/","$(ECO_RTL)/",1) for f in d["files"]]; json.dump(d,open(sys.argv[2],"w"),indent=2)' \
+	    $$design build/eco/$$(basename $$design .json | sed 's/^design$$/ebino_fcg/').json || exit 1; \
+	done
+	touch $@
+
+# The equivalence reference of each level: the patched copy synthesized by
+# the release's synthesis script, in a work folder of its own. The top reads
+# the engine as a black box from the views it was built on.
+ECO_SYNTH_ENGINE := $(PROJECT_ROOT)/build/eco/fcg_engine/results/asap7/fcg_engine/base/1_2_yosys.v
+ECO_SYNTH_TOP := $(PROJECT_ROOT)/build/eco/ebino_fcg/results/asap7/ebino_fcg/base/1_2_yosys.v
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH_ENGINE) $(ECO_SYNTH_TOP)
+
+$(ECO_SYNTH_ENGINE): $(ECO_RTL)/applied flow/common/synthesis.mk flow/common/synth.tcl flow/common/clock_gates.tcl
+	$(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/fcg_engine/config.mk WORK_HOME=$(PROJECT_ROOT)/build/eco/fcg_engine \
+	  NUM_CORES=$(ENGINE_NUM_CORES) ENGINE_VERILOG_FILES="$(call rtl_files,build/eco/fcg_engine.json)" synth
+	$(CHECK_WITHDRAWN) $@
+
+$(ECO_SYNTH_TOP): $(ECO_RTL)/applied flow/common/synthesis.mk flow/common/synth.tcl flow/common/clock_gates.tcl
+	$(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/ebino_fcg/config.mk WORK_HOME=$(PROJECT_ROOT)/build/eco/ebino_fcg \
+	  NUM_CORES=$(NUM_CORES) TOP_VERILOG_FILES="$(call rtl_files,build/eco/ebino_fcg.json)" ENGINE_VIEWS=$(ENGINE_VIEWS) \
+	  ENGINE_GDS=$(ENGINE_ECO)/6_final.gds synth
+	$(CHECK_WITHDRAWN) $@
+
+# Each level's ECO stage works on the released routed database (variant
+# eco) and writes the fill stage of the variant idle, whose final report and
+# GDS ORFS then makes. The top's stage reads the engine's views and GDS of
+# the same ECO.
+ECO_IDLE_SCRIPTS := flow/common/eco_idle.tcl,flow/common/eco_idle_edit.tcl
+ENGINE_IDLE := $(ENGINE_WORK)/results/asap7/fcg_engine/idle
+ENGINE_IDLE_VIEWS := $(ENGINE_WORK)/views_idle
+TOP_IDLE := $(TOP_WORK)/results/asap7/ebino_fcg/idle
+ORFS_TOP_IDLE = $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/ebino_fcg/config.mk WORK_HOME=$(TOP_WORK) \
+                NUM_CORES=$(NUM_CORES) TOP_VERILOG_FILES="$(TOP_VERILOG_FILES)" ENGINE_VIEWS=$(ENGINE_IDLE_VIEWS) \
+                ENGINE_GDS=$(ENGINE_IDLE)/6_final.gds
+
+.PHONY: eco eco-idle-engine eco-idle-views eco-idle-top
+eco-idle-engine: eco-engine
+	@$(RESTART) $(ENGINE_IDLE) 6_final.odb:$(ECO_IDLE_SCRIPTS)
+	$(MAKE) --no-print-directory $(ENGINE_IDLE)/6_final.odb
+
+$(ENGINE_IDLE)/6_final.odb: $(ENGINE_ECO)/6_final.odb
+	$(ORFS_ENGINE) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_idle.tcl RUN_LOG_NAME_STEM=eco_idle \
+	  ECO_DIR=$(ENGINE_IDLE) ECO_LEVEL=engine
+	$(ORFS_ENGINE) FLOW_VARIANT=idle do-6_report do-gds
+	$(CHECK_WITHDRAWN) $(ENGINE_IDLE)/6_final.v $(ENGINE_IDLE)/6_final.gds
+
+eco-idle-views: eco-idle-engine
+	@$(RESTART) $(ENGINE_IDLE_VIEWS) fcg_engine.lef:flow/common/abstract.tcl
+	$(MAKE) --no-print-directory $(ENGINE_IDLE_VIEWS)/fcg_engine.lef
+
+$(ENGINE_IDLE_VIEWS)/fcg_engine.lef: $(ENGINE_IDLE)/6_final.odb
+	mkdir -p $(ENGINE_IDLE_VIEWS)
+	for corner in typ fast slow; do \
+	  $(ORFS_ENGINE) FLOW_VARIANT=idle run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/abstract.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEW_DIR=$(ENGINE_IDLE_VIEWS) VIEW_SOURCE=6_final \
+	    VIEW_LEF_CORNER=slow || exit 1; \
+	done
+
+eco-idle-top: eco-top eco-idle-views
+	@$(RESTART) $(TOP_IDLE) 6_final.odb:$(ECO_IDLE_SCRIPTS)
+	$(MAKE) --no-print-directory $(TOP_IDLE)/6_final.odb
+
+$(TOP_IDLE)/6_final.odb: $(TOP_ECO)/6_final.odb $(ENGINE_IDLE_VIEWS)/fcg_engine.lef
+	$(ORFS_TOP_IDLE) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_idle.tcl RUN_LOG_NAME_STEM=eco_idle \
+	  ECO_DIR=$(TOP_IDLE) ECO_LEVEL=top
+	$(ORFS_TOP_IDLE) FLOW_VARIANT=idle do-6_report do-gds
+	$(CHECK_WITHDRAWN) $(TOP_IDLE)/6_final.v $(TOP_IDLE)/6_final.gds
 
 # HAND-OFF
 # Views of both levels for the chip, from the final databases as they stand.

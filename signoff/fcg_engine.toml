@@ -1,4 +1,4 @@
-include = "signoff/fcg_engine.limits.toml"
+include = "signoff/fcg_engine.common.toml"
 design = "designs/fcg_engine.json"
 
 [files]
@@ -6,48 +6,3 @@ synth = "build/fcg_engine/results/asap7/fcg_engine/base/1_2_yosys.v"
 odb = "build/fcg_engine/results/asap7/fcg_engine/eco/6_final.odb"
 gds = "build/fcg_engine/results/asap7/fcg_engine/eco/6_final.gds"
 
-[[macro]]
-name = "fakeram_256x64"
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["models/fakeram7_128x64.v"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.v"]
-
-[[mode]]
-name = "func"
-sdc = ["flow/fcg_engine/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/fcg_engine/shift.sdc"]
-
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.0, 0.27]
-output_ns = [0.0, 0.27]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 5
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 1.5]
-output_ns = [0.0, 1.5]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 5
-
-[[allow]]
-what = "unread_input"
-names = ["scan_mode"]
-reason = "the engine's resets are synchronous and its clock gate's test enable is scan_en, so test mode changes nothing inside; the port keeps the interface that the top drives to every engine"
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "flops become scan flops after the floorplan, and the chains are stitched by location after placement and ordered by clock leaf after the tree"

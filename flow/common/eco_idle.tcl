@@ -1,0 +1,216 @@
+# ROUTED DATABASE
+# The released database of the level, with its extraction for each scene.
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db {*}[hier_options] $::env(RESULTS_DIR)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+foreach scene $::env(CORNERS) {
+  read_spef -corner $scene $::env(RESULTS_DIR)/6_final.spef
+}
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# New nets are timed from placement, the others keep their extraction.
+est::set_parasitics_src placement
+
+proc report_eco_timing {label} {
+  sta::find_requireds
+  foreach scene $::env(CORNERS) {
+    puts [format "eco timing, %s, %s: setup %.1f ps, TNS %.1f ps, hold %.1f ps, hold TNS %.1f ps" \
+      $label $scene [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+      [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
+  }
+}
+
+proc wire_digests {} {
+  set digests [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      dict set digests [$net getName] none
+    } else {
+      dict set digests [$net getName] [list [$wire length] [$wire count]]
+    }
+  }
+  return $digests
+}
+
+report_eco_timing "released"
+
+# START STATE
+set block [ord::get_db_block]
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set start_wires [wire_digests]
+
+# EDIT
+source [file join [file dirname [info script]] eco_idle_edit.tcl]
+remove_fillers
+set touched [eco_idle_edit_$::env(ECO_LEVEL)]
+
+# Only the new cells move in legalization.
+set kept {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend kept $inst
+  }
+}
+detailed_placement
+foreach inst $kept {
+  $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} {
+    set location [$inst getLocation]
+    puts [format "eco: %s %s placed at (%.3f, %.3f)" [$inst getName] [[$inst getMaster] getName] \
+      [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]]
+  }
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+report_eco_timing "after the edit"
+
+# ROUTING
+# A plain detailed_route on the routed database takes every net from its
+# guide and stopped on a pin of a net that the edit had not touched
+# (DRT-1231 on u_config/shadow_ratio[2][17]'s SE). So every other signal
+# net is held: its wiring becomes special wiring, which global and
+# detailed routing leave alone, and it loses its guide, the touched nets
+# are routed, and each held net gets its own wiring back from a copy of the
+# edited database.
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength $touched] nets to route: [join [lmap net $touched {$net getName}] {, }]"
+file mkdir $::env(ECO_DIR)
+write_db $::env(ECO_DIR)/eco_edit.odb
+set pristine [odb::dbDatabase_create]
+odb::read_db $pristine $::env(ECO_DIR)/eco_edit.odb
+set pristine_block [[$pristine getChip] getBlock]
+
+set held {}
+set path_itr [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set wire [$net getWire]
+  set special [odb::dbSWire_create $net ROUTED]
+  $path_itr begin $wire
+  while {[$path_itr getNextPath $path]} {
+    while {[$path_itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $special $via {*}[$shape getViaXY] NONE
+      } else {
+        set box [$shape getBox]
+        odb::dbSBox_create $special [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      }
+    }
+  }
+  odb::dbWire_destroy $wire
+  $net clearGuides
+  $net setSpecial
+  lappend held $net
+}
+puts "eco: [llength $held] nets held"
+
+# Pin access still finds no access point on a few pins of held nets whose
+# wiring is in the way (DRT-1231). Such a net is routed again too.
+source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_idle_route_drc.rpt -verbose 1]
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args OR_SEED -or_seed 1
+for {set attempt 1} {1} {incr attempt} {
+  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_idle_congestion.rpt
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+  if {![llength $pins] || $attempt == 6} {
+    error $message
+  }
+  foreach {line pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no instance for pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    set index [lsearch -exact $held $net]
+    if {$index < 0} {
+      error "eco: $pin has no access point and its net is not held"
+    }
+    foreach special [$net getSWires] {
+      odb::dbSWire_destroy $special
+    }
+    $net clearSpecial
+    set held [lreplace $held $index $index]
+    lappend touched $net
+    puts "eco: attempt $attempt, $pin without access, [$net getName] to route too"
+  }
+}
+
+foreach net $held {
+  foreach special [$net getSWires] {
+    odb::dbSWire_destroy $special
+  }
+  $net clearSpecial
+  set wire [odb::dbWire_create $net]
+  $wire append [[$pristine_block findNet [$net getName]] getWire]
+}
+set open [lmap net $touched {expr {[$net getWire] eq "NULL" ? [$net getName] : [continue]}}]
+if {[llength $open]} {
+  error "eco: touched nets left without wiring: $open"
+}
+
+# FIGURES
+set end_wires [wire_digests]
+set rerouted {}
+dict for {name digest} $end_wires {
+  if {![dict exists $start_wires $name] || [dict get $start_wires $name] ne $digest} {
+    lappend rerouted $name
+  }
+}
+set touched_names [lmap net $touched {$net getName}]
+set beyond [lmap name $rerouted {expr {$name in $touched_names ? [continue] : $name}}]
+puts "eco: [llength $rerouted] nets with new wiring, [llength $beyond] of them not touched by the edit"
+foreach name [lrange $beyond 0 49] {
+  puts "eco: rerouted beyond the edit: $name"
+}
+set moved 0
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]} {
+    incr added
+  } elseif {[lindex [dict get $start_cells $name] 1] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+puts "eco: $added cells added (fill included), $moved start cells moved"
+
+# RESULT
+file mkdir $::env(ECO_DIR)
+write_db $::env(ECO_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(ECO_DIR)/6_1_fill.sdc
+write_sdc -no_timestamp $::env(ECO_DIR)/6_final.sdc
