@@ -12,6 +12,10 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ENGINE_NUM_CORES ?= 8
 NUM_CORES ?= 12
 
+# The functional ECO's RTL: release 1.1's with the patch in eco/ applied.
+ECO_RTL := build/eco/rtl
+ECO_PATCH := eco/idle_gate.patch
+
 rtl_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join("$(PROJECT_ROOT)/" + f for f in json.load(open(sys.argv[1]))["files"]))' $(1))
 ENGINE_VERILOG_FILES ?= $(call rtl_files,designs/fcg_engine.json)
 TOP_VERILOG_FILES ?= $(call rtl_files,design.json)
@@ -145,7 +149,7 @@ check-floorplan-top:
 
 # The withdrawn macro must not reach a final netlist or layout either.
 check-final:
-	$(CHECK_WITHDRAWN) $(ENGINE_ECO)/6_final.v $(ENGINE_ECO)/6_final.gds $(TOP_ECO)/6_final.v $(TOP_ECO)/6_final.gds
+	$(CHECK_WITHDRAWN) $(FINAL_ENGINE)/6_final.v $(FINAL_ENGINE)/6_final.gds $(FINAL_TOP)/6_final.v $(FINAL_TOP)/6_final.gds
 
 # NEGATIVE TESTS
 # Each check must fail on its bad input, for the stated reason.
@@ -202,33 +206,54 @@ test-checks:
 	  --build build/checks/gate_hold_output_on_valid,stage registers that move while stalled,check_gate_hold stalled)
 	@$(call expect_failure,$(PYTHON) scripts/check_gate_hold.py --parts crossbar --patch tests/cases/gate_hold_band_on_ready.patch \
 	  --build build/checks/gate_hold_band_on_ready,crossbar equivalence FAIL,check_gate_hold crossbar)
+	@$(call expect_failure,$(PYTHON) scripts/idle_power.py --netlist $(ENGINE_ECO)/6_final.v --spef $(ENGINE_ECO)/6_final.spef \
+	  --states stall_early --build build/checks/idle_power_stall_early,FAIL stall_early share,idle_power stall_early)
+	@$(call expect_failure,$(PYTHON) scripts/idle_power.py --states stall_released \
+	  --state-workload stall_released tests/cases/idle_power_late_release.args \
+	  --build build/checks/idle_power_late_release,out_valid still high where the window opens,idle_power release)
+	@$(call expect_failure,$(PYTHON) scripts/idle_power.py --level ebino_fcg --states stall_released_all \
+	  --state-workload stall_released_all tests/cases/idle_power_top_late_release.args \
+	  --build build/checks/idle_power_top_late_release,still valid where the window opens,idle_power top release)
 	@echo "test-checks: every check failed on its bad input"
 
 # OWN CHECKS
+# They judge release 1.1's final databases, or with FINAL_VARIANT = idle
+# those of the functional ECO (make eco), with their results in a folder of
+# their own.
+FINAL_VARIANT ?= eco
+FINAL_ENGINE = $(ENGINE_WORK)/results/asap7/fcg_engine/$(FINAL_VARIANT)
+FINAL_TOP = $(TOP_WORK)/results/asap7/ebino_fcg/$(FINAL_VARIANT)
+FINAL_VIEWS = $(if $(filter idle,$(FINAL_VARIANT)),$(ENGINE_IDLE_VIEWS),$(ENGINE_VIEWS))
+CHECKS = build/checks$(if $(filter idle,$(FINAL_VARIANT)),/idle)
 check-slvt:
-	$(PYTHON) scripts/check_slvt_share.py $(ENGINE_ECO)/6_final.v $(TOP_ECO)/6_final.v
+	$(PYTHON) scripts/check_slvt_share.py $(FINAL_ENGINE)/6_final.v $(FINAL_TOP)/6_final.v
 
 # Flat timing of both levels' hand-off netlists with each level's SPEF, and
 # the clock figures, at SS and FF in both modes.
 check-flat-timing:
-	$(PYTHON) scripts/flat_timing.py --level fcg_engine --variant eco --out build/checks/flat_timing/fcg_engine
-	$(PYTHON) scripts/flat_timing.py --level ebino_fcg --variant eco --out build/checks/flat_timing/ebino_fcg
+	$(PYTHON) scripts/flat_timing.py --level fcg_engine --variant $(FINAL_VARIANT) --out $(CHECKS)/flat_timing/fcg_engine
+	$(PYTHON) scripts/flat_timing.py --level ebino_fcg --variant $(FINAL_VARIANT) --out $(CHECKS)/flat_timing/ebino_fcg
 
 check-clock-figures:
-	$(PYTHON) scripts/clock_figures.py --level fcg_engine --variant eco --out build/checks/clock_figures/fcg_engine
-	$(PYTHON) scripts/clock_figures.py --level ebino_fcg --variant eco --engine-views $(ENGINE_VIEWS) \
-	  --out build/checks/clock_figures/ebino_fcg
+	$(PYTHON) scripts/clock_figures.py --level fcg_engine --variant $(FINAL_VARIANT) --out $(CHECKS)/clock_figures/fcg_engine
+	$(PYTHON) scripts/clock_figures.py --level ebino_fcg --variant $(FINAL_VARIANT) --engine-views $(FINAL_VIEWS) \
+	  --out $(CHECKS)/clock_figures/ebino_fcg
 
 # Idle power against full load at SS and TT in every frozen state, of the
 # routed engine after its ECO, and of the whole chip: the top's own cells with
 # eight engines. The chip runs even when the engine misses, since it reads
 # the engine's figures of every state.
+IDLE_ENGINE_STATES := idle epoch stall stall_early stall_released
+IDLE_TOP_STATES := idle epoch stall_all stall_one stall_early_all stall_early_one stall_released_all
+IDLE_ARGS = $(if $(filter idle,$(FINAL_VARIANT)),--states $(IDLE_ENGINE_STATES))
+IDLE_TOP_ARGS = $(if $(filter idle,$(FINAL_VARIANT)),--states $(IDLE_TOP_STATES) --engine-design build/eco/fcg_engine.json)
 check-idle-power:
 	status=0; \
-	$(PYTHON) scripts/idle_power.py --netlist $(ENGINE_ECO)/6_final.v --spef $(ENGINE_ECO)/6_final.spef \
-	  --build build/checks/idle_power || status=1; \
-	$(PYTHON) scripts/idle_power.py --level ebino_fcg --netlist $(TOP_ECO)/6_final.v --spef $(TOP_ECO)/6_final.spef \
-	  --engine-views $(ENGINE_VIEWS) --build build/checks/idle_power_top || status=1; \
+	$(PYTHON) scripts/idle_power.py --netlist $(FINAL_ENGINE)/6_final.v --spef $(FINAL_ENGINE)/6_final.spef \
+	  $(IDLE_ARGS) --build $(CHECKS)/idle_power || status=1; \
+	$(PYTHON) scripts/idle_power.py --level ebino_fcg --netlist $(FINAL_TOP)/6_final.v --spef $(FINAL_TOP)/6_final.spef \
+	  $(IDLE_TOP_ARGS) --engine-views $(FINAL_VIEWS) --engine-summary $(CHECKS)/idle_power/summary.txt \
+	  --build $(CHECKS)/idle_power_top || status=1; \
 	exit $$status
 
 # The patched root-gate enable stops no gated register that release 1.1's
@@ -238,8 +263,10 @@ check-idle-power:
 check-gate-hold: $(ECO_RTL)/applied
 	$(PYTHON) scripts/check_gate_hold.py --rtl $(ECO_RTL) --build build/checks/gate_hold
 
+ECO_CHANGED_RTL := fcg_engine.sv fcg_update.sv fcg_crossbar.sv
 check-reset-x:
-	$(PYTHON) scripts/check_reset_x.py
+	$(PYTHON) scripts/check_reset_x.py --build $(CHECKS)/reset_x \
+	  $(if $(filter idle,$(FINAL_VARIANT)),$(foreach file,$(ECO_CHANGED_RTL),--replace $(ECO_RTL)/$(file)))
 
 # Every chain of the final engine, then all 35 of the final top simulated flat
 # with the final engine, with the lengths that the stitching logged (the
@@ -251,19 +278,32 @@ check-reset-x:
 ENGINE_STITCH_LOG ?= $(ENGINE_WORK)/logs/asap7/fcg_engine/base/3_3_place_gp.log
 ENGINE_STITCH_DB ?=
 check-scan-shift:
-	$(PYTHON) scripts/check_scan_shift.py --netlist $(ENGINE_ECO)/6_final.v --build build/checks/scan_shift_final \
+	$(PYTHON) scripts/check_scan_shift.py --netlist $(FINAL_ENGINE)/6_final.v --build $(CHECKS)/scan_shift_final \
 	  --log $(ENGINE_STITCH_LOG) $(if $(ENGINE_STITCH_DB),--log-db $(ENGINE_STITCH_DB))
-	$(PYTHON) scripts/check_scan_shift.py --level ebino_fcg --netlist $(TOP_ECO)/6_final.v \
-	  --log $(TOP_WORK)/logs/asap7/ebino_fcg/base/3_3_place_gp.log --engine-netlist $(ENGINE_ECO)/6_final.v \
+	$(PYTHON) scripts/check_scan_shift.py --level ebino_fcg --netlist $(FINAL_TOP)/6_final.v \
+	  --log $(TOP_WORK)/logs/asap7/ebino_fcg/base/3_3_place_gp.log --engine-netlist $(FINAL_ENGINE)/6_final.v \
 	  --engine-log $(ENGINE_STITCH_LOG) $(if $(ENGINE_STITCH_DB),--engine-log-db $(ENGINE_STITCH_DB)) \
-	  --build build/checks/scan_shift_top
+	  --build $(CHECKS)/scan_shift_top
 
 # Every scan_in of the final top, through the engines, reaches only SI pins of
 # scan flops whose SE follows scan_en. This backs the false path from scan_in
 # in functional mode.
 .PHONY: check-scan-inputs
 check-scan-inputs:
-	$(PYTHON) scripts/check_scan_inputs.py --top $(TOP_ECO)/6_final.v --engine $(ENGINE_ECO)/6_final.v
+	$(PYTHON) scripts/check_scan_inputs.py --top $(FINAL_TOP)/6_final.v --engine $(FINAL_ENGINE)/6_final.v
+
+# FUNCTIONAL ECO RUN
+# The patch, both ECO stages, their sign-off and the own checks on the ECO
+# databases, with the same rule as make signoff: every step runs, and the
+# target fails at the end if any of them failed.
+ECO_SIGNOFF_CHECKS = check-final check-slvt check-flat-timing check-clock-figures check-idle-power check-gate-hold \
+                     check-reset-x check-scan-shift check-scan-inputs
+eco: eco-rtl eco-synth eco-idle-top
+	status=0; \
+	signoff run signoff/fcg_engine_eco.toml --out $(SIGNOFF_OUT)/fcg_engine_eco || status=1; \
+	signoff run signoff/ebino_fcg_eco.toml --out $(SIGNOFF_OUT)/ebino_fcg_eco || status=1; \
+	for check in $(ECO_SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check FINAL_VARIANT=idle || status=1; done; \
+	exit $$status
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each, and the
@@ -278,6 +318,7 @@ signoff: eco-engine views-engine eco-top
 	signoff run signoff/fcg_engine.toml --out $(SIGNOFF_OUT)/fcg_engine || status=1; \
 	signoff run signoff/ebino_fcg.toml --out $(SIGNOFF_OUT)/ebino_fcg || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	$(MAKE) --no-print-directory eco || status=1; \
 	exit $$status
 
 # PICTURES
@@ -285,8 +326,15 @@ signoff: eco-engine views-engine eco-top
 # Function at both levels, the engine through placement with its holding
 # checks, and the early sign-off of each level.
 SIGNOFF_OUT := build/signoff
-ci: ci-function ci-engine
+ci: ci-function ci-eco ci-engine
 	$(MAKE) --no-print-directory ci-early ENGINE_VIEWS_FROM=place
+
+# The ECO configurations on the patched copy: its sources, the release
+# benches and, through coverage, the ECO benches.
+.PHONY: ci-eco
+ci-eco: eco-rtl
+	signoff run signoff/fcg_engine_eco.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/ci_fcg_engine_eco
+	signoff run signoff/ebino_fcg_eco.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/ci_ebino_fcg_eco
 
 ci-function:
 	signoff run signoff/fcg_engine.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_fcg_engine
@@ -420,8 +468,6 @@ $(TOP_ECO)/6_final.odb: $(TOP_ECO1)/6_final.odb
 # The ECO's RTL is release 1.1's with the patch in eco/ applied, in a copy
 # under build/eco/rtl. Each level's design description is copied there too,
 # naming the patched sources, so that the ECO configurations judge them.
-ECO_RTL := build/eco/rtl
-ECO_PATCH := eco/idle_gate.patch
 
 .PHONY: eco-rtl
 eco-rtl: $(ECO_RTL)/applied

@@ -38,11 +38,11 @@ def frame_ram_model(build):
     return path
 
 
-def crossbar_copy(build):
+def crossbar_copy(build, source):
     # Icarus 13 rejects a variable index into the outer dimension of the
     # packed select matrix. The copy reads the same bits through a flat
     # vector, and nothing else changes.
-    path = edited_copy(ROOT / "rtl/fcg_crossbar.sv", build / "fcg_crossbar.sv",
+    path = edited_copy(source, build / "fcg_crossbar.sv",
                        "engine_stalled[e] |= lane_stall[lane] & lane_select[lane][e];",
                        "engine_stalled[e] |= lane_stall[lane] & lane_select_flat[lane * ENGINES + e];",
                        "stall return")
@@ -56,10 +56,10 @@ def sources(design, build, replacements):
     files = []
     for name in json.loads((ROOT / design).read_text())["files"]:
         path = ROOT / name
-        if path.name in replacements:
+        if path.name == "fcg_crossbar.sv":
+            path = crossbar_copy(build, replacements.get(path.name, path))
+        elif path.name in replacements:
             path = replacements[path.name]
-        elif path.name == "fcg_crossbar.sv":
-            path = crossbar_copy(build)
         files.append(path)
     return files
 

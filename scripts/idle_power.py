@@ -14,6 +14,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 HELPERS = ROOT / "scripts/idle_power"
 BENCH = ROOT / "tests/idle_power/idle_power_tb.sv"
+RELEASE_BENCHES = ROOT / "tests/idle_power_eco"
 RESULTS = ROOT / "build/fcg_engine/results/asap7/fcg_engine/base"
 TOP_ECO = ROOT / "build/ebino_fcg/results/asap7/ebino_fcg/eco"
 ENGINE_VIEWS = ROOT / "build/fcg_engine/views"
@@ -35,6 +36,8 @@ WORKLOADS = {
     "idle": ["+freeze_at=1000", "+window_at=2500"],
     "epoch": ["+freeze_at=1000", "+epoch_at=996", "+window_at=2500"],
     "stall": ["+freeze_at=1000", "+stall_at=1000", "+window_at=2500"],
+    "stall_early": ["+freeze_at=1000", "+stall_at=960", "+window_at=2500"],
+    "stall_released": ["+freeze_at=1000", "+stall_at=1000", "+release_at=1400", "+window_at=2500"],
 }
 
 # At the top, run cycles count from the fall of seq_freeze, and the full-load
@@ -47,13 +50,25 @@ TOP_WORKLOADS = {
     "epoch": ["+freeze_at=1000", "+epoch_at=980", "+window_at=2500"],
     "stall_all": ["+freeze_at=1000", "+stall_at=1000", "+stall_lanes=ff", "+window_at=2500"],
     "stall_one": ["+freeze_at=1000", "+stall_at=1000", "+stall_lanes=01", "+window_at=2500"],
+    "stall_early_all": ["+freeze_at=1000", "+stall_at=960", "+stall_lanes=ff", "+window_at=2500"],
+    "stall_early_one": ["+freeze_at=1000", "+stall_at=960", "+stall_lanes=01", "+window_at=2500"],
+    "stall_released_all": ["+freeze_at=1000", "+stall_at=1000", "+stall_lanes=ff", "+release_at=1400",
+                           "+window_at=2500"],
 }
+
+# The frozen states that release 1.1 was judged on. A stall that begins
+# before the freeze, or that ends inside it, was added with the idle gating
+# ECO, and runs only when asked for.
+RELEASE_STATES = {"fcg_engine": ["idle", "epoch", "stall"],
+                  "ebino_fcg": ["idle", "epoch", "stall_all", "stall_one"]}
 
 # Engine workload that stands for each engine in a state of the chip. In a
 # stall state only the engines whose lanes the bench stalls take the stall
 # figure, and the others the plain idle one.
-ENGINE_STATES = ["full", "idle", "epoch", "stall"]
-CHIP_ENGINE_STATE = {"full": "full", "idle": "idle", "epoch": "epoch", "stall_all": "stall", "stall_one": "stall"}
+CHIP_ENGINE_STATE = {"full": "full", "idle": "idle", "epoch": "epoch", "stall_all": "stall", "stall_one": "stall",
+                     "stall_early_all": "stall_early", "stall_early_one": "stall_early",
+                     "stall_released_all": "stall_released"}
+STALL_STATES = {"stall", "stall_early", "stall_released"}
 
 
 @dataclass
@@ -66,13 +81,15 @@ class Level:
     counted: str                                     # bench wording of the gains or updates in the window
     per_cycle: int                                   # of those at full load
     sdc: Path
+    release: Path                                    # bench addition that ends a stall, for +release_at
 
 
 LEVELS = {
     "fcg_engine": Level("fcg_engine", BENCH, "idle_power_tb", WINDOW, WORKLOADS, "updates issued", 1,
-                        HELPERS / "power.sdc"),
+                        HELPERS / "power.sdc", RELEASE_BENCHES / "idle_power_release.sv"),
     "ebino_fcg": Level("ebino_fcg", ROOT / "tests/idle_power/idle_power_top_tb.sv", "idle_power_top_tb",
-                       TOP_WINDOW, TOP_WORKLOADS, "gains delivered", 8, HELPERS / "power_top.sdc"),
+                       TOP_WINDOW, TOP_WORKLOADS, "gains delivered", 8, HELPERS / "power_top.sdc",
+                       RELEASE_BENCHES / "idle_power_top_release.sv"),
 }
 
 CORNERS = {
@@ -344,15 +361,26 @@ def untraced_engine(engine, macros, build):
     return path
 
 
-def build_simulator(netlist, build, threads, level):
+def engine_sources(design):
+    if not design.exists():
+        raise CheckError(f"engine design description not found: {design}")
+    files = [ROOT / name for name in json.loads(design.read_text())["files"]]
+    missing = [str(path) for path in files if not path.exists()]
+    if missing:
+        raise CheckError(f"{design} names sources that do not exist: {' '.join(missing)}")
+    return files
+
+
+def build_simulator(netlist, build, threads, level, engine_design, release):
     macros = [frame_ram_model(build), ROOT / "models/fakeram7_128x64.v", ROOT / "models/fakeregfile_128x64.v"]
+    benches = [level.bench] + ([level.release] if release else [])
     if level.design == "fcg_engine":
         models, names = write_cell_models(netlist, build)
-        sources = [level.bench, models] + macros + [netlist]
+        sources = benches + [models] + macros + [netlist]
     else:
         models, names = write_cell_models(netlist, build, ["ICGx1_ASAP7_75t_R"])
-        engine = [ROOT / name for name in json.loads((ROOT / "designs/fcg_engine.json").read_text())["files"]]
-        sources = [untraced_engine(engine, macros, build), level.bench, models] + macros + engine + [netlist]
+        engine = engine_sources(engine_design)
+        sources = [untraced_engine(engine, macros, build)] + benches + [models] + macros + engine + [netlist]
     directory = build / "simulator"
     command = ["verilator", "--binary", "--trace-saif", "--top-module", level.module,
                "--trace-underscore", "--timescale", "1ns/1ps", "--x-assign", "0", "--x-initial", "0",
@@ -387,12 +415,18 @@ def simulate(binary, build, name, plusargs, level):
     window_saif(runs["before"][0], runs["through"][0], saif)
     for part in runs:
         runs[part][0].unlink()
+    # A bench without its release addition ignores +release_at and would
+    # simply stay stalled.
+    drained = re.search(r"stall released, gains drained by run cycle (\d+)", runs["through"][1])
+    if any(argument.startswith("+release_at=") for argument in plusargs) and not drained:
+        raise CheckError(f"{name}: the bench reports no released stall, see {build / (name + '_through_sim.log')}")
     updates = int(re.search(rf"with (\d+) {level.counted}", runs["through"][1]).group(1))
     gains = int(re.search(r"(\d+) gains checked", runs["through"][1]).group(1))
     cycles = int(re.search(r"closes in cycle (\d+)", runs["through"][1]).group(1))
     stalled = {int(lane): int(engine)
                for lane, engine in re.findall(r"lane (\d+) stalled, carries engine (\d+)", runs["through"][1])}
-    return {"saif": saif, "updates": updates, "gains": gains, "cycles": cycles, "stalled": stalled}
+    return {"saif": saif, "updates": updates, "gains": gains, "cycles": cycles, "stalled": stalled,
+            "drained": int(drained.group(1)) if drained else None}
 
 
 # The two files list the same nets in the same order, so they are walked
@@ -482,7 +516,7 @@ def parse_power(report, log):
 
 
 # SUMMARY
-def engine_figures(summary):
+def engine_figures(summary, states):
     """Standard-cell watts of one engine by corner and workload, from its summary."""
     if summary is None or not summary.exists():
         raise CheckError(f"engine summary not found: {summary}")
@@ -490,14 +524,21 @@ def engine_figures(summary):
     row = re.compile(r"^(\w+)\s+(\w+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s")
     for line in summary.read_text().splitlines():
         match = row.match(line)
-        if match and match.group(1) in CORNERS and match.group(2) in ENGINE_STATES:
+        if match and match.group(1) in CORNERS and match.group(2) in states:
             figures[(match.group(1), match.group(2))] = float(match.group(6)) * 1e-3
     if "idle_power: PASS" not in summary.read_text() and "idle_power: FAIL" not in summary.read_text():
         raise CheckError(f"{summary}: the engine's run did not finish")
-    missing = [key for key in ((corner, name) for corner in CORNERS for name in ENGINE_STATES) if key not in figures]
+    missing = [key for key in ((corner, name) for corner in CORNERS for name in states) if key not in figures]
     if missing:
         raise CheckError(f"{summary}: no figures for {missing}")
     return figures
+
+
+def engine_netlist(summary):
+    match = re.search(r"^netlist\s+(\S+)", summary.read_text(), re.M)
+    if not match:
+        raise CheckError(f"{summary}: no netlist line")
+    return match.group(1)
 
 
 def engine_mix(name, stalled):
@@ -505,17 +546,17 @@ def engine_mix(name, stalled):
     state = CHIP_ENGINE_STATE.get(name)
     if state is None:
         raise CheckError(f"no engine workload stands for the chip's {name} workload")
-    if state != "stall":
+    if state not in STALL_STATES:
         return {state: ENGINES}, "" if state == "idle" else f"{state} workload for all {ENGINES}"
     engines = sorted(set(stalled.values()))
     if not engines:
         raise CheckError(f"the {name} workload stalls no lane")
     fed = ", ".join(f"engine {engine} (lane {lane})"
                     for lane, engine in sorted(stalled.items(), key=lambda item: item[1]))
-    wording = f"stall workload for {fed}"
+    wording = f"{state} workload for {fed}"
     if len(engines) < ENGINES:
         wording += f", idle workload for the other {ENGINES - len(engines)}"
-    return {"stall": len(engines), "idle": ENGINES - len(engines)}, wording
+    return {state: len(engines), "idle": ENGINES - len(engines)}, wording
 
 
 def milliwatts(watts):
@@ -532,7 +573,8 @@ def run_check(args, level, workloads, lines):
         if not all(view.exists() for view in views):
             raise CheckError(f"engine views not found in {args.engine_views}")
     netlist, spef = flat_copies(args.netlist, args.spef, args.build)
-    binary, cell_types = build_simulator(netlist, args.build, args.threads, level)
+    release = any(argument.startswith("+release_at=") for plusargs in workloads.values() for argument in plusargs)
+    binary, cell_types = build_simulator(netlist, args.build, args.threads, level, args.engine_design, release)
     built = time.time()
 
     with ThreadPoolExecutor(max_workers=min(2, args.threads)) as pool:
@@ -555,10 +597,15 @@ def run_check(args, level, workloads, lines):
     states = [name for name in workloads if name != "full"]
     lines.append(f"cell models     {cell_types} cell types from the liberty functions")
     lines.append(f"window          {level.window} cycles of 909 ps")
+    if release:
+        lines.append(f"bench addition  {level.release.relative_to(ROOT)} for +release_at")
+    label = max(16, *(len(name) + 2 for name in workloads))
     for name, simulation in simulations.items():
-        lines.append(f"{name:16}{' '.join(workloads[name])}: {simulation['cycles']} cycles simulated, "
+        lines.append(f"{name:{label}}{' '.join(workloads[name])}: {simulation['cycles']} cycles simulated, "
                      f"{simulation['gains']} gains equal to the golden file, "
                      f"{simulation['updates']} {level.counted.split()[0]} in the window")
+        if simulation["drained"] is not None:
+            lines.append(f"{'':{label}}held gains drained by run cycle {simulation['drained']}")
     expected = level.per_cycle * level.window
     if simulations["full"]["updates"] != expected:
         failures.append(f"full load gives {simulations['full']['updates']} {level.counted} in {level.window} cycles, "
@@ -594,11 +641,13 @@ def run_check(args, level, workloads, lines):
     else:
         # The limit holds for the whole chip: the top's own cells and its eight
         # engines, whose figures come from the engine's own run of this check.
-        engine = engine_figures(args.engine_summary)
         mixes = {name: engine_mix(name, simulations[name]["stalled"]) for name in states}
+        needed = ["full"] + sorted({state for mix, _ in mixes.values() for state, count in mix.items() if count})
+        engine = engine_figures(args.engine_summary, needed)
+        lines.append(f"engine figures  {args.engine_summary}, the run of {engine_netlist(args.engine_summary)}")
         for name in states:
             if mixes[name][1]:
-                lines.append(f"{name:16}engine figures: {mixes[name][1]}")
+                lines.append(f"{name:{label}}engine figures: {mixes[name][1]}")
         for corner in CORNERS:
             full = results[("full", corner)]["cells"]
             chip_full = ENGINES * engine[(corner, "full")] + full
@@ -629,7 +678,14 @@ def main():
     parser.add_argument("--engine-views", type=Path, default=ENGINE_VIEWS, help="engine liberty views, for the top")
     parser.add_argument("--engine-summary", type=Path, default=ROOT / "build/checks/idle_power/summary.txt",
                         help="the engine's run of this check, for the chip's share")
+    parser.add_argument("--engine-design", type=Path, default=ROOT / "designs/fcg_engine.json",
+                        help="design description whose RTL stands for the engines in the chip's simulation")
+    parser.add_argument("--states", nargs="+", metavar="STATE",
+                        help="frozen states to judge besides full load, by default those of release 1.1: "
+                             + "; ".join(" ".join(names) for names in RELEASE_STATES.values()))
     parser.add_argument("--idle-workload", type=Path, help="file of bench plusargs that replaces the idle workload")
+    parser.add_argument("--state-workload", nargs=2, action="append", default=[], metavar=("STATE", "FILE"),
+                        help="file of bench plusargs that replaces the workload of a state")
     parser.add_argument("--build", type=Path)
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
@@ -646,11 +702,20 @@ def main():
     args.spef = args.spef and args.spef.absolute()
     args.engine_views = args.engine_views.absolute()
     args.engine_summary = args.engine_summary.absolute()
+    args.engine_design = args.engine_design.absolute()
+    states = args.states or RELEASE_STATES[level.design]
+    unknown = [name for name in states if name not in level.workloads or name == "full"]
+    if unknown:
+        parser.error(f"no frozen state {' '.join(unknown)} at {level.design}; "
+                     f"known: {' '.join(name for name in level.workloads if name != 'full')}")
 
     args.build.mkdir(parents=True, exist_ok=True)
-    workloads = dict(level.workloads)
-    if args.idle_workload:
-        workloads["idle"] = args.idle_workload.read_text().split()
+    workloads = {name: level.workloads[name] for name in ["full"] + list(dict.fromkeys(states))}
+    replaced = args.state_workload + ([("idle", args.idle_workload)] if args.idle_workload else [])
+    for name, path in replaced:
+        if name not in workloads or name == "full":
+            parser.error(f"no frozen state {name} among those judged")
+        workloads[name] = Path(path).read_text().split()
 
     lines = [f"netlist         {args.netlist}"]
     if args.spef:
@@ -662,8 +727,8 @@ def main():
         lines.append("parasitics      none, pin loads only. The clock nets are not buffered yet, so the "
                      "clock-pin power at full load is understated.")
     if level.design == "ebino_fcg":
-        lines.append(f"engines         RTL in the simulation, black boxes from {args.engine_views} in the power "
-                     f"analysis")
+        lines.append(f"engines         RTL of {args.engine_design} in the simulation, black boxes from "
+                     f"{args.engine_views} in the power analysis")
     try:
         failures = run_check(args, level, workloads, lines)
     except CheckError as error:

@@ -85,10 +85,14 @@ report_eco_timing "after the edit"
 # A plain detailed_route on the routed database takes every net from its
 # guide and stopped on a pin of a net that the edit had not touched
 # (DRT-1231 on u_config/shadow_ratio[2][17]'s SE). So every other signal
-# net is held: its wiring becomes special wiring, which global and
-# detailed routing leave alone, and it loses its guide, the touched nets
-# are routed, and each held net gets its own wiring back from a copy of the
-# edited database.
+# net is held while the touched nets are routed: it becomes special, which
+# global and detailed routing leave alone, its wiring becomes routing
+# obstructions of the same shapes, and it loses its guide and, for the time
+# of the routing, its instance pins. Kept as special wiring, the held shapes
+# got corner spacing and short faults from the router that it did not see,
+# and with its pins connected the router crashed setting access points on
+# pins of special nets. Each held net then gets its pins and its own wiring
+# back from a copy of the edited database.
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -101,15 +105,13 @@ set pristine [odb::dbDatabase_create]
 odb::read_db $pristine $::env(ECO_DIR)/eco_edit.odb
 set pristine_block [[$pristine getChip] getBlock]
 
-set held {}
-set path_itr [odb::new_dbWirePathItr]
-set path [odb::new_dbWirePath]
-set path_shape [odb::new_dbWirePathShape]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  set wire [$net getWire]
-  set special [odb::dbSWire_create $net ROUTED]
-  $path_itr begin $wire
+proc hold_net {net} {
+  set block [ord::get_db_block]
+  set obstructions {}
+  set path_itr [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $path_itr begin [$net getWire]
   while {[$path_itr getNextPath $path]} {
     while {[$path_itr getNextShape $path_shape]} {
       set shape [$path_shape cget -shape]
@@ -118,19 +120,47 @@ foreach net [$block getNets] {
         if {$via eq "NULL"} {
           set via [$shape getVia]
         }
-        odb::dbSBox_create $special $via {*}[$shape getViaXY] NONE
+        lassign [$shape getViaXY] x y
+        foreach box [$via getBoxes] {
+          lappend obstructions [odb::dbObstruction_create $block [$box getTechLayer] \
+            [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
       } else {
         set box [$shape getBox]
-        odb::dbSBox_create $special [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        lappend obstructions [odb::dbObstruction_create $block [$shape getTechLayer] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
   }
-  odb::dbWire_destroy $wire
+  odb::delete_dbWirePathItr $path_itr
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathShape $path_shape
+  odb::dbWire_destroy [$net getWire]
   $net clearGuides
+  set pins [$net getITerms]
+  foreach iterm $pins {
+    $iterm disconnect
+  }
   $net setSpecial
-  lappend held $net
+  return [list $pins $obstructions]
 }
-puts "eco: [llength $held] nets held"
+
+proc release_net {net pins obstructions} {
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  $net clearSpecial
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+}
+
+set held [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  dict set held [$net getName] [list $net {*}[hold_net $net]]
+}
+puts "eco: [dict size $held] nets held"
 
 # Pin access still finds no access point on a few pins of held nets whose
 # wiring is in the way (DRT-1231). Such a net is routed again too.
@@ -151,32 +181,29 @@ for {set attempt 1} {1} {incr attempt} {
   }
   foreach {line pin} $pins {
     set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       error "eco: no instance for pin $pin"
     }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    set index [lsearch -exact $held $net]
-    if {$index < 0} {
+    set pristine_inst [$pristine_block findInst $name]
+    set net_name [[[$pristine_inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet] getName]
+    if {![dict exists $held $net_name]} {
       error "eco: $pin has no access point and its net is not held"
     }
-    foreach special [$net getSWires] {
-      odb::dbSWire_destroy $special
-    }
-    $net clearSpecial
-    set held [lreplace $held $index $index]
+    lassign [dict get $held $net_name] net pins obstructions
+    release_net $net $pins $obstructions
+    dict unset held $net_name
     lappend touched $net
-    puts "eco: attempt $attempt, $pin without access, [$net getName] to route too"
+    puts "eco: attempt $attempt, $pin without access, $net_name to route too"
   }
 }
 
-foreach net $held {
-  foreach special [$net getSWires] {
-    odb::dbSWire_destroy $special
-  }
-  $net clearSpecial
+dict for {name entry} $held {
+  release_net {*}$entry
+  set net [lindex $entry 0]
   set wire [odb::dbWire_create $net]
-  $wire append [[$pristine_block findNet [$net getName]] getWire]
+  $wire append [[$pristine_block findNet $name] getWire]
 }
 set open [lmap net $touched {expr {[$net getWire] eq "NULL" ? [$net getName] : [continue]}}]
 if {[llength $open]} {

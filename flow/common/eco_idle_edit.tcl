@@ -119,15 +119,16 @@ proc eco_idle_edit_engine {} {
   # ready_flag's QN is weak and already on a path with little slack, and
   # its buffer tree reaches the stage registers three cells later, which
   # missed setup at the root gate by 40.5 ps. A copy of the register beside
-  # it, of its own master and on the same clock, data, scan input and scan
-  # enable, gives the new gates the inverse of ready from a QN of their
-  # own. A DFFHQNx2 there missed hold from out_ready by 0.9 ps at FF.
+  # it, on the same clock, data, scan input and scan enable, gives the new
+  # gates the inverse of ready from a QN of their own. A DFFHQNx2 there
+  # missed hold from out_ready by 0.9 ps at FF, and an SDFHx1 missed setup
+  # at the root gate by 32.4 ps once routed, its QN at 151 ps of slew.
   set original [eco_find_inst {ready_flag$*}]
   set inputs {}
   foreach pin {CLK D SI SE} {
     lappend inputs $pin [eco_output_net $original $pin]
   }
-  lassign [eco_add_cell [[$original getMaster] getName] eco_idle_ready_copy $inputs QN eco_idle_ready_n] copy ready
+  lassign [eco_add_cell SDFHx4_ASAP7_75t_L eco_idle_ready_copy $inputs QN eco_idle_ready_n] copy ready
   $copy setLocation {*}[$original getLocation]
 
   # Backward cone of the enable, up to registers
@@ -210,7 +211,7 @@ proc eco_idle_edit_engine {} {
       set cell OR2x2_ASAP7_75t_L
       set name eco_idle_${term}_n
     } else {
-      set cell NOR2x1_ASAP7_75t_L
+      set cell NOR2x2_ASAP7_75t_L
       set name eco_idle_${term}
     }
     lassign [eco_add_cell $cell $name [list A $stage_qn B $ready] Y ${name}_ready] inst net
@@ -229,7 +230,7 @@ proc eco_idle_edit_top {} {
   set block [ord::get_db_block]
   set touched {}
   for {set engine 0} {$engine < 8} {incr engine} {
-    set valid [$block findNet "out_valid\[$engine\]"]
+    set valid [$block findNet "out_valid\\\[$engine\\\]"]
     if {$valid eq "NULL"} {
       error "eco: no net out_valid\[$engine\]"
     }
@@ -240,7 +241,7 @@ proc eco_idle_edit_top {} {
     if {[llength $gates] != 1} {
       error "eco: out_valid\[$engine\] drives [llength $gates] clock-gate enables, expected one"
     }
-    set sent [eco_find_inst "u_crossbar/ready_sent\\\[$engine\\\]\$*"]
+    set sent [eco_find_inst "u_crossbar/ready_sent?\\\[$engine?\\\]\$*"]
     set sent_qn [eco_output_net $sent QN]
     set sent_net ""
     foreach iterm [$sent_qn getITerms] {
@@ -254,7 +255,7 @@ proc eco_idle_edit_top {} {
       error "eco: no inverter of ready_sent\[$engine\]'s QN"
     }
     lassign [eco_add_cell AND2x2_ASAP7_75t_L eco_idle_take_$engine [list A $valid B $sent_net] Y \
-               eco_idle_take_$engine] inst net
+               eco_idle_take_${engine}_enable] inst net
     set old [eco_move_pins $gates $net]
     puts "eco: eco_idle_take_$engine feeds [[[lindex $gates 0] getInst] getName]/ENA in place of out_valid\[$engine\]"
     lappend touched $valid $sent_net $net
