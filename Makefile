@@ -520,9 +520,19 @@ eco-idle-engine: eco-engine
 	@$(RESTART) $(ENGINE_IDLE) 6_final.odb:$(ECO_IDLE_SCRIPTS)
 	$(MAKE) --no-print-directory $(ENGINE_IDLE)/6_final.odb
 
+# The stage runs again, at most twice, while its check finds spacing faults
+# between a routed net and a held one, with those nets routed too.
+eco_idle_rounds = rm -f $(1)/eco_reroute.txt; \
+	for round in 1 2 3; do \
+	  $(2) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_idle.tcl RUN_LOG_NAME_STEM=eco_idle_$$round \
+	    ECO_DIR=$(1) ECO_LEVEL=$(3) || exit 1; \
+	  if [ ! -s $(1)/eco_faults.txt ]; then exit 0; fi; \
+	  cat $(1)/eco_faults.txt >> $(1)/eco_reroute.txt; \
+	done; \
+	echo "eco: spacing faults left after three runs: $$(cat $(1)/eco_faults.txt)"; exit 1
+
 $(ENGINE_IDLE)/6_final.odb: $(ENGINE_ECO)/6_final.odb
-	$(ORFS_ENGINE) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_idle.tcl RUN_LOG_NAME_STEM=eco_idle \
-	  ECO_DIR=$(ENGINE_IDLE) ECO_LEVEL=engine
+	$(call eco_idle_rounds,$(ENGINE_IDLE),$(ORFS_ENGINE),engine)
 	$(ORFS_ENGINE) FLOW_VARIANT=idle do-6_report do-gds
 	$(CHECK_WITHDRAWN) $(ENGINE_IDLE)/6_final.v $(ENGINE_IDLE)/6_final.gds
 
@@ -543,8 +553,7 @@ eco-idle-top: eco-top eco-idle-views
 	$(MAKE) --no-print-directory $(TOP_IDLE)/6_final.odb
 
 $(TOP_IDLE)/6_final.odb: $(TOP_ECO)/6_final.odb $(ENGINE_IDLE_VIEWS)/fcg_engine.lef
-	$(ORFS_TOP_IDLE) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_idle.tcl RUN_LOG_NAME_STEM=eco_idle \
-	  ECO_DIR=$(TOP_IDLE) ECO_LEVEL=top
+	$(call eco_idle_rounds,$(TOP_IDLE),$(ORFS_TOP_IDLE),top)
 	$(ORFS_TOP_IDLE) FLOW_VARIANT=idle do-6_report do-gds
 	$(CHECK_WITHDRAWN) $(TOP_IDLE)/6_final.v $(TOP_IDLE)/6_final.gds
 

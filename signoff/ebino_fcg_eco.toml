@@ -17,6 +17,21 @@ start = "build/ebino_fcg/results/asap7/ebino_fcg/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "release 1.2 changes the enables of the band-register clock gates of the routed top of release 1.1, on the engines of the same ECO"
 
+# ECO goals, derived in the ECO note: one AND2 for each engine's band-register
+# gate, fill cells aside (the frozen check does not count them), no start
+# cell moved, and only the 24 nets whose pins the edit changes routed again.
+[[goal]]
+figure = "cells_added"
+max = 8
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 24
+
 [[extra_bench]]
 top = "ebino_fcg_eco_tb"
 files = ["tb/eco/ebino_fcg_eco_tb.sv"]

@@ -225,7 +225,9 @@ proc eco_idle_edit_engine {} {
 # TOP
 # The band registers of each engine load on take, out_valid & ready_sent.
 # Their clock gate's enable is the engine's out_valid pin, so an AND2 with
-# ready_sent goes in front of it.
+# ready_sent goes in front of it, beside the gate: placed between its pins'
+# cells, it drew ready_sent's inverter out over the engine row and missed
+# the slew limit there (445 ps at SS).
 proc eco_idle_edit_top {} {
   set block [ord::get_db_block]
   set touched {}
@@ -256,6 +258,7 @@ proc eco_idle_edit_top {} {
     }
     lassign [eco_add_cell AND2x2_ASAP7_75t_L eco_idle_take_$engine [list A $valid B $sent_net] Y \
                eco_idle_take_${engine}_enable] inst net
+    $inst setLocation {*}[[[lindex $gates 0] getInst] getLocation]
     set old [eco_move_pins $gates $net]
     puts "eco: eco_idle_take_$engine feeds [[[lindex $gates 0] getInst] getName]/ENA in place of out_valid\[$engine\]"
     lappend touched $valid $sent_net $net
