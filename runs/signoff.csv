@@ -29,3 +29,17 @@ fcg_engine,setup_slack_ns,0.030554
 fcg_engine,synth_cells,52243
 fcg_engine,timed_endpoints,26244
 fcg_engine,wire_length_um,232399
+fcg_engine_eco,bench_missed_slots,0
+fcg_engine_eco,bench_throughput_permille,1000
+fcg_engine_eco,cell_area_um2,7323.33
+fcg_engine_eco,core_area_um2,21415.4
+fcg_engine_eco,die_area_um2,22052.2
+fcg_engine_eco,excepted_endpoints,0
+fcg_engine_eco,exceptions,2
+fcg_engine_eco,hold_slack_ns,0.007047
+fcg_engine_eco,period_ns,0.909
+fcg_engine_eco,power_mw,70.9051
+fcg_engine_eco,setup_slack_ns,0.030488
+fcg_engine_eco,synth_cells,52519
+fcg_engine_eco,timed_endpoints,26248
+fcg_engine_eco,wire_length_um,232476
