@@ -214,7 +214,25 @@ test-checks:
 	@$(call expect_failure,$(PYTHON) scripts/idle_power.py --level ebino_fcg --states stall_released_all \
 	  --state-workload stall_released_all tests/cases/idle_power_top_late_release.args \
 	  --build build/checks/idle_power_top_late_release,still valid where the window opens,idle_power top release)
+	$(MAKE) --no-print-directory idle-gate-stuck
+	@$(call expect_failure,$(PYTHON) scripts/idle_power.py --netlist $(GATE_STUCK)/work/results/asap7/fcg_engine/base/1_2_yosys.v \
+	  --states idle --build $(GATE_STUCK)/idle_power,idle share at tt,idle_power stages term stuck)
 	@echo "test-checks: every check failed on its bad input"
+
+# The patched engine with the new stages term of the root gate stuck at 1
+# (the surviving mutant 16 of its draw), synthesized, for the idle-power
+# check's negative test. A synthesis netlist has no clock tree, so only the
+# TT figure judges it.
+GATE_STUCK := build/checks/idle_gate_stuck
+.PHONY: idle-gate-stuck
+idle-gate-stuck: eco-rtl
+	rm -rf $(GATE_STUCK)
+	mkdir -p $(GATE_STUCK)/rtl
+	cp $(ECO_RTL)/*.sv $(GATE_STUCK)/rtl/
+	patch -p1 -d $(GATE_STUCK)/rtl < tests/cases/idle_gate_stages_stuck.patch
+	$(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/fcg_engine/config.mk WORK_HOME=$(PROJECT_ROOT)/$(GATE_STUCK)/work \
+	  NUM_CORES=$(ENGINE_NUM_CORES) \
+	  ENGINE_VERILOG_FILES="$(subst /$(ECO_RTL)/,/$(GATE_STUCK)/rtl/,$(call rtl_files,build/eco/fcg_engine.json))" synth
 
 # OWN CHECKS
 # They judge release 1.1's final databases, or with FINAL_VARIANT = idle
@@ -558,36 +576,37 @@ $(TOP_IDLE)/6_final.odb: $(TOP_ECO)/6_final.odb $(ENGINE_IDLE_VIEWS)/fcg_engine.
 	$(CHECK_WITHDRAWN) $(TOP_IDLE)/6_final.v $(TOP_IDLE)/6_final.gds
 
 # HAND-OFF
-# Views of both levels for the chip, from the final databases as they stand.
+# Views of both levels for the chip, from the final databases of the
+# functional ECO (release 1.2) as they stand.
 # Nothing is rebuilt here, so it follows make signoff. The engine's LEF and
 # Liberty are copies of the views that the top read, and the last step checks
 # them against the top's sign-off record. Logs and scratch files stay beside
 # the views.
 HANDOFF_DIR ?= $(PROJECT_ROOT)/build/handoff
-handoff_run = FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/$(2) RUN_LOG_NAME_STEM=$(3) \
+handoff_run = FLOW_VARIANT=idle run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/$(2) RUN_LOG_NAME_STEM=$(3) \
               LOG_DIR=$(HANDOFF_DIR)/logs/$(1) OBJECTS_DIR=$(HANDOFF_DIR)/logs/$(1) HANDOFF_DIR=$(HANDOFF_DIR)/$(1)
 
 handoff:
 	rm -rf $(HANDOFF_DIR)/fcg_engine $(HANDOFF_DIR)/ebino_fcg $(HANDOFF_DIR)/logs
 	mkdir -p $(HANDOFF_DIR)/fcg_engine $(HANDOFF_DIR)/ebino_fcg
-	cp $(ENGINE_VIEWS)/fcg_engine.lef $(ENGINE_VIEWS)/fcg_engine_slow.lib $(ENGINE_VIEWS)/fcg_engine_typ.lib \
-	  $(ENGINE_VIEWS)/fcg_engine_fast.lib $(HANDOFF_DIR)/fcg_engine
-	cp $(ENGINE_ECO)/6_final.gds $(HANDOFF_DIR)/fcg_engine/fcg_engine.gds
+	cp $(ENGINE_IDLE_VIEWS)/fcg_engine.lef $(ENGINE_IDLE_VIEWS)/fcg_engine_slow.lib $(ENGINE_IDLE_VIEWS)/fcg_engine_typ.lib \
+	  $(ENGINE_IDLE_VIEWS)/fcg_engine_fast.lib $(HANDOFF_DIR)/fcg_engine
+	cp $(ENGINE_IDLE)/6_final.gds $(HANDOFF_DIR)/fcg_engine/fcg_engine.gds
 	$(ORFS_ENGINE) $(call handoff_run,fcg_engine,handoff.tcl,handoff)
 	for mode in func shift; do \
 	  $(ORFS_ENGINE) $(call handoff_run,fcg_engine,handoff_sdc.tcl,handoff_$$mode) CORNERS="slow typ fast" \
 	    HANDOFF_MODE=$$mode HANDOFF_SDC=$(PROJECT_ROOT)/flow/fcg_engine/$$mode.sdc || exit 1; \
 	done
-	cp $(TOP_ECO)/6_final.gds $(HANDOFF_DIR)/ebino_fcg/ebino_fcg.gds
+	cp $(TOP_IDLE)/6_final.gds $(HANDOFF_DIR)/ebino_fcg/ebino_fcg.gds
 	for corner in typ fast slow; do \
-	  $(ORFS_TOP) $(call handoff_run,ebino_fcg,abstract.tcl,views_$$corner) CORNERS=$$corner \
+	  $(ORFS_TOP_IDLE) $(call handoff_run,ebino_fcg,abstract.tcl,views_$$corner) CORNERS=$$corner \
 	    VIEW_DIR=$(HANDOFF_DIR)/ebino_fcg VIEW_SOURCE=6_final VIEW_LEF_CORNER=slow || exit 1; \
 	done
-	$(ORFS_TOP) $(call handoff_run,ebino_fcg,handoff.tcl,handoff)
+	$(ORFS_TOP_IDLE) $(call handoff_run,ebino_fcg,handoff.tcl,handoff)
 	for mode in func shift; do \
-	  $(ORFS_TOP) $(call handoff_run,ebino_fcg,handoff_sdc.tcl,handoff_$$mode) CORNERS="slow typ fast" \
+	  $(ORFS_TOP_IDLE) $(call handoff_run,ebino_fcg,handoff_sdc.tcl,handoff_$$mode) CORNERS="slow typ fast" \
 	    HANDOFF_MODE=$$mode HANDOFF_SDC=$(PROJECT_ROOT)/flow/ebino_fcg/$$mode.sdc || exit 1; \
 	done
 	$(CHECK_WITHDRAWN) $(HANDOFF_DIR)/fcg_engine $(HANDOFF_DIR)/ebino_fcg
-	$(PYTHON) scripts/check_handoff.py --dir $(HANDOFF_DIR) --engine-views $(ENGINE_VIEWS) \
-	  --engine-eco $(ENGINE_ECO) --top-eco $(TOP_ECO) --signoff $(PROJECT_ROOT)/$(SIGNOFF_OUT)
+	$(PYTHON) scripts/check_handoff.py --dir $(HANDOFF_DIR) --engine-views $(ENGINE_IDLE_VIEWS) \
+	  --engine-eco $(ENGINE_IDLE) --top-eco $(TOP_IDLE) --signoff $(PROJECT_ROOT)/$(SIGNOFF_OUT) --suffix _eco

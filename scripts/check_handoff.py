@@ -61,6 +61,7 @@ def main():
     parser.add_argument("--top-eco", type=Path, default=ROOT / "build/ebino_fcg/results/asap7/ebino_fcg/eco")
     parser.add_argument("--signoff", type=Path, default=ROOT / "build/signoff",
                         help="folder with each level's sign-off report.json")
+    parser.add_argument("--suffix", default="", help="of the sign-off folder names, such as _eco")
     args = parser.parse_args()
     failures = []
 
@@ -85,7 +86,7 @@ def main():
     # written, must not have changed since either run.
     reports = {}
     for level in LEVELS:
-        path = args.signoff / level / "report.json"
+        path = args.signoff / (level + args.suffix) / "report.json"
         try:
             reports[level] = json.loads(path.read_text())
         except (OSError, ValueError) as error:

@@ -146,6 +146,7 @@ class Trace:
         self.flops = 0
         self.inversions = 0
         self.own_flops = 0  # outside any engine
+        self.own_names = []
         self.through = []
         self.problem = None
         self.start = None
@@ -167,6 +168,7 @@ def walk(drivers, aliases, port, engine=None):
             trace.flops += 1
             trace.inversions += 1
             trace.own_flops += 1
+            trace.own_names.append(inst)
             net = pins["SI"]
         elif cell.startswith(("BUF", "HB")):
             net = pins["A"]
@@ -390,12 +392,25 @@ def main():
             print(f"FAIL chain {chain}: {reason}")
         failures += bool(reasons)
 
-    # Every scan flop of the netlist must sit on one of its chains. A broken
-    # trace already fails its chain.
+    # Every scan flop of the netlist must sit on one of its chains, or be a
+    # copy of one that does: the same clock, data, scan input and scan
+    # enable, so that it loads what that flop loads in every mode and the
+    # chains keep their content and length. A broken trace already fails its
+    # chain.
     on_chains = sum(trace.own_flops for trace in traces.values())
-    unchained = netlist_flops != on_chains and not any(trace.problem for trace in traces.values())
+    chained = {name for trace in traces.values() for name in trace.own_names}
+    scan_flops = {inst: pins for cell, inst, pins in drivers.values() if cell.startswith("SDFH")}
+    inputs = {tuple(pins.get(pin) for pin in ("CLK", "D", "SI", "SE")): inst
+              for inst, pins in scan_flops.items() if inst in chained}
+    copies = {inst: inputs[key] for inst, pins in scan_flops.items() if inst not in chained
+              for key in [tuple(pins.get(pin) for pin in ("CLK", "D", "SI", "SE"))] if key in inputs}
+    for copy, original in sorted(copies.items()):
+        print(f"copy {copy} of chain flop {original}: same clock, data, scan input and scan enable")
+    unchained = (netlist_flops != on_chains + len(copies)
+                 and not any(trace.problem for trace in traces.values()))
     if unchained:
-        print(f"FAIL flops: the netlist holds {netlist_flops} scan flops, its chains {on_chains}")
+        print(f"FAIL flops: the netlist holds {netlist_flops} scan flops, its chains {on_chains} and "
+              f"{len(copies)} copies of chain flops")
 
     if failures or unchained:
         print(f"check_scan_shift: FAIL, {failures} of {chains} chains broken")
