@@ -15,6 +15,22 @@ ebino_fcg,setup_slack_ns,0.014005
 ebino_fcg,synth_cells,22731
 ebino_fcg,timed_endpoints,17941
 ebino_fcg,wire_length_um,548636
+ebino_fcg_eco,bench_latency_cycles,9
+ebino_fcg_eco,bench_missed_slots,0
+ebino_fcg_eco,bench_throughput_permille,1000
+ebino_fcg_eco,cell_area_um2,4200.66
+ebino_fcg_eco,core_area_um2,226939
+ebino_fcg_eco,die_area_um2,231322
+ebino_fcg_eco,excepted_endpoints,375
+ebino_fcg_eco,exceptions,19
+ebino_fcg_eco,hold_slack_ns,0.01009
+ebino_fcg_eco,max_delays_ns,5.909
+ebino_fcg_eco,period_ns,0.909
+ebino_fcg_eco,power_mw,576.255
+ebino_fcg_eco,setup_slack_ns,0.013775
+ebino_fcg_eco,synth_cells,22739
+ebino_fcg_eco,timed_endpoints,17941
+ebino_fcg_eco,wire_length_um,548889
 fcg_engine,bench_missed_slots,0
 fcg_engine,bench_throughput_permille,1000
 fcg_engine,cell_area_um2,7322.12
