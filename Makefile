@@ -214,6 +214,9 @@ test-checks:
 	@$(call expect_failure,$(PYTHON) scripts/idle_power.py --level ebino_fcg --states stall_released_all \
 	  --state-workload stall_released_all tests/cases/idle_power_top_late_release.args \
 	  --build build/checks/idle_power_top_late_release,still valid where the window opens,idle_power top release)
+	$(PYTHON) tests/cases/scan_copy_other_data.py $(ENGINE_IDLE)/6_final.v build/checks/scan_copy/engine_copy.v
+	@$(call expect_failure,$(PYTHON) scripts/check_scan_shift.py --netlist build/checks/scan_copy/engine_copy.v \
+	  --build build/checks/scan_copy --log $(ENGINE_STITCH_LOG),FAIL flops,check_scan_shift copy)
 	$(MAKE) --no-print-directory idle-gate-stuck
 	@$(call expect_failure,$(PYTHON) scripts/idle_power.py --netlist $(GATE_STUCK)/work/results/asap7/fcg_engine/base/1_2_yosys.v \
 	  --states idle --build $(GATE_STUCK)/idle_power,idle share at tt,idle_power stages term stuck)

@@ -5,9 +5,12 @@ The plan was reviewed against the requirements before the RTL was written,
 by readers who had taken no part in it. Each finding below was worked as a
 concrete case, and the plan was changed where it failed. A second reading of
 the plan gave the rows marked R2, and a reading of the top's H-tree and
-clock gates, before their first run, the rows marked R3. The last column names the run that covers
+clock gates, before their first run, the rows marked R3, and a reading of
+the idle gating ECO of release 1.2, before its patch was written, the rows
+marked R4. The last column names the run that covers
 the row. Engine bench runs are written ``engine:NAME`` and top bench runs
-``top:NAME``, and the model's checks are those of ``model/fcg_model.py check``.
+``top:NAME``, the runs of the ECO benches ``eco-engine:NAME`` and
+``eco-top:NAME``, and the model's checks are those of ``model/fcg_model.py check``.
 
 .. list-table::
    :header-rows: 1
@@ -260,6 +263,87 @@ the row. Engine bench runs are written ``engine:NAME`` and top bench runs
        190.9 ps at TT on 112 um wide leaves of the tree builder. On the sixth
        pass, with those leaves split (``flow/common/leaf_split.tcl``), the
        clocks check passes at every corner (run record "Top, sixth pass").
+   * - R4-1
+     - ``out_ready`` returns while a frozen engine's gate is shut by the new
+       term. A gain could be lost, repeated or late.
+     - high
+     - None needed. ``ready_flag`` rises one cycle after ``out_ready`` and
+       opens the gate in that cycle, whose edge is the one that moved the
+       stages in release 1.1. The top takes the gain standing in that cycle.
+     - ``eco-engine:drain``, ``eco-engine:wake``, ``eco-top:wake`` (every
+       gain against the model and the latency bound)
+   * - R4-2
+     - A start, a freeze release, an epoch, a configuration access, the core
+       reset or the APB reset arrives while the gate is shut by the new term.
+     - high
+     - None needed. Each has a term of its own (``start_flag``,
+       ``run_flag``, ``epoch_flag``, ``request_flag``, ``config_busy``,
+       ``rst``), and start and reset override ``ready`` when they clear the
+       stage valids. ``ready_flag`` has no reset but enters the enable only
+       with valids that are low from the reset on.
+     - ``eco-engine:start``, ``:release``, ``:epoch``, ``:config``,
+       ``:reset`` and ``eco-top:core_reset``, ``:apb_reset``; ``make
+       check-reset-x`` on the patched RTL
+   * - R4-3
+     - Scan shift or capture with the gate shut.
+     - medium
+     - None needed. ``scan_en`` still forces the gate through its test
+       enable, and in capture the enable comes from scan registers. The new
+       gates lie in no chain, and the ready copy shares ``ready_flag``'s
+       clock, data, scan input and scan enable, so it loads what
+       ``ready_flag`` loads in every mode and the chains keep their length.
+     - ``make check-scan-shift`` on the ECO databases (all 35 chains), which
+       accepts a scan flop off the chains only as such a copy
+   * - R4-4
+     - The planned layout hangs six gates on ``ready_flag``'s QN, an SDFHx1
+       30 to 40 um from the stage registers, whose other path into a stage
+       clock gate has 40.3 ps of setup slack at SS.
+     - high
+     - Ready comes from a copy of ``ready_flag`` beside it, an SDFHx4 on the
+       same clock, data, scan input and scan enable, whose QN feeds only
+       the new gates. A branch of ready's buffer tree missed setup at the
+       root gate by 40.5 ps, and an SDFHx1 copy by 32.4 ps once routed
+       (run record "Release 1.2").
+     - Sign-off timing of the ECO engine, both modes, every corner
+   * - R4-5
+     - A gated register that moves in a cycle the new enable shuts is read
+       later: the read phase ring, the read address pipeline, fill and store
+       data. At resumption the phase differs from release 1.1's.
+     - medium
+     - None needed. Each is read only behind a valid flag that is low then,
+       and release 1.1 stops the same registers whenever its gate shuts in a
+       freeze without a stall. Fetches take at most about 2P + 5 cycles of
+       the 48 between wraps, so a shifted phase misses no slot.
+     - ``make check-gate-hold`` (no register joins the set that can move in a
+       shut cycle); every bench's missed-slot count (0)
+   * - R4-6
+     - ``ready`` toggles 1-0-1, falls for one cycle, falls before the freeze,
+       or rises again during the freeze.
+     - medium
+     - None needed. In each case the gated edges and the top's takes fall in
+       the same cycles as in release 1.1.
+     - ``eco-engine:wake`` and ``eco-top:wake`` (random toggling in the
+       wake-up cycles), ``eco-engine:stall_before``, ``eco-engine:drain``;
+       idle-power states ``stall_early`` and ``stall_released``
+   * - R4-7
+     - Another term (``fetching``, ``request``, ``producer_busy``,
+       ``priming``, ``config_busy``) stays high in a freeze with a stall and
+       keeps the gate open.
+     - medium
+     - None needed. Each clears by itself once its work is done.
+     - ``make check-idle-power`` on the ECO databases: every stalled state
+       idles at the no-stall figure
+   * - R4-8
+     - A mutant that drops the new ``ready`` factor only opens the gate more,
+       so no functional bench can catch it.
+     - low
+     - Kept as a known weakness of the benches. The idle-power check fails
+       on it, since the gate then stays open whenever ``ready_flag`` is high.
+     - Mutant 16 of the ECO engine's draw survives the benches
+       (``stages_busy`` stuck at 1). ``make test-checks`` synthesizes the
+       patched engine with that change (``tests/cases/idle_gate_stages_stuck.patch``),
+       and the idle-power check fails on it at TT: 23.00% frozen with no
+       stall, against 4.65% for the patched engine's own synthesis netlist
 
 Known weaknesses of the top bench
 ---------------------------------

@@ -11,7 +11,8 @@ the interface (:doc:`interface`).
 Views
 -----
 
-``make handoff`` writes the views of both levels from their final databases
+``make handoff`` writes the views of both levels from their final databases,
+those of release 1.2's idle gating ECO (the ECO note "Idle gating ECO"),
 into ``build/handoff/ebino_fcg/`` and ``build/handoff/fcg_engine/``. The
 engine's views are needed only for a flat analysis. Corners are named as in
 the flow: ``slow`` is SS (0.63 V, 100 C), ``typ`` is TT (0.7 V, 25 C) and
@@ -275,19 +276,18 @@ writes the views from the databases as they stand and checks them: every
 file must be present and not empty, the engine's LEF, Liberty and GDS must
 have the checksums that the top's sign-off run recorded for them, the
 databases and mode SDCs must be those that each level's sign-off run read,
-and no view may hold the withdrawn 256x128 memory.
+and no view may hold the withdrawn 256x128 memory. The sign-off runs
+compared are those of the ECO configurations. On release 1.2 the check
+passed with all 20 views.
 
 Open items
 ----------
 
-* The sign-off command passes at both levels (run record "Release 1.1"),
-  but the design is not signed off: frozen with a stalled lane
-  (``gain_ready`` low), the engine behind that lane keeps its root clock
-  gate open, and the chip idles at 58.48% of its full-load standard-cell
-  power at SS with every lane stalled and 20.02% with one, against 15%.
-  This stands in ``signoff/pending``, and a fix will follow as an ECO.
-  Integration should expect the stalled engines' full clock power while a
-  lane is held.
+* Release 1.1 idled at 58.48% of its full-load standard-cell power at SS
+  when frozen with every lane stalled. Release 1.2's ECO shuts a stalled
+  engine's root gate, and the frozen chip idles at 14.53% to 14.55% at SS
+  in every frozen state (run record "Release 1.2"). Its views replace
+  release 1.1's, whose ports, pins and outline they keep.
 * The top's clock reaches its registers about 858 ps after the pin at SS,
   against the clock plan's aim of about 550 ps. The port budgets above
   count from that arrival, so the chip's registers that face the ports

@@ -151,8 +151,9 @@ Frame memory
 
 Process p owns macro p, a ``fakeram_256x64``. Frame f of a process goes to
 slot ``f mod 2`` at addresses ``{slot, m}`` for words m = 0 to 127, so the
-macro holds the current frame and the one before it. A free-running counter
-``phase`` counts 0 to P-1 and restarts, from reset. Macro p can be read only in
+macro holds the current frame and the one before it. A counter ``phase``
+behind the root clock gate counts 0 to P-1 and restarts, from reset, and
+stops while the gate is shut. Macro p can be read only in
 cycles with ``phase == p`` (its read phase), and the frame writer writes it only
 in the other P-1 cycles, so reads and writes never meet on one macro. The read
 data passes a one-hot AND-OR mux at the centre of the macro group into one read
@@ -414,10 +415,14 @@ Clocks, resets and modes
 Clocks. ``core_clk`` enters at the west edge at band height. Each engine has a
 root clock gate right after its clock port. Its enable is held on by the
 engine's reset, a start or epoch still pending (flags on the ungated branch),
-priming, a busy frame producer, any valid gain in the update pipeline or the
-output register, ``ctl_run``, and a pending config access. It closes only when
-none of these holds, so a reset always reaches the gated flops and no gain is
-frozen in flight. The gate's test enable is ``scan_en``. The interface
+priming, a busy frame producer or read side, a valid gain in the update
+pipeline or the output register while the registered ``out_ready`` is high,
+``ctl_run``, and a pending config access. It closes only when none of these
+holds, so a reset always reaches the gated flops, and gains in flight stop
+only while the output is stalled, when nothing behind the gate can move. The
+gate opens in the cycle in which the registered ``out_ready`` rises again,
+whose edge is the one that moves the stages (release 1.2, the ECO note "Idle
+gating ECO"). The gate's test enable is ``scan_en``. The interface
 registers for ``ctl_*``, ``cfg_*`` and ``out_ready`` sit on a short ungated
 branch.
 
@@ -707,8 +712,11 @@ Verification
   SPEF at SS and FF in both modes (``make check-flat-timing``), clock
   insertion, skew and clock pin slew (``make check-clock-figures``) and idle
   power against full load from gate-level activity at SS and TT, of the engine
-  and of the chip, frozen with no stall, with an epoch pending, and with
-  every lane or one lane stalled (``make check-idle-power``). ``make test-checks`` shows each of them failing on a
+  and of the chip, frozen with no stall, with an epoch pending, with every
+  lane or one lane stalled, with the stall held from before the freeze, and
+  with a stall released in the freeze (``make check-idle-power``), and a
+  proof that the root gate's enable shuts no register that must move
+  (``make check-gate-hold``). ``make test-checks`` shows each of them failing on a
   bad input.
 
 RTL freeze

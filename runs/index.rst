@@ -90,6 +90,13 @@ release 1.1, sign-off         top     sign-off      +14.0     0         +9.6    
 release 1.1, sign-off         engine  sign-off      +30.6     0         +6.5       0         0    22,052              :doc:`release_1_1`
 release 1.1, --release        top     sign-off      +14.0     0         +9.6       0         0    231,322             :doc:`release_1_1`
 release 1.1, --release        engine  sign-off      +30.6     0         +6.5       0         0    22,052              :doc:`release_1_1`
+ECO, SDFHx1 copy, special     engine  sign-off      -32.4     -32       +7.5       0         3    22,052              :doc:`release_1_2`
+ECO, SDFHx4, obstructions     engine  sign-off      +30.5     0         +7.0       0         0    22,052              :doc:`release_1_2`
+release 1.2, sign-off         engine  sign-off      +30.5     0         +7.0       0         0    22,052              :doc:`release_1_2`
+release 1.2, --release        engine  sign-off      +30.5     0         +7.0       0         0    22,052              :doc:`release_1_2`
+ECO, AND2 between its pins    top     sign-off      +14.0     0         +9.6       0         0    231,322             :doc:`release_1_2`
+release 1.2, sign-off         top     sign-off      +13.8     0         +10.1      0         0    231,322             :doc:`release_1_2`
+release 1.2, --release        top     sign-off      +13.8     0         +10.1      0         0    231,322             :doc:`release_1_2`
 ============================  ======  ============  ========  ========  =========  ========  ===  ==================  ========================
 
 The P = 8 runs were made at commit 52f5a28, the P = 6 placements at commit
@@ -125,6 +132,6 @@ engine rows come from a clean ``make signoff`` of commit 0acbc40 (the flow's fin
 the sign-off command, recorded). The tenth-pass rows come from one clean ``make signoff`` that ran its ECO
 rounds and everything after them on commit d8526de (the stages before the ECO have the same inputs at
 commits 0acbc40 to d8526de); final and ECO rows are read with the flow's final report, hold at its worst
-corner. The release rows are the sign-off command's ``--release`` runs on the same databases. The release 1.1 rows are the sign-off command's runs on the same databases with the repository at commit 137d510. The checks'
+corner. The release rows are the sign-off command's ``--release`` runs on the same databases. The release 1.1 rows are the sign-off command's runs on the same databases with the repository at commit 137d510. The ECO and release 1.2 rows are the sign-off command's runs on the ECO databases of release 1.2, made on release 1.1's routed databases by the ECO stage of the commit that their record names; the ECO rows had the routing faults, the DRC faults or the timing and slew misses that the record describes. The checks'
 negative tests are recorded in
 :doc:`test_checks`.

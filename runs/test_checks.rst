@@ -138,3 +138,39 @@ Not run or not checked
   between the two runs (``rtl/ebino_fcg.sv``, ``rtl/fcg_crossbar.sv`` and
   ``rtl/fcg_lane.sv``).
 * ``check-scan-inputs`` is not in the sign-off list of checks.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the gate-hold check and new bad inputs of the idle-power
+check. ``make test-checks`` holds them, but was not run as a whole on
+release 1.2: each new test below was run alone with the same command, on
+release 1.1's databases where it names them, and failed as stated.
+
+==========================  ==========================================  ==================================================
+check                       bad input                                   failure seen
+==========================  ==========================================  ==================================================
+check_gate_hold, engine     ``stage2_valid`` loads without ready        ``u_update.stage2_valid`` joins the registers that
+                                                                        move with the patched enable low, and moves while
+                                                                        stalled
+check_gate_hold, stalled    ``out_gain`` and ``out_proc`` load on       the stage registers that move while stalled
+                            ``ready || stage4_valid``
+check_gate_hold, crossbar   band registers load on ``out_valid &        crossbar equivalence FAIL, a counterexample at
+                            out_ready``                                 step 7
+idle_power, engine          release 1.1's engine, stall from before     stall_early share 61.92% at SS, 57.70% at TT
+                            the freeze
+idle_power, engine          stall released two cycles before the        ``out_valid`` still high where the window opens
+                            window
+idle_power, top             the same at the chip                        lanes still valid where the window opens
+idle_power, engine          patched engine synthesized with the new     idle share 23.00% at TT (4.65% without the change)
+                            stages term stuck at 1
+==========================  ==========================================  ==================================================
+
+The gate-hold check also failed on a forced time-out of its solver, and
+refuses an unknown part. The scan shift check's new rule accepts a scan flop
+off the chains only where it copies a chain flop's clock, data, scan input
+and scan enable. Its bad input is the ECO engine with the ready copy's data
+pin moved onto its scan input's net (``tests/cases/scan_copy_other_data.py``),
+and the check failed on it with ``FAIL flops: the netlist holds 6175 scan
+flops, its chains 6174 and 0 copies of chain flops``. The existing bad inputs of the scan shift check (a chain cut 800
+flops from its output) were not run again after the change.

@@ -12,38 +12,52 @@ the ASAP7 platform, and any instance of it fails the build.
 
 ![Top level after routing, eight engines in two rows around the band](doc/ebino_fcg_routed.png)
 
-Release 1.1 keeps the layout of release 1.0. The figures below come from
-the databases of one `make signoff` in a clean clone with an empty build
-folder, which built both levels from their sources to GDS and ran its ECO
-rounds and everything after them on commit d8526de (run record "Top, tenth
-pass: the clean build"), and from the sign-off command and the own checks
-run again on those databases with the repository at commit 137d510, whose
-top bench and idle-power check are new (run record "Release 1.1").
+Release 1.2 is release 1.1's layout with one functional ECO at each level:
+a frozen engine whose output is stalled now shuts its root clock gate, and
+the top's band registers of each engine load only on an accepted transfer
+(the ECO note "Idle gating ECO"). The ECO stages ran on release 1.1's routed
+databases, which are those of one `make signoff` in a clean clone with an
+empty build folder on commit d8526de (run record "Top, tenth pass: the
+clean build"). The ECO databases come from the ECO stages of commit
+4d04d8f, and the figures below from the sign-off command and the own checks
+on them, run with the repository at commits 4d04d8f to 29c6b74, which
+differ in the documents, the goals of the ECO configurations and the scan
+shift check's rule for copies (run record "Release 1.2").
 
-- The sign-off command passes at both levels. The engine: SIGNOFF PASS (29
-  checks), setup +30.6 ps at SS, hold +6.5 ps at FF. The top: SIGNOFF PASS (30 checks),
-  setup +14.0 ps at SS, hold +9.6 ps at FF, port register skew 21.9 ps,
-  clock pin slew 53.6 ps at TT, IR drop 1.71% VDD and 1.64% VSS, 26 of 30
-  mutants caught (bar 26). The `--release`
-  runs give SIGNOFF PASS at both levels as well.
-- The design is not signed off, because one target that the command does
-  not measure is missed. Frozen with a stalled lane (`gain_ready` low), the
-  engine behind that lane keeps its root clock gate open, and the chip
-  idles at 58.48% of its full-load standard-cell power at SS with every
-  lane stalled and 20.02% with one, against 15%. `make check-idle-power`
-  fails on it, and it stands in `signoff/pending`. The fix will follow as an
-  ECO on the released databases. Frozen with no stall, with or without an
-  epoch pending, the chip idles at 14.53% at SS and 7.09% at TT.
-- The other own checks pass on both levels: flat timing of the top with its
-  eight engines (+12.2 ps setup at SS, +6.0 ps hold at FF), clock figures,
-  the four-state reset check, scan shift through all 35 chains, the SLVT
-  share (24.0% engine, 24.1% top), the scan-input check and the absence of
-  the 256x128 macro.
+- The sign-off command passes both ECO configurations, plain and
+  `--release`. The engine: SIGNOFF PASS (29 checks, 30 with the record at
+  `--release`), setup +30.5 ps at SS, hold +7.0 ps at FF, 7 cells added,
+  none moved, 23 nets routed again. The top: SIGNOFF PASS (30
+  checks, 31 at `--release`), setup +13.8 ps at SS, hold +10.1 ps at FF, 8 cells added, none
+  moved, 25 nets routed again.
+- The design is signed off on every target the requirements set. Frozen,
+  the chip idles at 14.53% to 14.55% of its full-load standard-cell power at
+  SS and 7.10% at TT in every frozen state, stalled lanes or not (58.48%
+  with every lane stalled in release 1.1). `make check-idle-power` passes on
+  the ECO databases, and the idle-power row has left `signoff/pending`.
+- The main configurations (`signoff/fcg_engine.toml`,
+  `signoff/ebino_fcg.toml`) still judge release 1.1's databases, whose
+  figures are those of the run record "Release 1.1". Their settings now
+  stand in common files that the ECO configurations include too; the
+  engine's ran again after that split (SIGNOFF PASS, 29 checks, as before),
+  and the top's was checked with `signoff validate` only. Release 1.1 misses idle power with a stalled lane, and
+  `make check-idle-power` on it fails as before.
 - Open besides: the top's clock insertion, 857.7 ps mean at SS against the
   550 ps aim of the clock plan (not a sign-off limit; the specification,
   section Clocks, resets and modes).
 
 ## Releases
+
+Release 1.2 (run record "Release 1.2") adds the idle
+gating ECO: the patch `eco/idle_gate.patch`, the ECO stage of each level on
+its released routed database (`flow/common/eco_idle.tcl`), which routes
+only the nets that the edit touches, the ECO configurations with their
+frozen tables and goals, the ECO benches (`tb/eco/`), the gate-hold proof
+(`make check-gate-hold`) and two more frozen states of the idle-power check
+(a stall held from before the freeze and a stall released in the freeze).
+`rtl/` and the release flow are those of release 1.1, so `make` still
+rebuilds release 1.1's databases, and `make eco` makes release 1.2 from
+them.
 
 Release 1.1 (commit d654582, run record "Release 1.1") adds to release 1.0 a top bench that
 judges every held output in every cycle, the idle-power check of every
@@ -56,47 +70,50 @@ Release 1.0 (commit 002e32f, run record "Release 1.0") is the design of the
 clean `make signoff` above. Its top was SIGNOFF OPEN on the mutant check
 (25 of 30), and its top's release run failed on that item.
 
-To rebuild: `make signoff`, then `make handoff`.
+To rebuild: `make signoff` (which ends with `make eco`), then `make handoff`.
 
 ## Targets and results
 
-Engine and top figures come from the sign-off command on the databases of
-the clean `make signoff` above, run at commit 137d510 (`build/signoff/`),
-and from the project's own checks on the same databases (`make check-*`).
-Bench figures come from the sign-off command's function checks at both
-levels.
+Release 1.2's figures come from the sign-off command on the ECO
+configurations (`build/signoff/fcg_engine_eco`, `build/signoff/ebino_fcg_eco`)
+and from the own checks on the ECO databases (`make eco`, results in
+`build/checks/idle/`), run with the repository at commits 4d04d8f to 29c6b74. Release
+1.1's come from the sign-off command on the main configurations and the own
+checks on release 1.1's databases, at commit 137d510 (run record "Release
+1.1"). Bench figures come from the sign-off command's function checks.
 
-| target | limit | measured | state |
-|---|---|---|---|
-| core clock, setup | 909 ps at SS | engine +30.6 ps; top +14.0 ps at SS (+23.9 ps at the lane outputs); flat timing of the top with its engines +12.2 ps | met |
-| hold | met at SS and FF | engine +27.6 ps at SS, +6.5 ps at FF; top +27.8 ps at SS, +9.6 ps at FF, in both modes; flat timing +7.1 ps at SS, +6.0 ps at FF | met |
-| throughput at ratio 8 | 1,000 permille | 1,000 (both benches, which fail below it) | met in simulation |
-| missed slots | 0 | 0 (every run of both benches) | met in simulation |
-| latency, update slot to pins | at most 14 cycles | 9 with no stall, 11 at most | met in simulation |
-| top size, synthesized logic cells | at most 30,000 (20,000 planned) | 21,494 (buffers and ties aside; 22,731 cells in all) | met |
-| top mutants | 85% (26 of 30) | 26 of 30 with the default seed (survivors 0, 3, 7 and 15, which no legal bench run brings to a pin: design review, section Known weaknesses of the top bench), 29 with seed 2, 28 with seed 3 | met |
-| withdrawn 256x128 macro | absent | absent from the platform copy, both final netlists and both GDS | met |
-| SLVT share | at most 25% | engine 24.0% of 55,185 cells; top 24.1% of 29,844 cells | met |
-| idle power | at most 15% of full load, in every frozen state | chip (8 engines and the top's own cells) 14.53% at SS and 7.09% at TT with no stall, the same with an epoch pending; 58.48% at SS and 54.23% at TT with every lane stalled, 20.02% at SS and 12.98% at TT with one; engine alone 12.56%, 12.55% and 61.91% at SS | open (stalled lane) |
-| static IR drop | 0.8% engine, 2.2% top | engine 0.53% VDD, 0.63% VSS; top 1.71% VDD, 1.64% VSS | met |
-| DRC and LVS | clean | DRC (0 violations) and LVS pass at both levels (ASAP7 has no device-level LVS deck: sign-off traces metal and vias to the cells' pins) | met |
-| port register skew | 5% of the period (45.5 ps) | engine 31.4 ps; top 21.9 ps at SS | met |
-| clock pin slew | 60 ps at TT | engine 22.7 ps; top 53.6 ps | met |
-| signal slew | 320 ps | met at every corner at both levels; top worst 268.2 ps | met |
-| top clock tree | registers at about 550 ps at SS, delay at branch roots | top registers 835.0 to 939.6 ps at SS (mean 857.7 ps, skew 104.7 ps), engine pins 463.4 to 491.2 ps, engine registers 785.9 to 908.3 ps; in the final netlist 10 trunk buffers, 14 branch-root and feed buffers, 121 delay cells at the branch roots, 114 buffers that the tree builder put below them, 246 dummy loads of the tree builder (`clkload*`) and 69 clock gates (the third pass had about 2,400 padding buffers at the leaves) | delay at roots met, insertion open |
-| equivalence | final netlist equals synthesis and RTL | both levels prove equal to synthesis and to the RTL | met |
-| coverage | 90% of lines and branches | engine 99.3% lines, 98.8% branches; top 98.6% lines, 98.2% branches | met |
-| scan shift, 35 chains | every chain shifts | engine: 4 chains (1,944 core_clk cycles); top: all 35 chains with their stitched lengths (2,352 core_clk and 489 pclk cycles); the simulation's registers have a 10 ps clock-to-output delay, without which the top's chains 32 and 33 read short by a clock race (run record "Top, seventh pass") | met |
-| engine die | from synthesis at 54% | 148.5 um square, core 146.34 um | as planned |
-| top die | from the engine | 677.8 x 341.3 um | as planned |
+| target | limit | release 1.1 | release 1.2 | state |
+|---|---|---|---|---|
+| core clock, setup | 909 ps at SS | engine +30.6 ps; top +14.0 ps; flat timing of the top with its engines +12.2 ps | engine +30.5 ps; top +13.8 ps; flat +12.2 ps | met |
+| hold | met at SS and FF | engine +27.6 ps at SS, +6.5 ps at FF; top +27.8 ps, +9.6 ps; flat +7.1 ps, +6.0 ps | engine +27.6 ps, +7.0 ps; top +27.8 ps, +10.1 ps; flat +7.2 ps, +6.1 ps | met |
+| idle power | at most 15% of full load, in every frozen state | chip 14.53% at SS and 7.09% at TT with no stall or an epoch pending; 58.48% and 54.23% with every lane stalled, 20.02% and 12.98% with one | chip 14.53% to 14.55% at SS and 7.10% at TT in every state: no stall, epoch pending, every lane or one lane stalled, stall from before the freeze (every lane or one), stall released in the freeze; engine alone 12.56% to 12.58% at SS, 4.58% at TT | met in release 1.2 |
+| throughput at ratio 8 | 1,000 permille | 1,000 (both benches, which fail below it) | 1,000 (release and ECO benches) | met in simulation |
+| missed slots | 0 | 0 | 0 (every run of every bench) | met in simulation |
+| latency, update slot to pins | at most 14 cycles | 9 with no stall, 11 at most | 9 with no stall, 11 at most | met in simulation |
+| top size, synthesized logic cells | at most 30,000 (20,000 planned) | 21,494 (buffers and ties aside) | 21,502 (buffers and ties aside; 22,739 cells in all) | met |
+| mutants | 85% (26 of 30) | top 26 of 30 (survivors 0, 3, 7 and 15: design review, section Known weaknesses of the top bench); engine 30 | top 26 (the same four survivors), control 17 of 20 (the same three as release 1.1, numbered 102, 105 and 109 in this draw) of 30; engine 29 of 30 (survivor 16, the new ``stages_busy`` term stuck at 1, which only keeps the gate open: design review R4-8), control 18 of 20 | met |
+| withdrawn 256x128 macro | absent | absent | absent from the patched synthesis, both ECO netlists and both ECO GDS | met |
+| SLVT share | at most 25% | engine 24.0% of 55,185 cells; top 24.1% of 29,844 | engine 24.0% of 55,192; top 24.1% of 29,852 | met |
+| static IR drop | 0.8% engine, 2.2% top | engine 0.53% VDD, 0.63% VSS; top 1.71% VDD, 1.64% VSS | engine 0.63%; top 1.71% | met |
+| DRC and LVS | clean | 0 violations and LVS pass at both levels | 0 violations and LVS pass at both levels | met |
+| port register skew | 5% of the period (45.5 ps) | engine 31.4 ps; top 21.9 ps | engine 31.4 ps; top 21.9 ps | met |
+| clock pin slew | 60 ps at TT | engine 22.7 ps; top 53.6 ps | engine 22.7 ps; top 53.6 ps | met |
+| top clock tree | registers at about 550 ps at SS | mean 857.7 ps, skew 104.7 ps | mean 857.7 ps, skew 104.7 ps | delay at roots met, insertion open |
+| equivalence | final netlist equals synthesis and RTL | both levels | both ECO netlists equal the patched RTL's synthesis and the patched RTL | met |
+| coverage | 90% of lines and branches | engine 99.3%, 98.8%; top 98.6%, 98.2% | engine 99.3%, 98.8%; top 98.6%, 98.2% | met |
+| ECO footprint | ECO goals | none | engine 7 cells added, 0 moved, 23 nets routed again; top 8, 0, 25 | met |
+| scan shift, 35 chains | every chain shifts | engine 4 chains; top all 35 | engine 4 chains (1,944 core_clk cycles), with the ready copy as a copy of `ready_flag`; top all 35 chains (2,352 core_clk and 489 pclk cycles) | met |
+| engine die | from synthesis at 54% | 148.5 um square, core 146.34 um | unchanged | as planned |
+| top die | from the engine | 677.8 x 341.3 um | unchanged | as planned |
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file (release 1.1's) |
+| `eco/` | the RTL patch of the functional ECO of release 1.2 |
 | `models/` | simulation models of the two macros that ship none |
-| `tb/` | the engine and top testbenches |
+| `tb/` | the engine and top testbenches, and in `tb/eco/` those of the ECO |
 | `model/` | the bit-accurate reference model, which writes `tests/cases/` |
 | `tests/` | golden cases, bad inputs for our own checks, unit tests |
 | `flow/` | ORFS settings, constraints by mode and the Tcl hooks of each level |
@@ -120,11 +137,14 @@ The test command, which CI runs:
     $ make ci
 
 It runs the function checks of both levels (bench, coverage, mutants), the
-engine through placement with its holding checks (constraints, macros,
-supplies, floorplan and scan targets), and the early sign-off of both levels
-on the placed engine and the top's netlist. It took 11 minutes on a clean
-clone of commit d654582 with an empty HOME while other runs shared the
-machine.
+lock, design, bench and coverage checks of both ECO configurations on the
+patched RTL (which runs the ECO benches), the engine through placement with
+its holding checks (constraints, macros, supplies, floorplan and scan
+targets), and the early sign-off of both levels on the placed engine and the
+top's netlist. The ECO configurations' layout checks are left to `make eco`.
+It took 18 minutes on a clean clone of commit ab91941 with an empty HOME,
+while two sign-off runs of the top shared the machine (11 minutes for
+release 1.1's, without the ECO configurations).
 
 `make signoff` builds both levels from the sources to GDS, with the ECO stage
 of each on the routed database (`flow/common/eco.tcl`: SLVT recovery, then
@@ -152,6 +172,20 @@ These times hold for that machine only: a slower machine of the same kind
 took 3.5 hours for the engine alone. Each stage keeps its database, so a
 stopped run goes on from the last stage it finished.
 
+`make signoff` then runs `make eco`, the functional ECO of release 1.2:
+it applies `eco/idle_gate.patch` to a copy of the RTL (`build/eco/rtl`),
+synthesizes that copy with the release's synthesis script as the
+equivalence reference, runs the ECO stage of the engine on its released
+routed database, writes the engine's views, runs the ECO stage of the top on
+its released routed database with those views, runs the sign-off command on
+`signoff/fcg_engine_eco.toml` and `signoff/ebino_fcg_eco.toml`, and then the
+own checks on the ECO databases (the same list with `check-gate-hold`, each
+with `FINAL_VARIANT=idle` and its results in `build/checks/idle/`). Each ECO
+stage (`flow/common/eco_idle.tcl`) routes only the nets that the edit
+touches (the ECO note "Idle gating ECO"). On the machine that made release
+1.2 the engine's stage took about 10 minutes and the top's about 20, each
+with two runs of the stage, and their sign-off runs 17 and 35 minutes.
+
 `make handoff` then writes the views that chip integration receives (GDS,
 LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF
 and the SDC of each mode) for both levels into `build/handoff/`, and checks
@@ -168,5 +202,11 @@ clock-to-output delay and no other delay, so it checks chain order and
 length but not hold, and it shifts the two clocks' chains one clock at a time; the chip's idle share adds the engine's
 own run (its bench and window) to the top's, with the engines as black boxes
 in the top's power analysis, and a stalled engine takes the figure of the
-engine's own stall run, whose `out_ready` falls in the freeze cycle. `check-scan-shift` takes about 20 minutes for
+engine's own run of the same state; `check-scan-shift` accepts a scan flop
+off the chains only as a copy of a chain flop (the ECO engine's ready copy),
+with the same clock, data, scan input and scan enable. The ECO stage routes
+the touched nets against obstructions in place of the held nets' wiring, and
+the router does not see every spacing rule against those: the stage checks
+the areas of the routed nets afterwards and routes again where it finds a
+fault, and sign-off's routing and DRC checks judge the whole layout. `check-scan-shift` takes about 20 minutes for
 the top.
