@@ -109,6 +109,17 @@ Verdicts
 The top's first ``--release`` run was killed by the kernel for memory while
 two other sign-off runs shared the machine, and ran again alone.
 
+The main configurations, whose settings now stand in common files that the
+ECO configurations include, ran again on release 1.1's databases after that
+split, with the verdicts of release 1.1::
+
+    signoff run signoff/fcg_engine.toml
+    SIGNOFF PASS fcg_engine: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+    signoff run signoff/ebino_fcg.toml
+    SIGNOFF PASS ebino_fcg: 30 passed; not applicable: frozen, antenna,
+    rebuilt, faults
+
 The frozen check compared each final layout with the released one, keeping
 ports, pins, pin order, outline, clock tree (the engine's one exception is
 the ready copy) and placement. The equivalence check proved each final
@@ -148,3 +159,7 @@ release 1.1's engine in the state with the stall from before the freeze
 (61.92% at SS), on a stall released two cycles before the window (gains
 still valid), and on the patched engine with the new stages term stuck at 1
 (23.00% at TT with no stall, against 4.65%). ``make test-checks`` holds all of them.
+
+``make handoff`` wrote the 20 views from the ECO databases, and its check
+passed against the ECO configurations' sign-off runs. CI (``.ci/run`` on a
+clean clone of commit 5fa9fe7 with an empty HOME) passed in 17 minutes.

@@ -39,9 +39,9 @@ shift check's rule for copies (run record "Release 1.2").
   `signoff/ebino_fcg.toml`) still judge release 1.1's databases, whose
   figures are those of the run record "Release 1.1". Their settings now
   stand in common files that the ECO configurations include too; the
-  engine's ran again after that split (SIGNOFF PASS, 29 checks, as before),
-  and the top's was checked with `signoff validate` only. Release 1.1 misses idle power with a stalled lane, and
-  `make check-idle-power` on it fails as before.
+  engine's and the top's ran again after that split (SIGNOFF PASS, 29 and
+  30 checks, as before). Release 1.1 misses idle power with a stalled lane,
+  and `make check-idle-power` on it fails as before.
 - Open besides: the top's clock insertion, 857.7 ps mean at SS against the
   550 ps aim of the clock plan (not a sign-off limit; the specification,
   section Clocks, resets and modes).
@@ -142,9 +142,9 @@ patched RTL (which runs the ECO benches), the engine through placement with
 its holding checks (constraints, macros, supplies, floorplan and scan
 targets), and the early sign-off of both levels on the placed engine and the
 top's netlist. The ECO configurations' layout checks are left to `make eco`.
-It took 18 minutes on a clean clone of commit ab91941 with an empty HOME,
-while two sign-off runs of the top shared the machine (11 minutes for
-release 1.1's, without the ECO configurations).
+It took 17 minutes on a clean clone of commit 5fa9fe7 with an empty HOME,
+while a sign-off run of the top shared the machine (11 minutes for release
+1.1's, without the ECO configurations).
 
 `make signoff` builds both levels from the sources to GDS, with the ECO stage
 of each on the routed database (`flow/common/eco.tcl`: SLVT recovery, then
