@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 is the idle gating ECO (the ECO note "Idle gating ECO") on
+Release 1.2 is commit c22bbed, the idle gating ECO (the ECO note "Idle gating ECO") on
 release 1.1's routed databases, which are those of the clean ``make
 signoff`` of release 1.0 (run record "Top, tenth pass: the clean build").
 Every run below read that build folder. The engine's ECO stage ran on 8

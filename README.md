@@ -48,7 +48,7 @@ shift check's rule for copies (run record "Release 1.2").
 
 ## Releases
 
-Release 1.2 (run record "Release 1.2") adds the idle
+Release 1.2 (commit c22bbed, run record "Release 1.2") adds the idle
 gating ECO: the patch `eco/idle_gate.patch`, the ECO stage of each level on
 its released routed database (`flow/common/eco_idle.tcl`), which routes
 only the nets that the edit touches, the ECO configurations with their
