@@ -220,6 +220,16 @@ test-checks:
 	$(MAKE) --no-print-directory idle-gate-stuck
 	@$(call expect_failure,$(PYTHON) scripts/idle_power.py --netlist $(GATE_STUCK)/work/results/asap7/fcg_engine/base/1_2_yosys.v \
 	  --states idle --build $(GATE_STUCK)/idle_power,idle share at tt,idle_power stages term stuck)
+	awk '{print} /^\*END/{exit}' $(LEAK_START_OUT)/fcg_engine/parasitics/SS.spef > build/checks/leak_one_net.spef
+	@$(call expect_failure,$(ORFS_ENGINE) FLOW_VARIANT=leak run RUN_SCRIPT=$(PROJECT_ROOT)/$(LEAK_SCRIPTS) \
+	  RUN_LOG_NAME_STEM=leak_one_net LEAK_START=$(ENGINE_IDLE) LEAK_DIR=$(PROJECT_ROOT)/build/checks/leak_one_net \
+	  LEAK_SPEF=$(PROJECT_ROOT)/build/checks/leak_one_net.spef LEAK_SETUP_GUARD=$(ENGINE_LEAK_SETUP_GUARD) \
+	  LEAK_HOLD_GUARD=$(LEAK_HOLD_GUARD) LEAK_KEEP_PORT_PATHS=1,FLW-0973,leak_recover)
+	mkdir -p build/checks/power_classes_no_idle
+	cp build/checks/idle/idle_power/full.saif build/checks/power_classes_no_idle/
+	@$(call expect_failure,$(PYTHON) scripts/power_classes.py --level fcg_engine --netlist $(ENGINE_IDLE)/6_final.v \
+	  --spef $(ENGINE_IDLE)/6_final.spef --saif-dir build/checks/power_classes_no_idle --workloads full idle \
+	  --corners ss --build build/checks/power_classes_no_idle/out,not found: .*idle.saif,power_classes)
 	@echo "test-checks: every check failed on its bad input"
 
 # The patched engine with the new stages term of the root gate stuck at 1
@@ -244,8 +254,8 @@ idle-gate-stuck: eco-rtl
 FINAL_VARIANT ?= eco
 FINAL_ENGINE = $(ENGINE_WORK)/results/asap7/fcg_engine/$(FINAL_VARIANT)
 FINAL_TOP = $(TOP_WORK)/results/asap7/ebino_fcg/$(FINAL_VARIANT)
-FINAL_VIEWS = $(if $(filter idle,$(FINAL_VARIANT)),$(ENGINE_IDLE_VIEWS),$(ENGINE_VIEWS))
-CHECKS = build/checks$(if $(filter idle,$(FINAL_VARIANT)),/idle)
+FINAL_VIEWS = $(if $(filter idle,$(FINAL_VARIANT)),$(ENGINE_IDLE_VIEWS),$(if $(filter leak,$(FINAL_VARIANT)),$(ENGINE_LEAK_VIEWS),$(ENGINE_VIEWS)))
+CHECKS = build/checks$(if $(filter idle leak,$(FINAL_VARIANT)),/$(FINAL_VARIANT))
 check-slvt:
 	$(PYTHON) scripts/check_slvt_share.py $(FINAL_ENGINE)/6_final.v $(FINAL_TOP)/6_final.v
 
@@ -266,8 +276,8 @@ check-clock-figures:
 # the engine's figures of every state.
 IDLE_ENGINE_STATES := idle epoch stall stall_early stall_released
 IDLE_TOP_STATES := idle epoch stall_all stall_one stall_early_all stall_early_one stall_released_all
-IDLE_ARGS = $(if $(filter idle,$(FINAL_VARIANT)),--states $(IDLE_ENGINE_STATES))
-IDLE_TOP_ARGS = $(if $(filter idle,$(FINAL_VARIANT)),--states $(IDLE_TOP_STATES) --engine-design build/eco/fcg_engine.json)
+IDLE_ARGS = $(if $(filter idle leak,$(FINAL_VARIANT)),--states $(IDLE_ENGINE_STATES))
+IDLE_TOP_ARGS = $(if $(filter idle leak,$(FINAL_VARIANT)),--states $(IDLE_TOP_STATES) --engine-design build/eco/fcg_engine.json)
 check-idle-power:
 	status=0; \
 	$(PYTHON) scripts/idle_power.py --netlist $(FINAL_ENGINE)/6_final.v --spef $(FINAL_ENGINE)/6_final.spef \
@@ -276,6 +286,18 @@ check-idle-power:
 	  $(IDLE_TOP_ARGS) --engine-views $(FINAL_VIEWS) --engine-summary $(CHECKS)/idle_power/summary.txt \
 	  --build $(CHECKS)/idle_power_top || status=1; \
 	exit $$status
+
+# Power by threshold class and cell kind at SS and TT, at full load and idle,
+# from the idle check's own netlists, extraction and activity, so
+# check-idle-power runs first.
+.PHONY: power-classes
+power-classes:
+	$(PYTHON) scripts/power_classes.py --level fcg_engine --netlist $(FINAL_ENGINE)/6_final.v \
+	  --spef $(FINAL_ENGINE)/6_final.spef --saif-dir $(CHECKS)/idle_power --workloads full idle --corners ss tt \
+	  --threads 4 --build $(CHECKS)/power_classes/fcg_engine
+	$(PYTHON) scripts/power_classes.py --level ebino_fcg --netlist $(FINAL_TOP)/6_final.v \
+	  --spef $(FINAL_TOP)/6_final.spef --saif-dir $(CHECKS)/idle_power_top --engine-views $(FINAL_VIEWS) \
+	  --workloads full idle --corners ss tt --threads 4 --build $(CHECKS)/power_classes/ebino_fcg
 
 # The patched root-gate enable stops no gated register that release 1.1's
 # shut gate does not stop, the update stages hold while stalled, and the
@@ -287,7 +309,7 @@ check-gate-hold: $(ECO_RTL)/applied
 ECO_CHANGED_RTL := fcg_engine.sv fcg_update.sv fcg_crossbar.sv
 check-reset-x:
 	$(PYTHON) scripts/check_reset_x.py --build $(CHECKS)/reset_x \
-	  $(if $(filter idle,$(FINAL_VARIANT)),$(foreach file,$(ECO_CHANGED_RTL),--replace $(ECO_RTL)/$(file)))
+	  $(if $(filter idle leak,$(FINAL_VARIANT)),$(foreach file,$(ECO_CHANGED_RTL),--replace $(ECO_RTL)/$(file)))
 
 # Every chain of the final engine, then all 35 of the final top simulated flat
 # with the final engine, with the lengths that the stitching logged (the
@@ -340,6 +362,7 @@ signoff: eco-engine views-engine eco-top
 	signoff run signoff/ebino_fcg.toml --out $(SIGNOFF_OUT)/ebino_fcg || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory eco || status=1; \
+	$(MAKE) --no-print-directory leak || status=1; \
 	exit $$status
 
 # PICTURES
@@ -557,17 +580,20 @@ $(ENGINE_IDLE)/6_final.odb: $(ENGINE_ECO)/6_final.odb
 	$(ORFS_ENGINE) FLOW_VARIANT=idle do-6_report do-gds
 	$(CHECK_WITHDRAWN) $(ENGINE_IDLE)/6_final.v $(ENGINE_IDLE)/6_final.gds
 
+# The engine's views of a variant, one corner a session.
+engine_views = mkdir -p $(2); \
+	for corner in typ fast slow; do \
+	  $(ORFS_ENGINE) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/abstract.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEW_DIR=$(2) VIEW_SOURCE=6_final \
+	    VIEW_LEF_CORNER=slow || exit 1; \
+	done
+
 eco-idle-views: eco-idle-engine
 	@$(RESTART) $(ENGINE_IDLE_VIEWS) fcg_engine.lef:flow/common/abstract.tcl
 	$(MAKE) --no-print-directory $(ENGINE_IDLE_VIEWS)/fcg_engine.lef
 
 $(ENGINE_IDLE_VIEWS)/fcg_engine.lef: $(ENGINE_IDLE)/6_final.odb
-	mkdir -p $(ENGINE_IDLE_VIEWS)
-	for corner in typ fast slow; do \
-	  $(ORFS_ENGINE) FLOW_VARIANT=idle run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/abstract.tcl \
-	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEW_DIR=$(ENGINE_IDLE_VIEWS) VIEW_SOURCE=6_final \
-	    VIEW_LEF_CORNER=slow || exit 1; \
-	done
+	$(call engine_views,idle,$(ENGINE_IDLE_VIEWS))
 
 eco-idle-top: eco-top eco-idle-views
 	@$(RESTART) $(TOP_IDLE) 6_final.odb:$(ECO_IDLE_SCRIPTS)
@@ -577,6 +603,75 @@ $(TOP_IDLE)/6_final.odb: $(TOP_ECO)/6_final.odb $(ENGINE_IDLE_VIEWS)/fcg_engine.
 	$(call eco_idle_rounds,$(TOP_IDLE),$(ORFS_TOP_IDLE),top)
 	$(ORFS_TOP_IDLE) FLOW_VARIANT=idle do-6_report do-gds
 	$(CHECK_WITHDRAWN) $(TOP_IDLE)/6_final.v $(TOP_IDLE)/6_final.gds
+
+# LEAKAGE RECOVERY
+# Release 1.3 swaps cells to a higher threshold on release 1.2's final
+# databases and writes the variant leak. Each level is timed on the
+# extraction that release 1.2's sign-off makes of it (a run of its
+# parasitics check alone), and the top on the recovered engine's views. The
+# guards are derived in the recovery note: the setup guard is the level's
+# release 1.2 worst setup slack at SS with about 5 ps added, and a swap may
+# not bring a cell's hold slack under the hold guard unless it was there
+# before.
+LEAK_SCRIPTS := flow/common/leak_recover.tcl
+ENGINE_LEAK := $(ENGINE_WORK)/results/asap7/fcg_engine/leak
+ENGINE_LEAK_VIEWS := $(ENGINE_WORK)/views_leak
+TOP_LEAK := $(TOP_WORK)/results/asap7/ebino_fcg/leak
+LEAK_START_OUT := build/signoff/leak_start
+ENGINE_LEAK_SETUP_GUARD ?= 35
+TOP_LEAK_SETUP_GUARD ?= 19
+LEAK_HOLD_GUARD ?= 15
+ORFS_TOP_LEAK = $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/ebino_fcg/config.mk WORK_HOME=$(TOP_WORK) \
+                NUM_CORES=$(NUM_CORES) TOP_VERILOG_FILES="$(TOP_VERILOG_FILES)" ENGINE_VIEWS=$(ENGINE_LEAK_VIEWS) \
+                ENGINE_GDS=$(ENGINE_LEAK)/6_final.gds
+leak_run = FLOW_VARIANT=leak run RUN_SCRIPT=$(PROJECT_ROOT)/$(LEAK_SCRIPTS) RUN_LOG_NAME_STEM=leak \
+           LEAK_START=$(1) LEAK_DIR=$(2) LEAK_SPEF=$(PROJECT_ROOT)/$(LEAK_START_OUT)/$(3)/parasitics/SS.spef \
+           LEAK_SETUP_GUARD=$(4) LEAK_HOLD_GUARD=$(LEAK_HOLD_GUARD) LEAK_KEEP_PORT_PATHS=$(5)
+
+.PHONY: leak leak-engine leak-views leak-top
+leak-engine: eco-idle-engine
+	@$(RESTART) $(ENGINE_LEAK) 6_final.odb:$(LEAK_SCRIPTS),flow/fcg_engine/func.sdc
+	$(MAKE) --no-print-directory $(ENGINE_LEAK)/6_final.odb
+
+$(PROJECT_ROOT)/$(LEAK_START_OUT)/fcg_engine/parasitics/SS.spef: $(ENGINE_IDLE)/6_final.odb
+	signoff run signoff/fcg_engine_eco.toml --only parasitics --out $(LEAK_START_OUT)/fcg_engine
+
+$(ENGINE_LEAK)/6_final.odb: $(ENGINE_IDLE)/6_final.odb $(PROJECT_ROOT)/$(LEAK_START_OUT)/fcg_engine/parasitics/SS.spef
+	$(ORFS_ENGINE) $(call leak_run,$(ENGINE_IDLE),$(ENGINE_LEAK),fcg_engine,$(ENGINE_LEAK_SETUP_GUARD),1)
+	$(ORFS_ENGINE) FLOW_VARIANT=leak do-6_report do-gds
+	$(CHECK_WITHDRAWN) $(ENGINE_LEAK)/6_final.v $(ENGINE_LEAK)/6_final.gds
+
+leak-views: leak-engine
+	@$(RESTART) $(ENGINE_LEAK_VIEWS) fcg_engine.lef:flow/common/abstract.tcl
+	$(MAKE) --no-print-directory $(ENGINE_LEAK_VIEWS)/fcg_engine.lef
+
+$(ENGINE_LEAK_VIEWS)/fcg_engine.lef: $(ENGINE_LEAK)/6_final.odb
+	$(call engine_views,leak,$(ENGINE_LEAK_VIEWS))
+
+leak-top: eco-idle-top leak-views
+	@$(RESTART) $(TOP_LEAK) 6_final.odb:$(LEAK_SCRIPTS),flow/ebino_fcg/func.sdc
+	$(MAKE) --no-print-directory $(TOP_LEAK)/6_final.odb
+
+$(PROJECT_ROOT)/$(LEAK_START_OUT)/ebino_fcg/parasitics/SS.spef: $(TOP_IDLE)/6_final.odb
+	signoff run signoff/ebino_fcg_eco.toml --only parasitics --out $(LEAK_START_OUT)/ebino_fcg
+
+$(TOP_LEAK)/6_final.odb: $(TOP_IDLE)/6_final.odb $(ENGINE_LEAK_VIEWS)/fcg_engine.lef \
+                         $(PROJECT_ROOT)/$(LEAK_START_OUT)/ebino_fcg/parasitics/SS.spef
+	$(ORFS_TOP_LEAK) $(call leak_run,$(TOP_IDLE),$(TOP_LEAK),ebino_fcg,$(TOP_LEAK_SETUP_GUARD),0)
+	$(ORFS_TOP_LEAK) FLOW_VARIANT=leak do-6_report do-gds
+	$(CHECK_WITHDRAWN) $(TOP_LEAK)/6_final.v $(TOP_LEAK)/6_final.gds
+
+# The recovery, its sign-off and the own checks on its databases, with the
+# same rule as make signoff. check-gate-hold judges RTL only and stays with
+# make eco.
+LEAK_SIGNOFF_CHECKS = check-final check-slvt check-flat-timing check-clock-figures check-idle-power \
+                      power-classes check-reset-x check-scan-shift check-scan-inputs
+leak: eco-rtl eco-synth leak-top
+	status=0; \
+	signoff run signoff/fcg_engine_leakage.toml --out $(SIGNOFF_OUT)/fcg_engine_leakage || status=1; \
+	signoff run signoff/ebino_fcg_leakage.toml --out $(SIGNOFF_OUT)/ebino_fcg_leakage || status=1; \
+	for check in $(LEAK_SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check FINAL_VARIANT=leak || status=1; done; \
+	exit $$status
 
 # HAND-OFF
 # Views of both levels for the chip, from the final databases of the

@@ -7,7 +7,9 @@ concrete case, and the plan was changed where it failed. A second reading of
 the plan gave the rows marked R2, and a reading of the top's H-tree and
 clock gates, before their first run, the rows marked R3, and a reading of
 the idle gating ECO of release 1.2, before its patch was written, the rows
-marked R4. The last column names the run that covers
+marked R4, and a reading of the leakage recovery of release 1.3, after its
+stage's first run on the engine and before any release run, the rows marked
+R5. The last column names the run that covers
 the row. Engine bench runs are written ``engine:NAME`` and top bench runs
 ``top:NAME``, the runs of the ECO benches ``eco-engine:NAME`` and
 ``eco-top:NAME``, and the model's checks are those of ``model/fcg_model.py check``.
@@ -344,6 +346,84 @@ the row. Engine bench runs are written ``engine:NAME`` and top bench runs
        patched engine with that change (``tests/cases/idle_gate_stages_stuck.patch``),
        and the idle-power check fails on it at TT: 23.00% frozen with no
        stall, against 4.65% for the patched engine's own synthesis netlist
+   * - R5-1
+     - The engine's registers at its ports are candidates, so their clock to
+       output, setup and hold move the arcs of the engine's views, and the
+       top would take whatever the top then loses as its new floor.
+     - medium
+     - The walk from the ports keeps the first and last register as well as
+       the cells between them and the ports.
+     - Stage log (port cells by class), the views' port arcs against release
+       1.2's, sign-off of the recovered top and ``make check-flat-timing``
+   * - R5-2
+     - The tree builder's dummy loads (``clkload*``, no output connected)
+       count as data cells. A swap lowers their input capacitance and shifts
+       the tree's balance.
+     - medium
+     - Every cell but a register that a clock net drives is a tree cell and
+       keeps its threshold.
+     - ``leak_swaps.txt`` holds no ``clkload`` cell; sign-off ``frozen``
+       (``clock_tree``) and ``clocks``
+   * - R5-3
+     - The stage times the flow SDC, not sign-off's shift mode. At the top
+       the APB paths get 5 ns in shift mode against 10 ns in the flow, so
+       the setup guard says nothing there.
+     - low
+     - None needed. The worst shift path at SS had 438 ps in release 1.2
+       and its data path is about 190 ps long.
+     - Sign-off ``slack`` in ``shift`` at SS of both levels
+   * - R5-4
+     - The RVT FF Liberty file carries input-independent XOR2, XNOR2 and
+       HAxp5 arcs that OpenSTA drops when SS is read first in the same
+       session, so sign-off's FF-only timing can read up to 5 ps less hold
+       through such a cell than the stage does.
+     - medium
+     - The hold guard is 15 ps (7 ps of release 1.2's worst FF hold, 5 ps
+       for these arcs and a few ps for flat timing).
+     - Sign-off ``slack`` at FF of both levels and ``make check-flat-timing``
+   * - R5-5
+     - Each cell is judged with its whole batch swapped, and later reverts
+       speed paths up again, so a kept cell's hold can end under the guard.
+     - low
+     - A final pass judges every swapped cell on the final timing and sends
+       back those that miss, three times at most.
+     - Stage log ("final check")
+   * - R5-6
+     - The split by halves calls itself forever on an empty list when a
+       revert does not restore the figures to within 0.001 ps.
+     - low
+     - An empty list returns at once.
+     - Stage log
+   * - R5-7
+     - Implant layers alternate more often along a row.
+     - low
+     - None needed. The sign-off deck's only threshold rule is that LVT,
+       SLVT and SRAM implants do not overlap (VT.AUX.2). The cells draw their
+       implant exactly to their outline, so abutting cells only touch, and
+       RVT has no layer.
+     - Sign-off ``drc`` of both levels
+   * - R5-8
+     - ``[frozen]`` reads a swap as a resize and compares only routing and
+       via layers, so it says nothing of the implants. A fixed cap on
+       ``cells_resized`` is loose.
+     - low
+     - ``cells_resized`` is capped at the stage's own swap count, and the
+       implants are judged by the DRC and LVS decks and the GDS check.
+     - Sign-off ``frozen`` and ``goals``
+   * - R5-9
+     - The top's cells between the band registers and the engine pins are
+       timed against the engine's views, so the top's side can take more
+       than its 30% of the period.
+     - low
+     - Flat timing judges the whole path.
+     - ``make check-flat-timing``
+   * - R5-10
+     - The stage does not rerun when a guard or the SDC changes.
+     - low
+     - The stage's result restarts on a change of the script or the level's
+       SDC. The guards are make variables, so a change needs ``rm`` of the
+       result.
+     - None
 
 Known weaknesses of the top bench
 ---------------------------------
