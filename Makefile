@@ -224,7 +224,7 @@ test-checks:
 	@$(call expect_failure,$(ORFS_ENGINE) FLOW_VARIANT=leak run RUN_SCRIPT=$(PROJECT_ROOT)/$(LEAK_SCRIPTS) \
 	  RUN_LOG_NAME_STEM=leak_one_net LEAK_START=$(ENGINE_IDLE) LEAK_DIR=$(PROJECT_ROOT)/build/checks/leak_one_net \
 	  LEAK_SPEF=$(PROJECT_ROOT)/build/checks/leak_one_net.spef LEAK_SETUP_GUARD=$(ENGINE_LEAK_SETUP_GUARD) \
-	  LEAK_HOLD_GUARD=$(LEAK_HOLD_GUARD) LEAK_KEEP_PORT_PATHS=1,FLW-0973,leak_recover)
+	  LEAK_HOLD_GUARD=$(LEAK_HOLD_GUARD) LEAK_KEEP_PORT_PATHS=1 LEAK_KEEP_BLOCK_PATHS=0,FLW-0973,leak_recover)
 	mkdir -p build/checks/power_classes_no_idle
 	cp build/checks/idle/idle_power/full.saif build/checks/power_classes_no_idle/
 	@$(call expect_failure,$(PYTHON) scripts/power_classes.py --level fcg_engine --netlist $(ENGINE_IDLE)/6_final.v \
@@ -626,7 +626,7 @@ ORFS_TOP_LEAK = $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/ebino_fcg/config.mk W
                 ENGINE_GDS=$(ENGINE_LEAK)/6_final.gds
 leak_run = FLOW_VARIANT=leak run RUN_SCRIPT=$(PROJECT_ROOT)/$(LEAK_SCRIPTS) RUN_LOG_NAME_STEM=leak \
            LEAK_START=$(1) LEAK_DIR=$(2) LEAK_SPEF=$(PROJECT_ROOT)/$(LEAK_START_OUT)/$(3)/parasitics/SS.spef \
-           LEAK_SETUP_GUARD=$(4) LEAK_HOLD_GUARD=$(LEAK_HOLD_GUARD) LEAK_KEEP_PORT_PATHS=$(5)
+           LEAK_SETUP_GUARD=$(4) LEAK_HOLD_GUARD=$(LEAK_HOLD_GUARD) LEAK_KEEP_PORT_PATHS=$(5) LEAK_KEEP_BLOCK_PATHS=$(6)
 
 .PHONY: leak leak-engine leak-views leak-top
 leak-engine: eco-idle-engine
@@ -637,7 +637,7 @@ $(PROJECT_ROOT)/$(LEAK_START_OUT)/fcg_engine/parasitics/SS.spef: $(ENGINE_IDLE)/
 	signoff run signoff/fcg_engine_eco.toml --only parasitics --out $(LEAK_START_OUT)/fcg_engine
 
 $(ENGINE_LEAK)/6_final.odb: $(ENGINE_IDLE)/6_final.odb $(PROJECT_ROOT)/$(LEAK_START_OUT)/fcg_engine/parasitics/SS.spef
-	$(ORFS_ENGINE) $(call leak_run,$(ENGINE_IDLE),$(ENGINE_LEAK),fcg_engine,$(ENGINE_LEAK_SETUP_GUARD),1)
+	$(ORFS_ENGINE) $(call leak_run,$(ENGINE_IDLE),$(ENGINE_LEAK),fcg_engine,$(ENGINE_LEAK_SETUP_GUARD),1,0)
 	$(ORFS_ENGINE) FLOW_VARIANT=leak do-6_report do-gds
 	$(CHECK_WITHDRAWN) $(ENGINE_LEAK)/6_final.v $(ENGINE_LEAK)/6_final.gds
 
@@ -657,7 +657,7 @@ $(PROJECT_ROOT)/$(LEAK_START_OUT)/ebino_fcg/parasitics/SS.spef: $(TOP_IDLE)/6_fi
 
 $(TOP_LEAK)/6_final.odb: $(TOP_IDLE)/6_final.odb $(ENGINE_LEAK_VIEWS)/fcg_engine.lef \
                          $(PROJECT_ROOT)/$(LEAK_START_OUT)/ebino_fcg/parasitics/SS.spef
-	$(ORFS_TOP_LEAK) $(call leak_run,$(TOP_IDLE),$(TOP_LEAK),ebino_fcg,$(TOP_LEAK_SETUP_GUARD),0)
+	$(ORFS_TOP_LEAK) $(call leak_run,$(TOP_IDLE),$(TOP_LEAK),ebino_fcg,$(TOP_LEAK_SETUP_GUARD),0,1)
 	$(ORFS_TOP_LEAK) FLOW_VARIANT=leak do-6_report do-gds
 	$(CHECK_WITHDRAWN) $(TOP_LEAK)/6_final.v $(TOP_LEAK)/6_final.gds
 

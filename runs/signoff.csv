@@ -31,6 +31,22 @@ ebino_fcg_eco,setup_slack_ns,0.013775
 ebino_fcg_eco,synth_cells,22739
 ebino_fcg_eco,timed_endpoints,17941
 ebino_fcg_eco,wire_length_um,548889
+ebino_fcg_leakage,bench_latency_cycles,9
+ebino_fcg_leakage,bench_missed_slots,0
+ebino_fcg_leakage,bench_throughput_permille,1000
+ebino_fcg_leakage,cell_area_um2,4200.66
+ebino_fcg_leakage,core_area_um2,226939
+ebino_fcg_leakage,die_area_um2,231322
+ebino_fcg_leakage,excepted_endpoints,375
+ebino_fcg_leakage,exceptions,19
+ebino_fcg_leakage,hold_slack_ns,0.01009
+ebino_fcg_leakage,max_delays_ns,5.909
+ebino_fcg_leakage,period_ns,0.909
+ebino_fcg_leakage,power_mw,8.78444
+ebino_fcg_leakage,setup_slack_ns,0.011189
+ebino_fcg_leakage,synth_cells,22739
+ebino_fcg_leakage,timed_endpoints,17941
+ebino_fcg_leakage,wire_length_um,548889
 fcg_engine,bench_missed_slots,0
 fcg_engine,bench_throughput_permille,1000
 fcg_engine,cell_area_um2,7322.12
@@ -59,3 +75,17 @@ fcg_engine_eco,setup_slack_ns,0.030488
 fcg_engine_eco,synth_cells,52519
 fcg_engine_eco,timed_endpoints,26248
 fcg_engine_eco,wire_length_um,232476
+fcg_engine_leakage,bench_missed_slots,0
+fcg_engine_leakage,bench_throughput_permille,1000
+fcg_engine_leakage,cell_area_um2,7323.33
+fcg_engine_leakage,core_area_um2,21415.4
+fcg_engine_leakage,die_area_um2,22052.2
+fcg_engine_leakage,excepted_endpoints,0
+fcg_engine_leakage,exceptions,2
+fcg_engine_leakage,hold_slack_ns,0.009174
+fcg_engine_leakage,period_ns,0.909
+fcg_engine_leakage,power_mw,70.5092
+fcg_engine_leakage,setup_slack_ns,0.030488
+fcg_engine_leakage,synth_cells,52519
+fcg_engine_leakage,timed_endpoints,26248
+fcg_engine_leakage,wire_length_um,232476

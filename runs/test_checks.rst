@@ -174,3 +174,26 @@ pin moved onto its scan input's net (``tests/cases/scan_copy_other_data.py``),
 and the check failed on it with ``FAIL flops: the netlist holds 6175 scan
 flops, its chains 6174 and 0 copies of chain flops``. The existing bad inputs of the scan shift check (a chain cut 800
 flops from its output) were not run again after the change.
+
+Release 1.3
+-----------
+
+``make test-checks`` ran as a whole once on release 1.3's files (commit
+9732a98, before the views recipe of the Makefile became one definition,
+which the target does not use) and passed in 36 minutes 22 seconds:
+``test-checks: every check failed on its bad input``. It judged release
+1.1's and release 1.2's databases where the tests name them. Two bad inputs
+are new:
+
+==========================  ==========================================  ==================================================
+check                       bad input                                   failure seen
+==========================  ==========================================  ==================================================
+leak_recover, annotation    an extraction holding one net of the        ``FLW-0973``, 55,279 loaded drivers not annotated
+                            engine                                      by the extraction
+power_classes               a SAIF folder without the idle workload     ``not found: ... idle.saif``
+==========================  ==========================================  ==================================================
+
+The stage's script changed after that run (it keeps the top's cells on
+paths to and from the engines' pins). The annotation test was then run
+again alone with the same command on the new script, and failed the same
+way (``FLW-0973``, 55,279 drivers).

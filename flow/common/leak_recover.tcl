@@ -150,9 +150,17 @@ proc leak_power {inst} {
 # PORT PATHS
 # The engine's cells between a port and its first or last register, and
 # those registers, time paths that the top and flat timing share. They keep
-# their threshold, so that the engine's views keep their arcs. The walk
+# their threshold, so that the engine's views keep their arcs. At the top
+# the same holds for the cells between an engine's pins and the top's
+# registers: the top times those paths on the views, whose setup arcs do
+# not follow the slew at the pin, and flat timing read 45 ps worse than the
+# top on such a path once its buffers were RVT (recovery note). The walk
 # does not enter a register by its scan enable, which reaches every flop
 # and is constant in functional mode.
+proc leak_sequential_macro {inst} {
+  return [string match fake* [[$inst getMaster] getName]]
+}
+
 proc leak_sequential {inst} {
   set master [$inst getMaster]
   return [expr {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]}]
@@ -162,13 +170,29 @@ proc leak_port_cells {} {
   set found [dict create]
   set forward {}
   set backward {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-    if {[$bterm getIoType] eq "INPUT"} {
-      lappend forward $net
-    } else {
-      lappend backward $net
+  if {$::env(LEAK_KEEP_PORT_PATHS)} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      set net [$bterm getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+      if {[$bterm getIoType] eq "INPUT"} {
+        lappend forward $net
+      } else {
+        lappend backward $net
+      }
+    }
+  }
+  if {$::env(LEAK_KEEP_BLOCK_PATHS)} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![[$inst getMaster] isBlock] || [leak_sequential_macro $inst]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+        if {[$iterm isOutputSignal]} {
+          lappend forward $net
+        } elseif {[$iterm isInputSignal]} {
+          lappend backward $net
+        }
+      }
     }
   }
   while {[llength $forward]} {
@@ -220,7 +244,7 @@ set leak_begin [clock seconds]
 set leak_start_total [leak_total]
 set leak_start_figures [leak_figures]
 puts "leak: start, [leak_format $leak_start_figures]"
-set leak_port_cells [expr {$::env(LEAK_KEEP_PORT_PATHS) ? [leak_port_cells] : [dict create]}]
+set leak_port_cells [leak_port_cells]
 
 # CANDIDATES
 # Every standard cell with a twin of higher threshold, but the clock tree's
