@@ -121,8 +121,10 @@ The top's sign-off run (``--record``) failed on one check:
    SIGNOFF FAIL ebino_fcg_leakage (not signed off): 29 passed; failed: levels
 
 The engine's rerun had written its GDS again (the same layout, new time
-stamps), after the engine's sign-off runs. The engine's sign-off ran again
-on that GDS and passed (30 checks). With no engine power from a run of its
+stamps), after the engine's sign-off runs. The engine's plain sign-off ran
+again on that GDS and passed (30 checks). Its ``--release`` run (SIGNOFF
+PASS, 30 checks) judged the GDS before the rerun, whose DEF and netlist are
+byte for byte those of the current one. With no engine power from a run of its
 own, that top run also counted the engines at 0 mW in its power and IR
 checks (IR 0.49% against release 1.2's 1.71%), so its IR figure does not
 stand. Its setup slack at SS is +11.2 ps, 2.6 ps under release 1.2's, on
