@@ -127,7 +127,15 @@ PASS, 30 checks) judged the GDS before the rerun, whose DEF and netlist are
 byte for byte those of the current one. With no engine power from a run of its
 own, that top run also counted the engines at 0 mW in its power and IR
 checks (IR 0.49% against release 1.2's 1.71%), so its IR figure does not
-stand. Its setup slack at SS is +11.2 ps, 2.6 ps under release 1.2's, on
+stand. A run of the levels, power and IR checks alone (``--only
+levels,power,ir``) then passed all three, with each engine at the 70.51 mW
+of its own run and IR at 1.70% (1.71% in release 1.2):
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 496 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PARTIAL ebino_fcg_leakage (not signed off): 3 passed Its setup slack at SS is +11.2 ps, 2.6 ps under release 1.2's, on
 the chip input ``seq_start`` to ``u_timebase/start_west`` (recovery note,
 section Timing). The top's ``--release`` run was started and stopped
 unfinished, so it has no verdict.

@@ -33,8 +33,9 @@ their committed scripts (run record "Release 1.3").
   run failed the levels check only (29 checks passed), because the engine's
   GDS had been written again after the engine's sign-off (the same layout,
   new time stamps); the engine's sign-off has since passed on that GDS, and
-  a run of the levels, power and IR checks alone followed (run record). The
-  top's `--release` run has not been made. The top's setup slack at SS is
+  a run of the levels, power and IR checks alone then passed all three (IR
+  1.70%, against 1.71% in release 1.2). The top's whole sign-off run and its
+  `--release` run on that engine have not been made. The top's setup slack at SS is
   +11.2 ps, 2.6 ps under release 1.2's, and flat timing's +11.2 ps (1.0 ps
   under) and FF hold +6.0 ps (0.1 ps under): positive, but under the aim of
   holding release 1.2's figures.
@@ -106,7 +107,7 @@ checks on release 1.1's databases, at commit 137d510 (run record "Release
 | mutants | 85% (26 of 30) | top 26 of 30 (survivors 0, 3, 7 and 15: design review, section Known weaknesses of the top bench); engine 30 | top 26 (the same four survivors), control 17 of 20 (the same three as release 1.1, numbered 102, 105 and 109 in this draw) of 30; engine 29 of 30 (survivor 16, the new ``stages_busy`` term stuck at 1, which only keeps the gate open: design review R4-8), control 18 of 20 | unchanged RTL; the engine's run passed | met |
 | withdrawn 256x128 macro | absent | absent | absent from the patched synthesis, both ECO netlists and both ECO GDS | absent from both recovered netlists and GDS | met |
 | SLVT share | at most 25% | engine 24.0% of 55,185 cells; top 24.1% of 29,844 | engine 24.0% of 55,192; top 24.1% of 29,852 | engine 7.9%; top 5.3% | met |
-| static IR drop | 0.8% engine, 2.2% top | engine 0.53% VDD, 0.63% VSS; top 1.71% VDD, 1.64% VSS | engine 0.63%; top 1.71% | engine 0.63% (sign-off); top not judged yet | met |
+| static IR drop | 0.8% engine, 2.2% top | engine 0.53% VDD, 0.63% VSS; top 1.71% VDD, 1.64% VSS | engine 0.63%; top 1.71% | engine 0.63%; top 1.70% (run of levels, power and IR alone) | met |
 | DRC and LVS | clean | 0 violations and LVS pass at both levels | 0 violations and LVS pass at both levels | engine 0 and pass; top 0 and pass (its last plain run) | met |
 | port register skew | 5% of the period (45.5 ps) | engine 31.4 ps; top 21.9 ps | engine 31.4 ps; top 21.9 ps | engine 31.5 ps; top 21.9 ps (sign-off) | met |
 | clock pin slew | 60 ps at TT | engine 22.7 ps; top 53.6 ps | engine 22.7 ps; top 53.6 ps | engine 22.5 ps; top 53.6 ps (sign-off) | met |
