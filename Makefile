@@ -657,7 +657,7 @@ $(PROJECT_ROOT)/$(LEAK_START_OUT)/ebino_fcg/parasitics/SS.spef: $(TOP_IDLE)/6_fi
 
 $(TOP_LEAK)/6_final.odb: $(TOP_IDLE)/6_final.odb $(ENGINE_LEAK_VIEWS)/fcg_engine.lef \
                          $(PROJECT_ROOT)/$(LEAK_START_OUT)/ebino_fcg/parasitics/SS.spef
-	$(ORFS_TOP_LEAK) $(call leak_run,$(TOP_IDLE),$(TOP_LEAK),ebino_fcg,$(TOP_LEAK_SETUP_GUARD),0,1)
+	$(ORFS_TOP_LEAK) $(call leak_run,$(TOP_IDLE),$(TOP_LEAK),ebino_fcg,$(TOP_LEAK_SETUP_GUARD),1,1)
 	$(ORFS_TOP_LEAK) FLOW_VARIANT=leak do-6_report do-gds
 	$(CHECK_WITHDRAWN) $(TOP_LEAK)/6_final.v $(TOP_LEAK)/6_final.gds
 
@@ -675,36 +675,36 @@ leak: eco-rtl eco-synth leak-top
 
 # HAND-OFF
 # Views of both levels for the chip, from the final databases of the
-# functional ECO (release 1.2) as they stand.
+# leakage recovery (release 1.3) as they stand.
 # Nothing is rebuilt here, so it follows make signoff. The engine's LEF and
 # Liberty are copies of the views that the top read, and the last step checks
 # them against the top's sign-off record. Logs and scratch files stay beside
 # the views.
 HANDOFF_DIR ?= $(PROJECT_ROOT)/build/handoff
-handoff_run = FLOW_VARIANT=idle run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/$(2) RUN_LOG_NAME_STEM=$(3) \
+handoff_run = FLOW_VARIANT=leak run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/$(2) RUN_LOG_NAME_STEM=$(3) \
               LOG_DIR=$(HANDOFF_DIR)/logs/$(1) OBJECTS_DIR=$(HANDOFF_DIR)/logs/$(1) HANDOFF_DIR=$(HANDOFF_DIR)/$(1)
 
 handoff:
 	rm -rf $(HANDOFF_DIR)/fcg_engine $(HANDOFF_DIR)/ebino_fcg $(HANDOFF_DIR)/logs
 	mkdir -p $(HANDOFF_DIR)/fcg_engine $(HANDOFF_DIR)/ebino_fcg
-	cp $(ENGINE_IDLE_VIEWS)/fcg_engine.lef $(ENGINE_IDLE_VIEWS)/fcg_engine_slow.lib $(ENGINE_IDLE_VIEWS)/fcg_engine_typ.lib \
-	  $(ENGINE_IDLE_VIEWS)/fcg_engine_fast.lib $(HANDOFF_DIR)/fcg_engine
-	cp $(ENGINE_IDLE)/6_final.gds $(HANDOFF_DIR)/fcg_engine/fcg_engine.gds
+	cp $(ENGINE_LEAK_VIEWS)/fcg_engine.lef $(ENGINE_LEAK_VIEWS)/fcg_engine_slow.lib $(ENGINE_LEAK_VIEWS)/fcg_engine_typ.lib \
+	  $(ENGINE_LEAK_VIEWS)/fcg_engine_fast.lib $(HANDOFF_DIR)/fcg_engine
+	cp $(ENGINE_LEAK)/6_final.gds $(HANDOFF_DIR)/fcg_engine/fcg_engine.gds
 	$(ORFS_ENGINE) $(call handoff_run,fcg_engine,handoff.tcl,handoff)
 	for mode in func shift; do \
 	  $(ORFS_ENGINE) $(call handoff_run,fcg_engine,handoff_sdc.tcl,handoff_$$mode) CORNERS="slow typ fast" \
 	    HANDOFF_MODE=$$mode HANDOFF_SDC=$(PROJECT_ROOT)/flow/fcg_engine/$$mode.sdc || exit 1; \
 	done
-	cp $(TOP_IDLE)/6_final.gds $(HANDOFF_DIR)/ebino_fcg/ebino_fcg.gds
+	cp $(TOP_LEAK)/6_final.gds $(HANDOFF_DIR)/ebino_fcg/ebino_fcg.gds
 	for corner in typ fast slow; do \
-	  $(ORFS_TOP_IDLE) $(call handoff_run,ebino_fcg,abstract.tcl,views_$$corner) CORNERS=$$corner \
+	  $(ORFS_TOP_LEAK) $(call handoff_run,ebino_fcg,abstract.tcl,views_$$corner) CORNERS=$$corner \
 	    VIEW_DIR=$(HANDOFF_DIR)/ebino_fcg VIEW_SOURCE=6_final VIEW_LEF_CORNER=slow || exit 1; \
 	done
-	$(ORFS_TOP_IDLE) $(call handoff_run,ebino_fcg,handoff.tcl,handoff)
+	$(ORFS_TOP_LEAK) $(call handoff_run,ebino_fcg,handoff.tcl,handoff)
 	for mode in func shift; do \
-	  $(ORFS_TOP_IDLE) $(call handoff_run,ebino_fcg,handoff_sdc.tcl,handoff_$$mode) CORNERS="slow typ fast" \
+	  $(ORFS_TOP_LEAK) $(call handoff_run,ebino_fcg,handoff_sdc.tcl,handoff_$$mode) CORNERS="slow typ fast" \
 	    HANDOFF_MODE=$$mode HANDOFF_SDC=$(PROJECT_ROOT)/flow/ebino_fcg/$$mode.sdc || exit 1; \
 	done
 	$(CHECK_WITHDRAWN) $(HANDOFF_DIR)/fcg_engine $(HANDOFF_DIR)/ebino_fcg
-	$(PYTHON) scripts/check_handoff.py --dir $(HANDOFF_DIR) --engine-views $(ENGINE_IDLE_VIEWS) \
-	  --engine-eco $(ENGINE_IDLE) --top-eco $(TOP_IDLE) --signoff $(PROJECT_ROOT)/$(SIGNOFF_OUT) --suffix _eco
+	$(PYTHON) scripts/check_handoff.py --dir $(HANDOFF_DIR) --engine-views $(ENGINE_LEAK_VIEWS) \
+	  --engine-eco $(ENGINE_LEAK) --top-eco $(TOP_LEAK) --signoff $(PROJECT_ROOT)/$(SIGNOFF_OUT) --suffix _leakage

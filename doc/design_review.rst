@@ -9,8 +9,9 @@ clock gates, before their first run, the rows marked R3, and a reading of
 the idle gating ECO of release 1.2, before its patch was written, the rows
 marked R4, and a reading of the leakage recovery of release 1.3, after its
 stage's first run on the engine and before any release run, the rows marked
-R5. The last column names the run that covers
-the row. Engine bench runs are written ``engine:NAME`` and top bench runs
+R5. Rows R5-11 to R5-13 came from no reading: the recovered top's
+sign-off and flat timing showed them. The last column names the run that
+covers the row. Engine bench runs are written ``engine:NAME`` and top bench runs
 ``top:NAME``, the runs of the ECO benches ``eco-engine:NAME`` and
 ``eco-top:NAME``, and the model's checks are those of ``model/fcg_model.py check``.
 
@@ -424,6 +425,36 @@ the row. Engine bench runs are written ``engine:NAME`` and top bench runs
        SDC. The guards are make variables, so a change needs ``rm`` of the
        result.
      - None
+   * - R5-11
+     - A flop's clock pin is a load of the clock tree, and its capacitance
+       falls with a higher threshold, so swapped flops move every clock
+       arrival on their leaf. The port budgets count from the register
+       nearest the mean arrival, and a shift of 0.06 ps in the mean made
+       the top's sign-off take a register whose late arrival was 2.5 ps
+       later: the top's worst setup path (``seq_start``, no cell of it
+       swapped) lost 2.6 ps, and flat timing's launch into the crossbar
+       came 0.05 ps earlier.
+     - high
+     - Registers keep their threshold at both levels, so every clock
+       arrival and every port budget's reference stays release 1.2's.
+     - Sign-off ``slack`` of both levels and ``make check-flat-timing``
+       against release 1.2's figures (run record "Release 1.3")
+   * - R5-12
+     - Between an engine's last register and its output the walk kept the
+       drivers only. A swapped side load on those nets lowers their
+       capacitance and speeds the path up at FF.
+     - medium
+     - Every load of a net on a path to an output stays as it is.
+     - Stage log (side loads), the views against release 1.2's and flat
+       hold at FF
+   * - R5-13
+     - The top kept only its paths to and from the engines, not those to
+       and from the chip's pins, whose budgets the stage times with one
+       reference for both corners (11.18 ps on ``seq_start`` where sign-off
+       reads 13.8).
+     - medium
+     - The top keeps its port paths as the engine does.
+     - Sign-off ``slack`` of the top
 
 Known weaknesses of the top bench
 ---------------------------------

@@ -20,7 +20,7 @@ reason = "release 1.3 swaps cells of release 1.2's routed top to a twin of highe
 
 # Recovery goals, derived in the recovery note: threshold swaps only, so no
 # cell added, removed or moved and no net routed again, and at most the
-# 11,188 swaps that the recovery stage reports (leak_swaps.txt).
+# 7,010 swaps that the recovery stage reports (leak_swaps.txt).
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -39,7 +39,7 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 11188
+max = 7010
 
 [[extra_bench]]
 top = "ebino_fcg_eco_tb"

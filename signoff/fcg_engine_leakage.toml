@@ -14,7 +14,7 @@ reason = "release 1.3 swaps cells of release 1.2's routed engine to a twin of hi
 
 # Recovery goals, derived in the recovery note: threshold swaps only, so no
 # cell added, removed or moved and no net routed again, and at most the
-# 20,187 swaps that the recovery stage reports (leak_swaps.txt).
+# 15,654 swaps that the recovery stage reports (leak_swaps.txt).
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -33,7 +33,7 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 20187
+max = 15654
 
 [[extra_bench]]
 top = "fcg_engine_eco_tb"

@@ -148,13 +148,14 @@ proc leak_power {inst} {
 }
 
 # PORT PATHS
-# The engine's cells between a port and its first or last register, and
-# those registers, time paths that the top and flat timing share. They keep
-# their threshold, so that the engine's views keep their arcs. At the top
-# the same holds for the cells between an engine's pins and the top's
-# registers: the top times those paths on the views, whose setup arcs do
-# not follow the slew at the pin, and flat timing read 45 ps worse than the
-# top on such a path once its buffers were RVT (recovery note). The walk
+# A level's cells between a port and its first or last register, and
+# those registers, time paths that the level above (or the chip's pins) and
+# flat timing share. They keep their threshold, so that the engine's views
+# keep their arcs and the top its port budgets. At the top the same holds
+# for the cells between an engine's pins and the top's registers: the top
+# times those paths on the views, whose setup arcs do not follow the slew
+# at the pin, and flat timing read 45 ps worse than the top on such a path
+# once its buffers were RVT (recovery note). The walk
 # does not enter a register by its scan enable, which reaches every flop
 # and is constant in functional mode.
 proc leak_sequential_macro {inst} {
@@ -168,6 +169,7 @@ proc leak_sequential {inst} {
 
 proc leak_port_cells {} {
   set found [dict create]
+  set ::leak_side_loads 0
   set forward {}
   set backward {}
   if {$::env(LEAK_KEEP_PORT_PATHS)} {
@@ -214,6 +216,17 @@ proc leak_port_cells {} {
   while {[llength $backward]} {
     set net [lindex $backward end]
     set backward [lrange $backward 0 end-1]
+    # A higher threshold gives a smaller input capacitance (INVx1 at FF:
+    # 0.741 fF SLVT, 0.713 LVT, 0.684 RVT), so a swapped side load would
+    # speed the path up and take hold from it. Side loads stay as they are.
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} continue
+      if {![dict exists $found [$inst getName]]} {
+        dict set found [$inst getName] 1
+        incr ::leak_side_loads
+      }
+    }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set inst [$driver getInst]
@@ -226,6 +239,7 @@ proc leak_port_cells {} {
       }
     }
   }
+  puts "leak: kept for port paths [dict size $found] cells, $::leak_side_loads of them side loads"
   return $found
 }
 
@@ -248,10 +262,19 @@ set leak_port_cells [leak_port_cells]
 
 # CANDIDATES
 # Every standard cell with a twin of higher threshold, but the clock tree's
-# own cells and the engine's port paths. The tree's cells are those that
-# drive a clock net, and every cell but a register that a clock net drives,
-# which takes in the tree builder's dummy loads (clkload*): their input
-# capacitance is part of the tree's balance.
+# own cells, the registers and the port paths. The tree's cells are those
+# that drive a clock net, and every cell but a register that a clock net
+# drives, which takes in the tree builder's dummy loads (clkload*): their
+# input capacitance is part of the tree's balance. A register's clock pin
+# is a load of the tree too, and a higher threshold lowers it (SDFHx1 CLK
+# at SS: 0.476 fF SLVT, 0.462 LVT, 0.448 RVT): swapped flops made the top's
+# clock arrivals up to 0.2 ps earlier, and the port budgets, which count
+# from the register nearest the mean arrival, then took a register whose
+# late arrival was 2.5 ps later (recovery note). Registers keep their
+# threshold, so that every clock arrival, and with it every port budget's
+# reference, stays release 1.2's at both levels and in flat timing. The
+# flops are all LVT, and gave a ninth of the engine's idle leakage at SS
+# in release 1.2 (0.160 of 1.487 mW, recovery note).
 array set leak_count {}
 set leak_candidates {}
 set leak_start_masters [dict create]
@@ -273,6 +296,8 @@ foreach inst [$block getInsts] {
   }
   if {$tree} {
     incr leak_count(tree_$flavour)
+  } elseif {$sequential} {
+    incr leak_count(register_$flavour)
   } elseif {[dict exists $leak_port_cells [$inst getName]]} {
     incr leak_count(port_$flavour)
   } elseif {[$inst isDoNotTouch]} {
