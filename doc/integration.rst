@@ -12,8 +12,8 @@ Views
 -----
 
 ``make handoff`` writes the views of both levels from their final databases,
-those of release 1.2's idle gating ECO (the ECO note "Idle gating ECO"),
-into ``build/handoff/ebino_fcg/`` and ``build/handoff/fcg_engine/``. The
+those of release 1.3's leakage recovery (the recovery note "Leakage
+recovery"), into ``build/handoff/ebino_fcg/`` and ``build/handoff/fcg_engine/``. The
 engine's views are needed only for a flat analysis. Corners are named as in
 the flow: ``slow`` is SS (0.63 V, 100 C), ``typ`` is TT (0.7 V, 25 C) and
 ``fast`` is FF (0.77 V, 0 C).
@@ -277,8 +277,9 @@ file must be present and not empty, the engine's LEF, Liberty and GDS must
 have the checksums that the top's sign-off run recorded for them, the
 databases and mode SDCs must be those that each level's sign-off run read,
 and no view may hold the withdrawn 256x128 memory. The sign-off runs
-compared are those of the ECO configurations. On release 1.2 the check
-passed with all 20 views.
+compared are those of the recovery configurations. On release 1.3 the
+check passed with all 20 views, as it had on release 1.2 with the ECO
+configurations.
 
 Open items
 ----------
@@ -286,8 +287,12 @@ Open items
 * Release 1.1 idled at 58.48% of its full-load standard-cell power at SS
   when frozen with every lane stalled. Release 1.2's ECO shuts a stalled
   engine's root gate, and the frozen chip idles at 14.53% to 14.55% at SS
-  in every frozen state (run record "Release 1.2"). Its views replace
-  release 1.1's, whose ports, pins and outline they keep.
+  in every frozen state (run record "Release 1.2"), and release 1.3's
+  threshold swaps bring that to 10.65% to 10.66% (run record "Release
+  1.3"). Their views replace release 1.1's, whose ports, pins and outline
+  they keep. In release 1.3 only swapped cells differ, each for its
+  threshold twin of the same LEF view, and the engine's timing views are
+  byte for byte release 1.2's.
 * The top's clock reaches its registers about 858 ps after the pin at SS,
   against the clock plan's aim of about 550 ps. The port budgets above
   count from that arrival, so the chip's registers that face the ports

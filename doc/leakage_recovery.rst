@@ -49,11 +49,19 @@ views (``make leak``).
   extraction that release 1.2's sign-off makes, read from a run of the
   sign-off's parasitics check alone.
 - Candidates are every standard cell with a twin of higher threshold,
-  except the clock tree's own cells (buffers, inverters, clock gates and
-  the tree builder's dummy loads, which the frozen clock tree keeps), in the
-  engine the cells between a port and its first or last register and those
-  registers, and at the top the same cells between an engine's pins and the
-  top's registers. Flops and the APB domain are candidates.
+  except:
+
+  - the clock tree's own cells (buffers, inverters, clock gates and the
+    tree builder's dummy loads), which the frozen clock tree keeps;
+  - the registers (flops and lockup latches), whose clock pins are loads of
+    the tree (section Guards);
+  - at both levels, the cells between a port and its first or last
+    register, and every other load of a net between a last register and
+    an output;
+  - at the top, the same cells between an engine's pins and the top's
+    registers.
+
+  The APB domain is a candidate.
 - Candidates are ordered by their leakage at SS and swapped in batches,
   each timed once. A cell goes back if a path through it or through the
   drivers of its inputs ends under the setup guard, or if its hold slack
@@ -63,7 +71,8 @@ views (``make leak``).
   halves until the culprits are found and go back.
 - Every candidate first tries RVT. Those sent back try again in batches a
   quarter the size, and SLVT cells that RVT does not fit then try LVT twice
-  the same way.
+  the same way. A last pass judges every swapped cell again on the final
+  timing.
 
 Guards
 ------
@@ -73,46 +82,61 @@ Guards
   path through a swapped cell then stays above every path that no swap
   touched, so the worst slack stays where it was. The 5 ps cover the
   stage's timing against sign-off's (equal to 0.01 ps at the engine's
-  start), the port reference that sign-off takes again from the mean clock
-  arrival, which flops of other thresholds move by their clock pin load, and
-  the few ps by which flat timing differs from a level alone.
-- Hold: 10 ps. A swap slows data, which helps hold, but a flop's new clock
-  pin load moves the clock arrival of its leaf's other flops, and a flop's
-  hold requirement differs between thresholds. The guard keeps every
-  swapped cell clear of the worst hold (6.2 ps at FF in the engine as the
-  stage times it) by more than flat timing's 4 to 6 ps.
-- The engine's port paths keep their cells, so the views that the top and
-  flat timing read keep their arcs at the engine's edge.
+  start) and the few ps by which flat timing differs from a level alone.
+- Hold: 15 ps: release 1.2's worst FF hold (7.0 ps), 5 ps for the XOR2,
+  XNOR2 and HAxp5 arcs of the RVT FF library that OpenSTA drops when SS is
+  read first (design review R5-4), and a few ps for flat timing.
+- Port paths and registers. The level above (and flat timing) times an
+  engine's port paths on the engine's views, and sign-off times every port
+  path against a budget that counts from the register whose clock arrives
+  nearest the mean arrival. A higher threshold lowers a cell's input
+  capacitance (INVx1 at FF: 0.741 fF SLVT, 0.713 LVT, 0.684 RVT; SDFHx1's
+  clock pin at SS 0.476, 0.462 and 0.448), so a swapped flop makes its
+  leaf's clock come earlier, and a swapped side load speeds the path it
+  hangs on. In the stage's runs before its last, which swapped flops, the top's clock
+  arrivals came up to 0.2 ps earlier and their mean 0.06 ps earlier, and
+  sign-off then took a reference register whose late arrival was 2.5 ps
+  later: the top's worst setup path, from the chip input ``seq_start``,
+  lost 2.6 ps with none of its cells swapped (design review R5-11). With
+  the registers, the port paths and their side loads kept, every clock
+  arrival and every budget's reference is release 1.2's, and the engine's
+  views are byte for byte release 1.2's.
 
 Result
 ------
 
-The figures come from the stage's last run on each level, with the script of
-the commit that carries this note (the engine on 8 threads in 13 minutes,
-the top on 12 in 7), and from the own checks on the results. The run record
-"Release 1.3" has the failed tries.
+The figures come from the stage's last run on each level, with the
+script of the commit that carries this note (8 threads; the stage's own
+steps took 519 s on the engine and 446 s on the top), and from the own checks on the results. The
+run record "Release 1.3" has the earlier runs.
 
 .. table:: Swaps by class
 
    ==========  ========  ========  ========  ========  ==================
    level       SLVT>RVT  SLVT>LVT  LVT>RVT   total     SLVT share
    ==========  ========  ========  ========  ========  ==================
-   engine      6,717     2,171     11,299    20,187    24.0% to 7.9%
-   top         4,790     814       5,584     11,188    24.1% to 5.3%
+   engine      6,882     1,936     6,836     15,654    24.0% to 8.0%
+   top         4,182     482       2,346     7,010     24.1% to 8.4%
    ==========  ========  ========  ========  ========  ==================
 
-.. table:: Swaps by unit of the engine (cells of the unit in brackets)
+.. table:: Swaps by unit (cells of the unit in brackets), counted from
+   ``leak_swaps.txt`` and the final DEF
 
-   ==================  ========  ========  ========
-   unit                SLVT>RVT  SLVT>LVT  LVT>RVT
-   ==================  ========  ========  ========
-   engine, own cells   16        1         64 (3,008)
-   u_config            1,031     70        1,582 (5,942)
-   u_frame_store       0         0         458 (1,388)
-   u_producer          3,853     1,867     4,579 (26,862)
-   u_update            1,817     233       4,616 (17,991)
-   top, all units     4,790     814       5,584 (29,852)
-   ==================  ========  ========  ========
+   =====================  ========  ========  ================
+   unit                   SLVT>RVT  SLVT>LVT  LVT>RVT
+   =====================  ========  ========  ================
+   engine, own cells      13        1         66 (3,008)
+   engine u_config        1,080     62        681 (5,942)
+   engine u_frame_store   0         0         386 (1,388)
+   engine u_producer      3,938     1,658     3,696 (26,862)
+   engine u_update        1,851     215       2,007 (17,991)
+   top, own cells         23        0         44 (5,295)
+   top u_core_regs        536       6         360 (3,284)
+   top u_crossbar         1,084     37        1,277 (9,266)
+   top u_timebase         2,534     439       650 (11,696)
+   top u_apb_slave        4         0         13 (303)
+   top synchronizers      1         0         2 (8)
+   =====================  ========  ========  ================
 
 Power comes from the idle check's own runs on the recovered databases
 (``make check-idle-power FINAL_VARIANT=leak``) and, by class, from
@@ -123,12 +147,12 @@ Power comes from the idle check's own runs on the recovered databases
    ========  ======  ==================  ==================  ===================
    level     corner  leakage, idle       idle, all cells     full load, all cells
    ========  ======  ==================  ==================  ===================
-   engine    SS      1.487 to 0.631      2.003 to 1.147      15.929 to 14.738
-   engine    TT      0.216 to 0.083      0.826 to 0.693      18.045 to 17.622
-   top       SS      0.982 to 0.404      5.060 to 4.434      17.623 to 16.510
-   top       TT      0.141 to 0.051      5.097 to 4.981      20.587 to 19.988
-   chip      SS                          21.084 to 13.610    145.055 to 134.414
-   chip      TT                          11.705 to 10.525    164.947 to 160.964
+   engine    SS      1.487 to 0.727      2.003 to 1.244      15.929 to 15.001
+   engine    TT      0.216 to 0.094      0.826 to 0.705      18.045 to 17.732
+   top       SS      0.982 to 0.573      5.060 to 4.651      17.623 to 16.995
+   top       TT      0.141 to 0.075      5.097 to 5.032      20.587 to 20.307
+   chip      SS                          21.084 to 14.603    145.055 to 137.003
+   chip      TT                          11.705 to 10.672    164.947 to 162.163
    ========  ======  ==================  ==================  ===================
 
 .. table:: Idle share of full load, every frozen state
@@ -136,49 +160,58 @@ Power comes from the idle check's own runs on the recovered databases
    ========  ======================  ======================
    level     release 1.2             release 1.3
    ========  ======================  ======================
-   engine    12.56% to 12.58% at SS  7.78% to 7.79% at SS
-             4.58% at TT             3.94% at TT
-   chip      14.53% to 14.55% at SS  10.12% to 10.13% at SS
-             7.10% at TT             6.54% at TT
+   engine    12.56% to 12.58% at SS  8.29% at SS
+             4.58% at TT             3.98% at TT
+   chip      14.53% to 14.55% at SS  10.65% to 10.66% at SS
+             7.10% at TT             6.58% at TT
    ========  ======================  ======================
 
-The engine's idle power at SS is now half clock tree (0.629 mW, kept),
-and the top's is mostly its flops and clock tree, which run in every frozen
-state (1.43 and 2.72 mW): leakage is 0.40 mW of it.
+The engine's idle power at SS is now half clock tree (kept), and the top's
+is mostly its flops and clock tree, which run in every frozen state:
+leakage is 0.57 mW of its 4.65 mW.
 
 What limited the recovery:
 
-- Cells on paths within the guard: in the engine 71 candidates started
-  within the setup guard, and 4,255 SLVT cells fit neither twin; at the top
-  1,380. Of the SLVT cells left, 3,846 of the engine's 4,356 are in the
-  producer, and most of the top's in the timebase and the crossbar.
+- Cells on paths within the guard: in the engine 57 candidates started
+  within the setup guard, and 4,336 cells fit neither twin; at the top 776.
 - The clock tree keeps its 1,218 cells in the engine (27 SLVT) and 931 at
-  the top (63 SLVT), the engine's port paths their 895 cells, and the top's
-  paths to and from the engines 1,552 (111 SLVT).
-- Flops went to RVT wherever their paths allowed (1,606 of the engine's
-  6,175 flops stay LVT). A flop's clock pin load moves its leaf's arrival,
-  so each batch was judged on the level's worst slacks as well.
+  the top (63 SLVT).
+- The registers keep theirs: 6,175 LVT flops in the engine, which leaked
+  0.160 mW of the engine's 1.487 mW at SS in release 1.2, and 3,993 at the
+  top (0.101 of 0.982 mW). The stage's run before, which swapped flops,
+  reached 0.631 mW in the engine and 0.404 mW at the top, at the cost of
+  the port budgets' reference (section Guards).
+- The port paths keep 798 cells in the engine (4 SLVT, 91 of them side
+  loads) and 4,786 at the top (1,667 SLVT, 1,870 side loads), where the
+  chip's output lanes and the paths to and from the engines take most.
 
 Timing
 ------
 
 .. table:: Sign-off and flat timing, release 1.2 to release 1.3 (ps)
 
-   ==============  ===========  ===========  ===========
-   figure          engine       top          flat timing
-   ==============  ===========  ===========  ===========
-   setup SS        30.5 / 30.5  13.8 / 11.2  12.2 / 11.2
-   hold SS         27.6 / 34.0  27.8 / 29.8  7.2 / 7.2
-   hold FF         7.0 / 9.2    10.1 / 10.1  6.1 / 6.0
-   ==============  ===========  ===========  ===========
+   ==============  =============  =============  =============
+   figure          engine         top            flat timing
+   ==============  =============  =============  =============
+   setup SS        30.49 / 30.49  13.78 / 13.78  12.21 / 12.21
+   hold SS         27.63 / 27.63  27.78 / 27.78  7.22 / 7.22
+   hold FF         7.05 / 7.05    10.09 / 10.09  6.06 / 6.06
+   ==============  =============  =============  =============
 
-The engine holds or gains every figure. The top's worst setup path at SS,
-from the chip input ``seq_start`` to ``u_timebase/start_west``, fell by
-2.6 ps, and flat timing's worst setup by 1.0 ps and its FF hold by 0.1 ps.
-Every figure stays positive, but the recovery's aim of holding release
-1.2's figures is missed there. The stage did not see it: with the
-recovered engine's views its own session read that path at 11.18 ps
-before any top swap, against sign-off's 13.8 ps on release 1.2, because it
-takes one port reference for both corners where sign-off takes one for
-each, and it held its own start figure. A stage that floors each level at sign-off's release 1.2 figures,
-and keeps the top's own port paths, is the next step.
+The figures are sign-off's (``signoff run`` on the recovery
+configurations, plain and ``--release``) and those of ``make
+check-flat-timing FINAL_VARIANT=leak``, each the worst over both modes.
+Every one is release 1.2's to the hundredth of a ps. Below the worst, one
+path moved: the top's worst setup in shift mode fell from 438.47 to 438.37
+ps at SS (and 606.02 to 605.99 ps at FF), in sign-off and in flat timing,
+on the APB path from ``pwrite`` to the clock gate ``u_apb_slave/_444_``. None of
+that path's cells was swapped, but cells in the fan-in of its last gate's
+other input were, and OpenSTA carries the worst slew at a pin onto every
+path through it: the slew at the gate's enable grew from 31.7 to 32.4 ps. The
+top's worst setup at SS over both modes (13.78 ps, functional) is held.
+
+Every other figure holds: IR drop 0.63% (engine) and 1.70% (top), port
+register skew 31.4 and 21.9 ps at SS, clock pin slew 22.7 and 53.6 ps at
+TT, DRC 0 and LVS clean, equivalence with the patched RTL's synthesis, the
+benches' latency (11 cycles at most) and throughput (1,000 permille), scan
+shift through all chains and reset X (run record "Release 1.3").

@@ -42,8 +42,8 @@ ebino_fcg_leakage,exceptions,19
 ebino_fcg_leakage,hold_slack_ns,0.01009
 ebino_fcg_leakage,max_delays_ns,5.909
 ebino_fcg_leakage,period_ns,0.909
-ebino_fcg_leakage,power_mw,8.78444
-ebino_fcg_leakage,setup_slack_ns,0.011189
+ebino_fcg_leakage,power_mw,573.827
+ebino_fcg_leakage,setup_slack_ns,0.013775
 ebino_fcg_leakage,synth_cells,22739
 ebino_fcg_leakage,timed_endpoints,17941
 ebino_fcg_leakage,wire_length_um,548889
@@ -82,9 +82,9 @@ fcg_engine_leakage,core_area_um2,21415.4
 fcg_engine_leakage,die_area_um2,22052.2
 fcg_engine_leakage,excepted_endpoints,0
 fcg_engine_leakage,exceptions,2
-fcg_engine_leakage,hold_slack_ns,0.009174
+fcg_engine_leakage,hold_slack_ns,0.007047
 fcg_engine_leakage,period_ns,0.909
-fcg_engine_leakage,power_mw,70.5092
+fcg_engine_leakage,power_mw,70.6158
 fcg_engine_leakage,setup_slack_ns,0.030488
 fcg_engine_leakage,synth_cells,52519
 fcg_engine_leakage,timed_endpoints,26248

@@ -15,37 +15,36 @@ the ASAP7 platform, and any instance of it fails the build.
 Release 1.3 is release 1.2's layout with cells of both levels swapped to a
 twin of higher threshold, as an ECO on the routed databases: no cell added,
 removed or moved and no wire changed (the recovery note "Leakage
-recovery"). The stage (`flow/common/leak_recover.tcl`, `make leak`) ran
-with the repository at commit 9732a98 plus the changes that the commit
-carrying this README records, on release 1.2's databases made again from
-their committed scripts (run record "Release 1.3").
+recovery"). The registers, the clock tree and the port paths keep their
+threshold, so every clock arrival and port budget, and the engine's views,
+are release 1.2's. The figures below come from the stage's last runs
+(`flow/common/leak_recover.tcl`, `make leak`, run record "Release 1.3"),
+with the repository at the commit that carries this README, on release
+1.2's databases made again from their committed scripts.
 
-- Idle power, frozen, in every state of the idle check: the chip 10.12% to
-  10.13% of its full-load standard-cell power at SS and 6.54% at TT (14.53%
-  to 14.55% and 7.10% in release 1.2), the engine alone 7.78% to 7.79% and
-  3.94% (12.56% to 12.58% and 4.58%). The 12.5% aim is met at both levels.
-  Full-load standard-cell power fell too: the chip 145.06 to 134.41 mW at SS,
-  164.95 to 160.96 mW at TT.
-- The engine's recovery configuration gives SIGNOFF PASS, plain (30 checks)
-  and `--release` (30): setup +30.5 ps at SS, hold +9.2 ps at FF, 20,187
-  swaps, nothing added, moved or routed again.
-- Open: the top's recovery configuration is not signed off. Its last plain
-  run failed the levels check only (29 checks passed), because the engine's
-  GDS had been written again after the engine's sign-off (the same layout,
-  new time stamps); the engine's sign-off has since passed on that GDS, and
-  a run of the levels, power and IR checks alone then passed all three (IR
-  1.70%, against 1.71% in release 1.2). The top's whole sign-off run and its
-  `--release` run on that engine have not been made. The top's setup slack at SS is
-  +11.2 ps, 2.6 ps under release 1.2's, and flat timing's +11.2 ps (1.0 ps
-  under) and FF hold +6.0 ps (0.1 ps under): positive, but under the aim of
-  holding release 1.2's figures.
+- Idle power, frozen, in every state of the idle check: the chip 10.65% to
+  10.66% of its full-load standard-cell power at SS and 6.58% at TT (14.53%
+  to 14.55% and 7.10% in release 1.2), the engine alone 8.29% and 3.98%
+  (12.56% to 12.58% and 4.58%). The 12.5% aim is met at both levels.
+  Full-load standard-cell power fell too: the chip 145.06 to 137.00 mW at SS,
+  164.95 to 162.16 mW at TT.
+- Timing is release 1.2's at both levels: setup at SS +30.5 ps (engine) and
+  +13.8 ps (top), hold at FF +7.0 and +10.1 ps. One figure below the
+  worst moved: the top's worst setup in shift mode at SS, 438.5 to 438.4 ps
+  (recovery note, section Timing).
+- Both recovery configurations give SIGNOFF PASS, plain and `--release`
+  (engine 29 and 30 checks, top 30 and 31), with 15,654 swaps in the engine
+  and 7,010 at the top and nothing added, moved or routed again. Flat
+  timing of the chip: +12.2 ps setup at SS, +7.2 and +6.1 ps hold at SS and
+  FF, as in release 1.2. `make handoff` writes release 1.3's views.
 - Release 1.2 stays signed off as before (SIGNOFF PASS on both ECO
   configurations, plain and `--release`, run record "Release 1.2"), and its
   databases are byte for byte those that `make eco` makes from the
   committed scripts.
-- Open besides: the top's clock insertion, 857.7 ps mean at SS against the
+- Open: the top's clock insertion, 857.7 ps mean at SS against the
   550 ps aim of the clock plan (not a sign-off limit; the specification,
-  section Clocks, resets and modes).
+  section Clocks, resets and modes); the recovery stage does not restart
+  when only a guard (a make variable) changes (design review R5-10).
 
 ## Releases
 
@@ -55,7 +54,7 @@ database, the recovery configurations (`signoff/fcg_engine_leakage.toml`,
 `signoff/ebino_fcg_leakage.toml`) with their frozen tables and goals, and
 `scripts/power_classes.py` (`make power-classes`), power by threshold class.
 `make leak` makes it from release 1.2's databases and runs its sign-off and
-own checks. Its top is not yet signed off.
+own checks; `make handoff` writes its views.
 
 Release 1.2 (commit c22bbed, run record "Release 1.2") adds the idle
 gating ECO: the patch `eco/idle_gate.patch`, the ECO stage of each level on
@@ -79,15 +78,14 @@ Release 1.0 (commit 002e32f, run record "Release 1.0") is the design of the
 clean `make signoff` above. Its top was SIGNOFF OPEN on the mutant check
 (25 of 30), and its top's release run failed on that item.
 
-To rebuild: `make signoff` (which ends with `make eco`, then `make leak`), then `make handoff`, which still writes release 1.2's views.
+To rebuild: `make signoff` (which ends with `make eco`, then `make leak`), then `make handoff`, which writes release 1.3's views.
 
 ## Targets and results
 
 Release 1.3's figures come from the sign-off command on the recovery
-configurations (the engine's plain and `--release` runs, the top's last
-plain run, which failed only its levels check) and from the own checks on
-the recovered databases (results in `build/checks/leak/`), with the
-repository at the commit that carries this README. Release 1.2's figures come from the sign-off command on the ECO
+configurations (plain and `--release` runs of both levels) and from the own
+checks on the recovered databases (results in `build/checks/leak/`), with
+the repository at the commit that carries this README. Release 1.2's figures come from the sign-off command on the ECO
 configurations (`build/signoff/fcg_engine_eco`, `build/signoff/ebino_fcg_eco`)
 and from the own checks on the ECO databases (`make eco`, results in
 `build/checks/idle/`), run with the repository at commits 4d04d8f to 29c6b74. Release
@@ -97,24 +95,24 @@ checks on release 1.1's databases, at commit 137d510 (run record "Release
 
 | target | limit | release 1.1 | release 1.2 | release 1.3 | state |
 |---|---|---|---|---|---|
-| core clock, setup | 909 ps at SS | engine +30.6 ps; top +14.0 ps; flat timing of the top with its engines +12.2 ps | engine +30.5 ps; top +13.8 ps; flat +12.2 ps | engine +30.5 ps; top +11.2 ps; flat +11.2 ps | met |
-| hold | met at SS and FF | engine +27.6 ps at SS, +6.5 ps at FF; top +27.8 ps, +9.6 ps; flat +7.1 ps, +6.0 ps | engine +27.6 ps, +7.0 ps; top +27.8 ps, +10.1 ps; flat +7.2 ps, +6.1 ps | engine +34.0 ps, +9.2 ps; top +29.8 ps, +10.1 ps; flat +7.2 ps, +6.0 ps | met |
-| idle power | at most 15% of full load, in every frozen state | chip 14.53% at SS and 7.09% at TT with no stall or an epoch pending; 58.48% and 54.23% with every lane stalled, 20.02% and 12.98% with one | chip 14.53% to 14.55% at SS and 7.10% at TT in every state: no stall, epoch pending, every lane or one lane stalled, stall from before the freeze (every lane or one), stall released in the freeze; engine alone 12.56% to 12.58% at SS, 4.58% at TT | chip 10.12% to 10.13% at SS, 6.54% at TT in every state; engine 7.78% to 7.79%, 3.94% | met in release 1.2 |
-| throughput at ratio 8 | 1,000 permille | 1,000 (both benches, which fail below it) | 1,000 (release and ECO benches) | 1,000 (engine sign-off; top not signed off) | met in simulation |
-| missed slots | 0 | 0 | 0 (every run of every bench) | 0 (engine sign-off; top run of the function checks passed) | met in simulation |
-| latency, update slot to pins | at most 14 cycles | 9 with no stall, 11 at most | 9 with no stall, 11 at most | 9 (top's last run) | met in simulation |
+| core clock, setup | 909 ps at SS | engine +30.6 ps; top +14.0 ps; flat timing of the top with its engines +12.2 ps | engine +30.5 ps; top +13.8 ps; flat +12.2 ps | engine +30.5 ps; top +13.8 ps; flat +12.2 ps (each as in release 1.2 to 0.01 ps) | met |
+| hold | met at SS and FF | engine +27.6 ps at SS, +6.5 ps at FF; top +27.8 ps, +9.6 ps; flat +7.1 ps, +6.0 ps | engine +27.6 ps, +7.0 ps; top +27.8 ps, +10.1 ps; flat +7.2 ps, +6.1 ps | engine +27.6 ps, +7.0 ps; top +27.8 ps, +10.1 ps; flat +7.2 ps, +6.1 ps (each as in release 1.2) | met |
+| idle power | at most 15% of full load, in every frozen state | chip 14.53% at SS and 7.09% at TT with no stall or an epoch pending; 58.48% and 54.23% with every lane stalled, 20.02% and 12.98% with one | chip 14.53% to 14.55% at SS and 7.10% at TT in every state: no stall, epoch pending, every lane or one lane stalled, stall from before the freeze (every lane or one), stall released in the freeze; engine alone 12.56% to 12.58% at SS, 4.58% at TT | chip 10.65% to 10.66% at SS, 6.58% at TT in every state; engine 8.29%, 3.98% (aim 12.5%) | met |
+| throughput at ratio 8 | 1,000 permille | 1,000 (both benches, which fail below it) | 1,000 (release and ECO benches) | 1,000 (both recovery sign-offs) | met in simulation |
+| missed slots | 0 | 0 | 0 (every run of every bench) | 0 (both recovery sign-offs) | met in simulation |
+| latency, update slot to pins | at most 14 cycles | 9 with no stall, 11 at most | 9 with no stall, 11 at most | 11 at most (top's sign-off goal) | met in simulation |
 | top size, synthesized logic cells | at most 30,000 (20,000 planned) | 21,494 (buffers and ties aside) | 21,502 (buffers and ties aside; 22,739 cells in all) | unchanged | met |
-| mutants | 85% (26 of 30) | top 26 of 30 (survivors 0, 3, 7 and 15: design review, section Known weaknesses of the top bench); engine 30 | top 26 (the same four survivors), control 17 of 20 (the same three as release 1.1, numbered 102, 105 and 109 in this draw) of 30; engine 29 of 30 (survivor 16, the new ``stages_busy`` term stuck at 1, which only keeps the gate open: design review R4-8), control 18 of 20 | unchanged RTL; the engine's run passed | met |
+| mutants | 85% (26 of 30) | top 26 of 30 (survivors 0, 3, 7 and 15: design review, section Known weaknesses of the top bench); engine 30 | top 26 (the same four survivors), control 17 of 20 (the same three as release 1.1, numbered 102, 105 and 109 in this draw) of 30; engine 29 of 30 (survivor 16, the new ``stages_busy`` term stuck at 1, which only keeps the gate open: design review R4-8), control 18 of 20 | unchanged RTL: top 26 of 30, control 17 of 20; engine 29 of 30, control 18 of 20 (recovery sign-offs) | met |
 | withdrawn 256x128 macro | absent | absent | absent from the patched synthesis, both ECO netlists and both ECO GDS | absent from both recovered netlists and GDS | met |
-| SLVT share | at most 25% | engine 24.0% of 55,185 cells; top 24.1% of 29,844 | engine 24.0% of 55,192; top 24.1% of 29,852 | engine 7.9%; top 5.3% | met |
-| static IR drop | 0.8% engine, 2.2% top | engine 0.53% VDD, 0.63% VSS; top 1.71% VDD, 1.64% VSS | engine 0.63%; top 1.71% | engine 0.63%; top 1.70% (run of levels, power and IR alone) | met |
-| DRC and LVS | clean | 0 violations and LVS pass at both levels | 0 violations and LVS pass at both levels | engine 0 and pass; top 0 and pass (its last plain run) | met |
-| port register skew | 5% of the period (45.5 ps) | engine 31.4 ps; top 21.9 ps | engine 31.4 ps; top 21.9 ps | engine 31.5 ps; top 21.9 ps (sign-off) | met |
-| clock pin slew | 60 ps at TT | engine 22.7 ps; top 53.6 ps | engine 22.7 ps; top 53.6 ps | engine 22.5 ps; top 53.6 ps (sign-off) | met |
+| SLVT share | at most 25% | engine 24.0% of 55,185 cells; top 24.1% of 29,844 | engine 24.0% of 55,192; top 24.1% of 29,852 | engine 8.0%; top 8.4% | met |
+| static IR drop | 0.8% engine, 2.2% top | engine 0.53% VDD, 0.63% VSS; top 1.71% VDD, 1.64% VSS | engine 0.63%; top 1.71% | engine 0.63%; top 1.70% | met |
+| DRC and LVS | clean | 0 violations and LVS pass at both levels | 0 violations and LVS pass at both levels | 0 violations and LVS pass at both levels | met |
+| port register skew | 5% of the period (45.5 ps) | engine 31.4 ps; top 21.9 ps | engine 31.4 ps; top 21.9 ps | engine 31.4 ps; top 21.9 ps | met |
+| clock pin slew | 60 ps at TT | engine 22.7 ps; top 53.6 ps | engine 22.7 ps; top 53.6 ps | engine 22.7 ps; top 53.6 ps | met |
 | top clock tree | registers at about 550 ps at SS | mean 857.7 ps, skew 104.7 ps | mean 857.7 ps, skew 104.7 ps | skew 104.7 ps, tree unchanged | delay at roots met, insertion open |
-| equivalence | final netlist equals synthesis and RTL | both levels | both ECO netlists equal the patched RTL's synthesis and the patched RTL | both recovered netlists equal the patched RTL's synthesis (engine sign-off; top's last plain run) | met |
+| equivalence | final netlist equals synthesis and RTL | both levels | both ECO netlists equal the patched RTL's synthesis and the patched RTL | both recovered netlists equal the patched RTL's synthesis | met |
 | coverage | 90% of lines and branches | engine 99.3%, 98.8%; top 98.6%, 98.2% | engine 99.3%, 98.8%; top 98.6%, 98.2% | unchanged | met |
-| ECO footprint | ECO goals | none | engine 7 cells added, 0 moved, 23 nets routed again; top 8, 0, 25 | engine 20,187 swaps, top 11,188; nothing added, moved or routed again | met |
+| ECO footprint | ECO goals | none | engine 7 cells added, 0 moved, 23 nets routed again; top 8, 0, 25 | engine 15,654 swaps, top 7,010; nothing added, moved or routed again | met |
 | scan shift, 35 chains | every chain shifts | engine 4 chains; top all 35 | engine 4 chains (1,944 core_clk cycles), with the ready copy as a copy of `ready_flag`; top all 35 chains (2,352 core_clk and 489 pclk cycles) | engine 4 chains; top all 35 | met |
 | engine die | from synthesis at 54% | 148.5 um square, core 146.34 um | unchanged | unchanged | as planned |
 | top die | from the engine | 677.8 x 341.3 um | unchanged | unchanged | as planned |
@@ -204,7 +202,7 @@ with two runs of the stage, and their sign-off runs 17 and 35 minutes.
 `make signoff` ends with `make leak`, the leakage recovery of release 1.3:
 a run of release 1.2's sign-off parasitics check alone on each level, the
 recovery stage of the engine and then, on the recovered engine's views, of
-the top (on the machine that made release 1.3, 13 and 7 minutes), the
+the top (on the machine that made release 1.3, 11 and 14 minutes on 8 threads, the engine's views among them), the
 sign-off command on both recovery configurations and the own checks with
 `FINAL_VARIANT=leak` (results in `build/checks/leak/`), `make
 power-classes` among them.
