@@ -282,4 +282,6 @@ against the recovery configurations' sign-off records:
 ``check_handoff: PASS, 20 views in build/handoff``, each level's verdict
 PASS. The annotation test of ``make test-checks`` (an extraction holding
 one net) was run alone on the last script first and failed as it should,
-with ``FLW-0973`` and 55,279 drivers.
+with ``FLW-0973`` and 55,279 drivers. ``make test-checks`` then ran as
+a whole at commit fd97461 and passed (run record "Negative tests of the
+checks", section Release 1.3).

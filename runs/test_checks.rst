@@ -197,3 +197,10 @@ The stage's script changed after that run (it keeps the top's cells on
 paths to and from the engines' pins). The annotation test was then run
 again alone with the same command on the new script, and failed the same
 way (``FLW-0973``, 55,279 drivers).
+
+The stage's script changed again (it keeps every register, the top's own
+port paths and the side loads of paths to outputs, commit 58534dc).
+``make test-checks`` then ran as a whole once more, on 8 threads, with the
+repository at commit fd97461, and passed in about 32 minutes: ``test-checks:
+every check failed on its bad input``, the annotation test again with
+``FLW-0973``.
