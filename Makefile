@@ -230,6 +230,12 @@ test-checks:
 	@$(call expect_failure,$(PYTHON) scripts/power_classes.py --level fcg_engine --netlist $(ENGINE_IDLE)/6_final.v \
 	  --spef $(ENGINE_IDLE)/6_final.spef --saif-dir build/checks/power_classes_no_idle --workloads full idle \
 	  --corners ss --build build/checks/power_classes_no_idle/out,not found: .*idle.saif,power_classes)
+	@$(call expect_failure,$(PYTHON) scripts/check_spares.py --def tests/cases/spares_open_input.def \
+	  --lef-dir build/platform/asap7/lef --share $(SPARE_SHARE) --radius $(SPARE_RADIUS) \
+	  --list build/checks/spares_open_input.tsv,FAIL spare_g000_nand2a/B: input left open,check_spares)
+	@$(call expect_failure,$(PYTHON) scripts/check_spares.py --def tests/cases/spares_overlap.def \
+	  --lef-dir build/platform/asap7/lef --share $(SPARE_SHARE) --radius $(SPARE_RADIUS) \
+	  --list build/checks/spares_overlap.tsv,FAIL spare_g000_inv1 overlaps u_near,check_spares overlap)
 	@echo "test-checks: every check failed on its bad input"
 
 # The patched engine with the new stages term of the root gate stuck at 1
@@ -254,8 +260,8 @@ idle-gate-stuck: eco-rtl
 FINAL_VARIANT ?= eco
 FINAL_ENGINE = $(ENGINE_WORK)/results/asap7/fcg_engine/$(FINAL_VARIANT)
 FINAL_TOP = $(TOP_WORK)/results/asap7/ebino_fcg/$(FINAL_VARIANT)
-FINAL_VIEWS = $(if $(filter idle,$(FINAL_VARIANT)),$(ENGINE_IDLE_VIEWS),$(if $(filter leak,$(FINAL_VARIANT)),$(ENGINE_LEAK_VIEWS),$(ENGINE_VIEWS)))
-CHECKS = build/checks$(if $(filter idle leak,$(FINAL_VARIANT)),/$(FINAL_VARIANT))
+FINAL_VIEWS = $(if $(filter idle,$(FINAL_VARIANT)),$(ENGINE_IDLE_VIEWS),$(if $(filter leak,$(FINAL_VARIANT)),$(ENGINE_LEAK_VIEWS),$(if $(filter spare,$(FINAL_VARIANT)),$(ENGINE_SPARE_VIEWS),$(ENGINE_VIEWS))))
+CHECKS = build/checks$(if $(filter idle leak spare,$(FINAL_VARIANT)),/$(FINAL_VARIANT))
 check-slvt:
 	$(PYTHON) scripts/check_slvt_share.py $(FINAL_ENGINE)/6_final.v $(FINAL_TOP)/6_final.v
 
@@ -276,8 +282,8 @@ check-clock-figures:
 # the engine's figures of every state.
 IDLE_ENGINE_STATES := idle epoch stall stall_early stall_released
 IDLE_TOP_STATES := idle epoch stall_all stall_one stall_early_all stall_early_one stall_released_all
-IDLE_ARGS = $(if $(filter idle leak,$(FINAL_VARIANT)),--states $(IDLE_ENGINE_STATES))
-IDLE_TOP_ARGS = $(if $(filter idle leak,$(FINAL_VARIANT)),--states $(IDLE_TOP_STATES) --engine-design build/eco/fcg_engine.json)
+IDLE_ARGS = $(if $(filter idle leak spare,$(FINAL_VARIANT)),--states $(IDLE_ENGINE_STATES))
+IDLE_TOP_ARGS = $(if $(filter idle leak spare,$(FINAL_VARIANT)),--states $(IDLE_TOP_STATES) --engine-design build/eco/fcg_engine.json)
 check-idle-power:
 	status=0; \
 	$(PYTHON) scripts/idle_power.py --netlist $(FINAL_ENGINE)/6_final.v --spef $(FINAL_ENGINE)/6_final.spef \
@@ -309,7 +315,7 @@ check-gate-hold: $(ECO_RTL)/applied
 ECO_CHANGED_RTL := fcg_engine.sv fcg_update.sv fcg_crossbar.sv
 check-reset-x:
 	$(PYTHON) scripts/check_reset_x.py --build $(CHECKS)/reset_x \
-	  $(if $(filter idle leak,$(FINAL_VARIANT)),$(foreach file,$(ECO_CHANGED_RTL),--replace $(ECO_RTL)/$(file)))
+	  $(if $(filter idle leak spare,$(FINAL_VARIANT)),$(foreach file,$(ECO_CHANGED_RTL),--replace $(ECO_RTL)/$(file)))
 
 # Every chain of the final engine, then all 35 of the final top simulated flat
 # with the final engine, with the lengths that the stitching logged (the
@@ -363,6 +369,7 @@ signoff: eco-engine views-engine eco-top
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory eco || status=1; \
 	$(MAKE) --no-print-directory leak || status=1; \
+	$(MAKE) --no-print-directory spare || status=1; \
 	exit $$status
 
 # PICTURES
@@ -397,11 +404,13 @@ bump-sources:
 model-check:
 	$(PYTHON) model/fcg_model.py check
 
+# Both levels' final layouts of release 1.4, spare cells drawn as a class of
+# their own.
 pictures:
 	$(ORFS_ENGINE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture \
-	  PICTURE_DATABASE=$(ENGINE_ECO)/6_final.odb PICTURE_FILE=$(PROJECT_ROOT)/doc/fcg_engine_routed.png
+	  PICTURE_DATABASE=$(ENGINE_SPARE)/6_final.odb PICTURE_FILE=$(PROJECT_ROOT)/doc/fcg_engine_routed.png
 	$(ORFS_TOP) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture \
-	  PICTURE_DATABASE=$(TOP_ECO)/6_final.odb PICTURE_FILE=$(PROJECT_ROOT)/doc/ebino_fcg_routed.png
+	  PICTURE_DATABASE=$(TOP_SPARE)/6_final.odb PICTURE_FILE=$(PROJECT_ROOT)/doc/ebino_fcg_routed.png
 
 clean-engine:
 	rm -rf $(ENGINE_WORK)
@@ -673,38 +682,144 @@ leak: eco-rtl eco-synth leak-top
 	for check in $(LEAK_SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check FINAL_VARIANT=leak || status=1; done; \
 	exit $$status
 
+# SPARE CELLS
+# Release 1.4 places groups of spare cells into release 1.3's final
+# databases (variant leak) and writes the variant spare: the engine first,
+# then its views, then the top on them. Each level is timed on the extraction
+# that release 1.3's sign-off makes of it (a run of its parasitics check
+# alone). The plan's settings are derived in the spare cell note: at least 1%
+# of the logic cells, a group within 20 um of every logic cell, every cell
+# of a group within 10 um of its centre, and spares kept 1 um clear of the
+# cells on paths within 5 ps of the worst setup slack. The stage restarts
+# when its scripts or these settings change. It takes two sessions
+# (flow/common/spare_cells.tcl places and routes, flow/common/spare_finish.tcl
+# checks, fills and writes), and runs again, at most twice, while its check
+# finds spacing faults between a tie net and a held net, with those nets
+# routed too.
+SPARE_SCRIPTS := flow/common/spare_cells.tcl,flow/common/spare_finish.tcl,flow/common/spare_common.tcl,flow/common/eco_route.tcl,scripts/spare_plan.py
+ENGINE_SPARE := $(ENGINE_WORK)/results/asap7/fcg_engine/spare
+ENGINE_SPARE_VIEWS := $(ENGINE_WORK)/views_spare
+TOP_SPARE := $(TOP_WORK)/results/asap7/ebino_fcg/spare
+SPARE_START_OUT := build/signoff/spare_start
+SPARE_SHARE ?= 0.01
+SPARE_RADIUS ?= 20
+SPARE_CRITICAL ?= 5
+SPARE_KEEP_OUT ?= 1.0
+SPARE_GROUP_SPAN ?= 10
+SPARE_PLAN_ARGS = --share $(SPARE_SHARE) --radius $(SPARE_RADIUS) --critical $(SPARE_CRITICAL) --keep-out $(SPARE_KEEP_OUT) \
+                  --group-span $(SPARE_GROUP_SPAN)
+# The detailed router held 26 GB with eight threads on the engine's tie nets
+# (every held net is an obstruction in each of its workers), so the top's
+# stage runs with eight threads too.
+SPARE_TOP_NUM_CORES ?= 8
+ORFS_TOP_SPARE = $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/ebino_fcg/config.mk WORK_HOME=$(TOP_WORK) \
+                 NUM_CORES=$(SPARE_TOP_NUM_CORES) TOP_VERILOG_FILES="$(TOP_VERILOG_FILES)" ENGINE_VIEWS=$(ENGINE_SPARE_VIEWS) \
+                 ENGINE_GDS=$(ENGINE_SPARE)/6_final.gds
+spare_rounds = rm -f $(1)/eco_reroute.txt; \
+	for round in 1 2 3; do \
+	  for step in cells finish; do \
+	    $(2) FLOW_VARIANT=spare run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/spare_$$step.tcl \
+	      RUN_LOG_NAME_STEM=spare_$${step}_$$round SPARE_START=$(3) SPARE_DIR=$(1) \
+	      SPARE_SPEF=$(PROJECT_ROOT)/$(SPARE_START_OUT)/$(4)/parasitics/SS.spef SPARE_PLAN_ARGS="$(SPARE_PLAN_ARGS)" || exit 1; \
+	  done; \
+	  if [ ! -s $(1)/eco_faults.txt ]; then exit 0; fi; \
+	  cat $(1)/eco_faults.txt >> $(1)/eco_reroute.txt; \
+	done; \
+	echo "spare: spacing faults left after three runs: $$(cat $(1)/eco_faults.txt)"; exit 1
+
+.PHONY: spare spare-engine spare-views spare-top check-spares
+spare-engine: leak-engine
+	@STAGE_SETTINGS="$(SPARE_PLAN_ARGS)" $(RESTART) $(ENGINE_SPARE) 6_final.odb:$(SPARE_SCRIPTS),flow/fcg_engine/func.sdc
+	$(MAKE) --no-print-directory $(ENGINE_SPARE)/6_final.odb
+
+$(PROJECT_ROOT)/$(SPARE_START_OUT)/fcg_engine/parasitics/SS.spef: $(ENGINE_LEAK)/6_final.odb
+	signoff run signoff/fcg_engine_leakage.toml --only parasitics --out $(SPARE_START_OUT)/fcg_engine
+
+$(ENGINE_SPARE)/6_final.odb: $(ENGINE_LEAK)/6_final.odb $(PROJECT_ROOT)/$(SPARE_START_OUT)/fcg_engine/parasitics/SS.spef
+	$(call spare_rounds,$(ENGINE_SPARE),$(ORFS_ENGINE),$(ENGINE_LEAK),fcg_engine)
+	$(ORFS_ENGINE) FLOW_VARIANT=spare do-6_report do-gds
+	$(CHECK_WITHDRAWN) $(ENGINE_SPARE)/6_final.v $(ENGINE_SPARE)/6_final.gds
+
+spare-views: spare-engine
+	@$(RESTART) $(ENGINE_SPARE_VIEWS) fcg_engine.lef:flow/common/abstract.tcl
+	$(MAKE) --no-print-directory $(ENGINE_SPARE_VIEWS)/fcg_engine.lef
+
+$(ENGINE_SPARE_VIEWS)/fcg_engine.lef: $(ENGINE_SPARE)/6_final.odb
+	$(call engine_views,spare,$(ENGINE_SPARE_VIEWS))
+
+spare-top: leak-top spare-views
+	@STAGE_SETTINGS="$(SPARE_PLAN_ARGS)" $(RESTART) $(TOP_SPARE) 6_final.odb:$(SPARE_SCRIPTS),flow/ebino_fcg/func.sdc
+	$(MAKE) --no-print-directory $(TOP_SPARE)/6_final.odb
+
+$(PROJECT_ROOT)/$(SPARE_START_OUT)/ebino_fcg/parasitics/SS.spef: $(TOP_LEAK)/6_final.odb
+	signoff run signoff/ebino_fcg_leakage.toml --only parasitics --out $(SPARE_START_OUT)/ebino_fcg
+
+$(TOP_SPARE)/6_final.odb: $(TOP_LEAK)/6_final.odb $(ENGINE_SPARE_VIEWS)/fcg_engine.lef \
+                          $(PROJECT_ROOT)/$(SPARE_START_OUT)/ebino_fcg/parasitics/SS.spef
+	$(call spare_rounds,$(TOP_SPARE),$(ORFS_TOP_SPARE),$(TOP_LEAK),ebino_fcg)
+	$(ORFS_TOP_SPARE) FLOW_VARIANT=spare do-6_report do-gds
+	$(CHECK_WITHDRAWN) $(TOP_SPARE)/6_final.v $(TOP_SPARE)/6_final.gds
+
+# Every logic cell's distance to the nearest spare group, and the list of
+# every spare by group, type, place and tie (a hand-off view), of each level's
+# final layout of the variant spare.
+check-spares:
+	$(PYTHON) scripts/check_spares.py --def $(FINAL_ENGINE)/6_final.def --lef-dir build/platform/asap7/lef \
+	  --share $(SPARE_SHARE) --radius $(SPARE_RADIUS) --group-span $(SPARE_GROUP_SPAN) --plan $(FINAL_ENGINE)/spare_plan.tsv \
+	  --list $(CHECKS)/spares/fcg_engine_spares.tsv
+	$(PYTHON) scripts/check_spares.py --def $(FINAL_TOP)/6_final.def --lef-dir build/platform/asap7/lef \
+	  --lef $(FINAL_VIEWS)/fcg_engine.lef \
+	  --share $(SPARE_SHARE) --radius $(SPARE_RADIUS) --group-span $(SPARE_GROUP_SPAN) --plan $(FINAL_TOP)/spare_plan.tsv \
+	  --list $(CHECKS)/spares/ebino_fcg_spares.tsv
+
+# The spare cells, their sign-off and the own checks on their databases, with
+# the same rule as make signoff.
+SPARE_SIGNOFF_CHECKS = check-final check-slvt check-flat-timing check-clock-figures check-idle-power \
+                       power-classes check-reset-x check-scan-shift check-scan-inputs check-spares
+spare: eco-rtl eco-synth spare-top
+	status=0; \
+	signoff run signoff/fcg_engine_spare.toml --out $(SIGNOFF_OUT)/fcg_engine_spare || status=1; \
+	signoff run signoff/ebino_fcg_spare.toml --out $(SIGNOFF_OUT)/ebino_fcg_spare || status=1; \
+	for check in $(SPARE_SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check FINAL_VARIANT=spare || status=1; done; \
+	exit $$status
+
 # HAND-OFF
-# Views of both levels for the chip, from the final databases of the
-# leakage recovery (release 1.3) as they stand.
+# Views of both levels for the chip, from the final databases of the spare
+# cells (release 1.4) as they stand, with each level's spare list.
 # Nothing is rebuilt here, so it follows make signoff. The engine's LEF and
-# Liberty are copies of the views that the top read, and the last step checks
+# Liberty are copies of the views that the top read, each level's spare list
+# is written by the spare check (scripts/check_spares.py), and the last step checks
 # them against the top's sign-off record. Logs and scratch files stay beside
 # the views.
 HANDOFF_DIR ?= $(PROJECT_ROOT)/build/handoff
-handoff_run = FLOW_VARIANT=leak run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/$(2) RUN_LOG_NAME_STEM=$(3) \
+CHECKS_SPARE := build/checks/spare
+handoff_run = FLOW_VARIANT=spare run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/$(2) RUN_LOG_NAME_STEM=$(3) \
               LOG_DIR=$(HANDOFF_DIR)/logs/$(1) OBJECTS_DIR=$(HANDOFF_DIR)/logs/$(1) HANDOFF_DIR=$(HANDOFF_DIR)/$(1)
 
 handoff:
 	rm -rf $(HANDOFF_DIR)/fcg_engine $(HANDOFF_DIR)/ebino_fcg $(HANDOFF_DIR)/logs
 	mkdir -p $(HANDOFF_DIR)/fcg_engine $(HANDOFF_DIR)/ebino_fcg
-	cp $(ENGINE_LEAK_VIEWS)/fcg_engine.lef $(ENGINE_LEAK_VIEWS)/fcg_engine_slow.lib $(ENGINE_LEAK_VIEWS)/fcg_engine_typ.lib \
-	  $(ENGINE_LEAK_VIEWS)/fcg_engine_fast.lib $(HANDOFF_DIR)/fcg_engine
-	cp $(ENGINE_LEAK)/6_final.gds $(HANDOFF_DIR)/fcg_engine/fcg_engine.gds
+	cp $(ENGINE_SPARE_VIEWS)/fcg_engine.lef $(ENGINE_SPARE_VIEWS)/fcg_engine_slow.lib $(ENGINE_SPARE_VIEWS)/fcg_engine_typ.lib \
+	  $(ENGINE_SPARE_VIEWS)/fcg_engine_fast.lib $(HANDOFF_DIR)/fcg_engine
+	cp $(ENGINE_SPARE)/6_final.gds $(HANDOFF_DIR)/fcg_engine/fcg_engine.gds
 	$(ORFS_ENGINE) $(call handoff_run,fcg_engine,handoff.tcl,handoff)
 	for mode in func shift; do \
 	  $(ORFS_ENGINE) $(call handoff_run,fcg_engine,handoff_sdc.tcl,handoff_$$mode) CORNERS="slow typ fast" \
 	    HANDOFF_MODE=$$mode HANDOFF_SDC=$(PROJECT_ROOT)/flow/fcg_engine/$$mode.sdc || exit 1; \
 	done
-	cp $(TOP_LEAK)/6_final.gds $(HANDOFF_DIR)/ebino_fcg/ebino_fcg.gds
+	cp $(TOP_SPARE)/6_final.gds $(HANDOFF_DIR)/ebino_fcg/ebino_fcg.gds
 	for corner in typ fast slow; do \
-	  $(ORFS_TOP_LEAK) $(call handoff_run,ebino_fcg,abstract.tcl,views_$$corner) CORNERS=$$corner \
+	  $(ORFS_TOP_SPARE) $(call handoff_run,ebino_fcg,abstract.tcl,views_$$corner) CORNERS=$$corner \
 	    VIEW_DIR=$(HANDOFF_DIR)/ebino_fcg VIEW_SOURCE=6_final VIEW_LEF_CORNER=slow || exit 1; \
 	done
-	$(ORFS_TOP_LEAK) $(call handoff_run,ebino_fcg,handoff.tcl,handoff)
+	$(ORFS_TOP_SPARE) $(call handoff_run,ebino_fcg,handoff.tcl,handoff)
 	for mode in func shift; do \
-	  $(ORFS_TOP_LEAK) $(call handoff_run,ebino_fcg,handoff_sdc.tcl,handoff_$$mode) CORNERS="slow typ fast" \
+	  $(ORFS_TOP_SPARE) $(call handoff_run,ebino_fcg,handoff_sdc.tcl,handoff_$$mode) CORNERS="slow typ fast" \
 	    HANDOFF_MODE=$$mode HANDOFF_SDC=$(PROJECT_ROOT)/flow/ebino_fcg/$$mode.sdc || exit 1; \
 	done
+	$(MAKE) --no-print-directory check-spares FINAL_VARIANT=spare
+	cp $(CHECKS_SPARE)/spares/fcg_engine_spares.tsv $(HANDOFF_DIR)/fcg_engine/fcg_engine_spares.tsv
+	cp $(CHECKS_SPARE)/spares/ebino_fcg_spares.tsv $(HANDOFF_DIR)/ebino_fcg/ebino_fcg_spares.tsv
 	$(CHECK_WITHDRAWN) $(HANDOFF_DIR)/fcg_engine $(HANDOFF_DIR)/ebino_fcg
-	$(PYTHON) scripts/check_handoff.py --dir $(HANDOFF_DIR) --engine-views $(ENGINE_LEAK_VIEWS) \
-	  --engine-eco $(ENGINE_LEAK) --top-eco $(TOP_LEAK) --signoff $(PROJECT_ROOT)/$(SIGNOFF_OUT) --suffix _leakage
+	$(PYTHON) scripts/check_handoff.py --dir $(HANDOFF_DIR) --engine-views $(ENGINE_SPARE_VIEWS) \
+	  --engine-eco $(ENGINE_SPARE) --top-eco $(TOP_SPARE) --signoff $(PROJECT_ROOT)/$(SIGNOFF_OUT) --suffix _spare

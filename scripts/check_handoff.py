@@ -23,6 +23,7 @@ def expected(level):
         f"{level}.v": [rf"module\s+{level}\b"],
         f"{level}_power.v": [rf"module\s+{level}\b", r"\.VDD\("],
         f"{level}.spef": [rf'\*DESIGN\s+"?{level}"?', r"\*D_NET"],
+        f"{level}_spares.tsv": [r"written by scripts/check_spares\.py", r"\nspare_g\d+\t"],
     }
     for corner in CORNERS:
         views[f"{level}_{corner}.lib"] = [rf'cell\s*\(\s*"?{level}"?\s*\)']

@@ -540,10 +540,16 @@ def main():
         failures += [f"FAIL {port}: {problem}" for problem in problems]
 
     # SCAN ENABLES OF THE FLAT DESIGN
+    # Spare flops and clock gates (release 1.4) are on no chain and have their
+    # scan enable tied by design (spare cell note "Spare cells"); they are
+    # counted apart.
     counts = defaultdict(int)
     for scope in [""] + ENGINE_INSTANCES:
         for cell, name, pins in design.level(scope).instances:
             if not cell.startswith(("SDFH", "ICG")):
+                continue
+            if name.startswith("spare_"):
+                counts["spare"] += 1
                 continue
             counts["SDFH" if cell.startswith("SDFH") else "ICG"] += 1
             reason = design.enable_problem(scope, pins.get("SE"))
@@ -551,6 +557,8 @@ def main():
                 failures.append(f"FAIL enable: {cell} {flat(scope, name)}, {reason}")
     print()
     print(f"SE pins  {counts['SDFH']} SDFH flops and {counts['ICG']} clock gates traced back to {SCAN_ENABLE}")
+    if counts["spare"]:
+        print(f"SE pins  {counts['spare']} spare flops and clock gates, SE tied by design, not traced")
 
     print()
     for line in failures[:40]:

@@ -136,7 +136,12 @@ def drivers_of(netlist):
 
 
 def scan_flop_count(netlist):
-    return len(re.findall(r"^ SDFH\w* ", netlist.read_text(), re.M))
+    """Scan flops of the netlist, and of them the spare flops (release 1.4),
+    which are on no chain by design: their clock, data, scan input and scan
+    enable are tied (spare cell note "Spare cells")."""
+    names = re.findall(r"^ SDFH\w* \\?(\S+)", netlist.read_text(), re.M)
+    spares = sum(1 for name in names if name.startswith("spare_"))
+    return len(names) - spares, spares
 
 
 class Trace:
@@ -323,7 +328,9 @@ def main():
 
     # CHAIN TRACES
     drivers, aliases = drivers_of(netlist)
-    netlist_flops = scan_flop_count(netlist)
+    netlist_flops, spare_flops = scan_flop_count(netlist)
+    if spare_flops:
+        print(f"spare flops: {spare_flops} in {netlist.name}, on no chain by design (inputs tied), not counted")
     netlists = [netlist]
 
     engine = None

@@ -113,13 +113,21 @@ set measured {}
 foreach clock [array names register_pins] {
   set measured [dict merge $measured $register_pins($clock)]
 }
+# Spare flops (release 1.4) have their clock pin tied by design and are
+# counted apart (spare cell note "Spare cells").
 set unclocked {}
+set spare_registers 0
 foreach pin [all_registers -clock_pins] {
   if {[[[$pin instance] cell] name] ni $::timing_blocks && ![dict exists $measured $pin]} {
+    if {[string match spare_* [get_full_name [$pin instance]]]} {
+      incr spare_registers
+      continue
+    }
     lappend unclocked [get_full_name $pin]
   }
 }
 note "registers [expr {[dict size $measured] + [llength $unclocked]}], unclocked [llength $unclocked] [lrange $unclocked 0 4]"
+note "spare registers $spare_registers, clock pin tied"
 foreach check {setup hold} {
   note "worst $check skew [ps [sta::worst_clock_skew -$check -include_internal_latency]] ps"
 }

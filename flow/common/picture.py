@@ -30,7 +30,9 @@ def main(dump, picture, title):
     top = layout.create_cell(title)
 
     # LAYERS
-    units = sorted({words[0] for _, words in items["cell"]}, key=lambda unit: (unit == "top", unit))
+    # Spare cells come last, in black, each drawn 1.5 um larger than it is so
+    # that a group shows at the picture's scale.
+    units = sorted({words[0] for _, words in items["cell"]}, key=lambda unit: (unit == "spares", unit == "top", unit))
     layers = {"die": layout.layer(1, 0, "die"), "core": layout.layer(2, 0, "core"),
               "macro": layout.layer(3, 0, "macro"), "pin": layout.layer(4, 0, "pin"),
               "legend": layout.layer(5, 0, "legend")}
@@ -45,6 +47,8 @@ def main(dump, picture, title):
         if len(words) > 1:
             top.shapes(layers["legend"]).insert(db.Text(words[1], db.Trans(box.center())))
     for box, words in items["cell"]:
+        if words[0] == "spares":
+            box = box.enlarged(int(1.5 * frame["dbu"]))
         top.shapes(layers[words[0]]).insert(box)
     for box, _ in items["pin"]:
         top.shapes(layers["pin"]).insert(box.enlarged(int(0.4 * frame["dbu"])))
@@ -70,7 +74,7 @@ def main(dump, picture, title):
     styles = {"die": (0x000000, 1, False), "core": (0x888888, 1, False), "macro": (0x404040, 2, True),
               "pin": (0xd00000, 1, True), "legend": (0x000000, 1, False)}
     for index, unit in enumerate(units):
-        styles[unit] = (PALETTE[index % len(PALETTE)], 0, True)
+        styles[unit] = (0x000000 if unit == "spares" else PALETTE[index % len(PALETTE)], 0, True)
     for name, (color, width, filled) in styles.items():
         properties = lay.LayerPropertiesNode()
         properties.source = "%d/0@1" % layout.get_info(layers[name]).layer

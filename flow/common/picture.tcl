@@ -1,6 +1,7 @@
 # LAYOUT DUMP FOR THE PICTURE
-# Writes die, core, macros, cells by top-level unit and pins of PICTURE_DATABASE
-# as plain rectangles, then draws them with picture.py.
+# Writes die, core, macros, cells by top-level unit (spare cells as a class of
+# their own) and pins of PICTURE_DATABASE as plain rectangles, then draws them
+# with picture.py.
 read_db $::env(PICTURE_DATABASE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -23,7 +24,9 @@ foreach inst [$block getInsts] {
   }
   if {[$master isFiller] || [string match TAPCELL* [$master getName]]} continue
   set name [string map {\\ {}} [$inst getName]]
-  if {[regexp {^(clkbuf|delaybuf|clk_)} $name]} {
+  if {[string match spare_* $name]} {
+    set unit spares
+  } elseif {[regexp {^(clkbuf|delaybuf|clk_)} $name]} {
     set unit clock_tree
   } elseif {[string first / $name] > 0} {
     set unit [lindex [split $name /] 0]
