@@ -119,7 +119,7 @@ set unclocked {}
 set spare_registers 0
 foreach pin [all_registers -clock_pins] {
   if {[[[$pin instance] cell] name] ni $::timing_blocks && ![dict exists $measured $pin]} {
-    if {[string match spare_* [get_full_name [$pin instance]]]} {
+    if {[regexp {(^|/)spare_g\d+_} [get_full_name [$pin instance]]]} {
       incr spare_registers
       continue
     }

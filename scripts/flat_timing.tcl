@@ -196,6 +196,12 @@ proc unclocked_registers {} {
     }
     $edges finish
     if {$active && !$clocked} {
+      # Spare flops (release 1.4) have their clock pin tied by design and are
+      # counted apart (spare cell note "Spare cells").
+      if {[regexp {(^|/)spare_g\d+_} [get_full_name [$pin instance]]]} {
+        incr ::spare_registers
+        continue
+      }
       lappend found [get_full_name $pin]
     }
   }
@@ -211,6 +217,8 @@ foreach {check side} {setup max hold min} {
   note [format "%s worst slack %.1f ps, TNS %.1f ps, violating endpoints %d" $check \
     [sta::worst_slack -$side] [sta::total_negative_slack -$side] [sta::endpoint_violation_count $side]]
 }
+set ::spare_registers 0
 set unclocked [unclocked_registers]
 note "registers [llength [all_registers -clock_pins]], unclocked [llength $unclocked] [lrange $unclocked 0 4]"
+note "spare registers $::spare_registers, clock pin tied"
 note done

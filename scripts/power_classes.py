@@ -18,7 +18,10 @@ KINDS = ["sequential", "clock", "combinational", "macro"]
 GROUPS = {"sequential": "Sequential", "clock": "Clock", "combinational": "Combinational", "macro": "Macro"}
 FIGURES = ["leakage", "internal", "switching", "total"]
 MASTER = re.compile(r"_ASAP7_75t_(SL|L|R)$")
-SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF|ICG)")
+# A clock gate is no sequential cell to report_power: on the clock network it
+# counts as clock, off it (a spare of release 1.4, its clock pin tied) as
+# combinational.
+SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(?:\\\S+|[\w$\[\]]+)\s*\(", re.M)
 SUMMARY_TOLERANCE = 1e-5                             # W, the 0.01 mW allowed against the check's summary
