@@ -10,7 +10,10 @@ the idle gating ECO of release 1.2, before its patch was written, the rows
 marked R4, and a reading of the leakage recovery of release 1.3, after its
 stage's first run on the engine and before any release run, the rows marked
 R5. Rows R5-11 to R5-13 came from no reading: the recovered top's
-sign-off and flat timing showed them. The last column names the run that
+sign-off and flat timing showed them. A reading of the spare cells of
+release 1.4, made during the stage's first engine runs and before any top
+or release run, gave the rows marked R6. Rows R6-12 to R6-15 came from no
+reading: the stage's runs and sign-off showed them. The last column names the run that
 covers the row. Engine bench runs are written ``engine:NAME`` and top bench runs
 ``top:NAME``, the runs of the ECO benches ``eco-engine:NAME`` and
 ``eco-top:NAME``, and the model's checks are those of ``model/fcg_model.py check``.
@@ -455,6 +458,130 @@ covers the row. Engine bench runs are written ``engine:NAME`` and top bench runs
      - medium
      - The top keeps its port paths as the engine does.
      - Sign-off ``slack`` of the top
+   * - R6-1
+     - A free site under existing M2 wiring took a spare. SDFHx1, ICGx1,
+       XOR2x1 and XNOR2x1 draw M2, so 69 engine spares in 35 of 42 groups
+       overlapped M2 wires of 134 held nets. ``spare_g000_sdff``'s SE pin
+       lay on ``net3910``'s M2 wire, and the router stopped at 65
+       violations, 30 of them M2 shorts.
+     - high
+     - The plan takes no site under a signal M2 shape of the start's
+       wiring, for every spare. This also keeps M2 free over the spares'
+       pins for the ties and for a later metal change.
+     - Stage log (the plan's count of sites clear of M2), the router's
+       violation count, sign-off ``drc`` and ``routing`` of both levels
+   * - R6-2
+     - With the global router kept off M4 and up by capacity alone, the
+       detailed router still put 70 um of tie wiring on M4, 7 on M5 and 1
+       on M6. The frozen tables keep M4 and up.
+     - high
+     - The detailed router is bounded to M2 and M3 by
+       ``set_routing_layers`` once the guides are made, and the stage fails
+       on any tie shape above M3 or V2.
+     - Stage log (tie shapes by layer), sign-off ``frozen``
+   * - R6-3
+     - Groups spread up to 60 um wide in the first plan. The distance to a
+       group's mean centre then says little of the distance to a spare.
+       With a clock gate in every second group, logic cells lie up to
+       45.8 um from the nearest one.
+     - medium
+     - A group's cells take sites within 6 um of its point in x and y,
+       and every cell within 10 um of the group's centre, which the check
+       also fails. The check gives the distance to the nearest spare of
+       each type, clock gates apart.
+     - ``make check-spares``
+   * - R6-4
+     - The spare check passed a layout with a spare on a logic cell, a tie
+       cell 40 um from its group, a scan enable tied to the other value than
+       the plan's, and a logic cell 20.6 um from the nearest spare.
+     - medium
+     - The check now fails overlaps, group cells far from their centre,
+       ties that differ from the stage's plan, and tie nets without wiring.
+       A second bad input (``tests/cases/spares_overlap.def``) is among the
+       negative tests.
+     - ``make test-checks`` (check_spares, check_spares overlap)
+   * - R6-5
+     - Tie wires can run beside wires of the worst paths and of clock
+       nets. Before routing, 55 of 84 engine tie nets had clock M2/M3 wiring
+       within 0.5 um of their pins' box, and 54 had a setup-critical net
+       there. The stage times its new nets from placement, so its own
+       figures cannot show coupling.
+     - medium
+     - No spare within 1 um of a cell on a path within 5 ps of the worst
+       setup slack. The extracted effect is judged by sign-off and flat
+       timing against release 1.3's figures.
+     - Sign-off ``slack`` and ``clocks`` of both levels, ``make
+       check-flat-timing``, ``make check-clock-figures``
+   * - R6-6
+     - At the top, 96 cells of planned band groups overlapped M2 wires of
+       174 nets.
+     - high
+     - As R6-1.
+     - As R6-1
+   * - R6-7
+     - The project's scan shift, scan input and clock checks count every
+       scan flop, every scan enable and every register. The spare flops are
+       on no chain, have SE tied, and have no clock.
+     - medium
+     - Each check counts cells named ``spare_*`` apart and prints their
+       number. The spares' ties are judged by ``make check-spares``.
+     - ``make check-scan-shift``, ``check-scan-inputs``,
+       ``check-clock-figures`` on the spare databases
+   * - R6-8
+     - The top's configuration allowed no added cell, and the engine's
+       goal was the first plan's count.
+     - high
+     - The goals are the counts of the last runs' plans.
+     - Sign-off ``goals``
+   * - R6-9
+     - A spare flop used later adds a sink to a frozen clock net.
+     - low
+     - The spare cell note says what is cut and connected and which frozen
+       items change.
+     - None (no change is made here)
+   * - R6-10
+     - The spares add leakage to the idle power, about 18.6 uW at SS at the
+       chip by Liberty arithmetic.
+     - low
+     - The ties take the least-leakage vector, and the gates are RVT.
+     - ``make check-idle-power`` and sign-off ``ir`` on the spare databases
+   * - R6-11
+     - The ASAP7 LEFs carry no antenna rules, so the tie nets cannot be
+       judged for antennas by the flow's own check.
+     - low
+     - Tie nets are short, on M2 and M3, and driven by a tie cell.
+     - Sign-off ``antenna`` of both levels (not applicable: the kit has no
+       antenna rules)
+   * - R6-12
+     - A net without wiring is not held, and the router gave the pin of
+       ``scan_mode``, an unused input of the engine, a wire. That is a
+       start net routed again.
+     - medium
+     - Nets without wiring are held for the time of the routing too.
+     - Stage log ("0 start nets with new wiring"), sign-off ``frozen``
+   * - R6-13
+     - The detailed router kept 35 GB after routing the engine's tie nets,
+       and the spacing check's own session was killed for memory.
+     - medium
+     - The check, the fill and the figures run in a second session
+       (``flow/common/spare_finish.tcl``).
+     - Stage logs of both levels
+   * - R6-14
+     - In two spots of the top's band no place within 20 um has enough
+       free sites clear of M2 wiring for a group, and 2,221 logic cells
+       have no group within 20 um. Nine other groups hold no flop.
+     - medium
+     - None in this release. The plan says where and why, and the check
+       fails the top.
+     - ``make check-spares`` (fails on the top)
+   * - R6-15
+     - The tie wires add small couplings to the nets and clock nets of the
+       worst setup paths. The engine loses 0.10 ps and flat timing 0.06
+       ps, although no spare lies within 1 um of a cell on those paths.
+     - low
+     - None in this release (one placement tried). Keeping groups clear of
+       the worst paths' wires and of the clock trunk is the next step.
+     - Sign-off ``slack`` of the engine, ``make check-flat-timing``
 
 Known weaknesses of the top bench
 ---------------------------------

@@ -12,8 +12,7 @@ Views
 -----
 
 ``make handoff`` writes the views of both levels from their final databases,
-those of release 1.3's leakage recovery (the recovery note "Leakage
-recovery"), into ``build/handoff/ebino_fcg/`` and ``build/handoff/fcg_engine/``. The
+those of release 1.4's spare cells (the spare cell note "Spare cells"), into ``build/handoff/ebino_fcg/`` and ``build/handoff/fcg_engine/``. The
 engine's views are needed only for a flat analysis. Corners are named as in
 the flow: ``slow`` is SS (0.63 V, 100 C), ``typ`` is TT (0.7 V, 25 C) and
 ``fast`` is FF (0.77 V, 0 C).
@@ -28,6 +27,7 @@ file                                   contents
 ``ebino_fcg_power.v``                  netlist with ``VDD`` and ``VSS``, every instance
 ``ebino_fcg.spef``                     extracted parasitics
 ``ebino_fcg_{func,shift}.sdc``         constraints of each mode, for this netlist
+``ebino_fcg_spares.tsv``               every spare cell: group, type, place, ties
 =====================================  ==================================================
 
 Note the following about the views:
@@ -277,9 +277,41 @@ file must be present and not empty, the engine's LEF, Liberty and GDS must
 have the checksums that the top's sign-off run recorded for them, the
 databases and mode SDCs must be those that each level's sign-off run read,
 and no view may hold the withdrawn 256x128 memory. The sign-off runs
-compared are those of the recovery configurations. On release 1.3 the
-check passed with all 20 views, as it had on release 1.2 with the ECO
-configurations.
+compared are those of the spare configurations. Each level's spare list is
+written by ``scripts/check_spares.py`` from its final DEF. On release 1.4 the
+check passed with all 22 views (``check_handoff: PASS, 22 views``), as it
+had on release 1.3 with the 20 views of the time.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for a later fix in metal alone
+(the spare cell note "Spare cells"). ``ebino_fcg_spares.tsv`` and
+``fcg_engine_spares.tsv`` list every spare by group, type, place (lower
+left corner, um, and orientation) and the value each input is tied to.
+Every spare and tie cell is named ``spare_gNNN_<name>``, and its tie nets
+``spare_gNNN_lo`` and ``spare_gNNN_hi``. The spares are ``dont_touch`` in the
+databases. Their outputs are open, so they load no net of the design. The
+spare flops are on no scan chain and their clock pins are tied, so the clock
+tree and the chains are those of release 1.3. A flat analysis sees them as
+unclocked registers with constant inputs. The chip's own checks should treat
+the ``spare_`` names the same way: as registers on no chain, with their
+scan enable tied.
+
+=======  ======  ======  ====  ===================================  ==========================
+level    groups  spares  ties  nearest group, max / 95th pct (um)   tie wiring (layers, um)
+=======  ======  ======  ====  ===================================  ==========================
+engine   44      682     88    19.8 / 13.5                          M2, M3; 1,796
+top      178     2,745   356   33.6 / 23.0                          M2, M3; 2,866
+=======  ======  ======  ====  ===================================  ==========================
+
+At the top, 2,221 logic cells in two spots of the band have no group within
+20 um, and 9 of its groups hold no flop (the spare cell note, section
+Results). The engine's timing views differ from release 1.3's by 0.1 ps or
+less in most arcs, and by up to 1.1 ps at SS on ``scan_in[1]``,
+``scan_in[3]``, ``cfg_error`` and ``scan_out[2]``. The cause is coupling
+from tie wires onto those ports' paths (``net5694`` +0.24 fF, ``net6201``
++0.15 fF).
 
 Open items
 ----------

@@ -106,6 +106,12 @@ regs kept, engine, --release  engine  sign-off      +30.5     0         +7.0    
 regs kept, top                top     sign-off      +13.8     0         +10.1      0         0    231,322             :doc:`release_1_3`
 regs kept, top, --release     top     sign-off      +13.8     0         +10.1      0         0    231,322             :doc:`release_1_3`
 regs kept, chip               top     flat timing   +12.2     0         +6.1       0         n/a  231,322             :doc:`release_1_3`
+spares, goal 0 reroutes       engine  sign-off      +30.4     0         +7.1       0         0    22,052              :doc:`release_1_4`
+spares, engine                engine  sign-off      +30.4     0         +7.1       0         0    22,052              :doc:`release_1_4`
+spares, engine, --release     engine  sign-off      +30.4     0         +7.1       0         0    22,052              :doc:`release_1_4`
+spares, top                   top     sign-off      +13.8     0         +10.1      0         0    231,322             :doc:`release_1_4`
+spares, top, --release        top     sign-off      +13.8     0         +10.1      0         0    231,322             :doc:`release_1_4`
+spares, chip                  top     flat timing   +12.2     0         +6.1       0         n/a  231,322             :doc:`release_1_4`
 ============================  ======  ============  ========  ========  =========  ========  ===  ==================  ========================
 
 The P = 8 runs were made at commit 52f5a28, the P = 6 placements at commit
@@ -141,6 +147,6 @@ engine rows come from a clean ``make signoff`` of commit 0acbc40 (the flow's fin
 the sign-off command, recorded). The tenth-pass rows come from one clean ``make signoff`` that ran its ECO
 rounds and everything after them on commit d8526de (the stages before the ECO have the same inputs at
 commits 0acbc40 to d8526de); final and ECO rows are read with the flow's final report, hold at its worst
-corner. The release rows are the sign-off command's ``--release`` runs on the same databases. The release 1.1 rows are the sign-off command's runs on the same databases with the repository at commit 137d510. The ECO and release 1.2 rows are the sign-off command's runs on the ECO databases of release 1.2, made on release 1.1's routed databases by the ECO stage of the commit that their record names; the ECO rows had the routing faults, the DRC faults or the timing and slew misses that the record describes. The leakage rows are the sign-off command's runs and flat timing on the recovered databases of release 1.3, made by the stage of the commit that their record names; the top's sign-off row of the third runs (engine paths kept) failed its levels check, and the rows marked regs kept are the last runs, which keep the registers and both levels' port paths. The checks'
+corner. The release rows are the sign-off command's ``--release`` runs on the same databases. The release 1.1 rows are the sign-off command's runs on the same databases with the repository at commit 137d510. The ECO and release 1.2 rows are the sign-off command's runs on the ECO databases of release 1.2, made on release 1.1's routed databases by the ECO stage of the commit that their record names; the ECO rows had the routing faults, the DRC faults or the timing and slew misses that the record describes. The leakage rows are the sign-off command's runs and flat timing on the recovered databases of release 1.3, made by the stage of the commit that their record names; the top's sign-off row of the third runs (engine paths kept) failed its levels check, and the rows marked regs kept are the last runs, which keep the registers and both levels' port paths. The spares rows are the sign-off command's runs and flat timing on release 1.4's databases, made by the spare stage of commit 2f10714 on release 1.3's; the first engine row failed its nets_rerouted goal. The checks'
 negative tests are recorded in
 :doc:`test_checks`.

@@ -47,6 +47,22 @@ ebino_fcg_leakage,setup_slack_ns,0.013775
 ebino_fcg_leakage,synth_cells,22739
 ebino_fcg_leakage,timed_endpoints,17941
 ebino_fcg_leakage,wire_length_um,548889
+ebino_fcg_spare,bench_latency_cycles,9
+ebino_fcg_spare,bench_missed_slots,0
+ebino_fcg_spare,bench_throughput_permille,1000
+ebino_fcg_spare,cell_area_um2,4569.78
+ebino_fcg_spare,core_area_um2,226939
+ebino_fcg_spare,die_area_um2,231322
+ebino_fcg_spare,excepted_endpoints,375
+ebino_fcg_spare,exceptions,19
+ebino_fcg_spare,hold_slack_ns,0.010142
+ebino_fcg_spare,max_delays_ns,5.909
+ebino_fcg_spare,period_ns,0.909
+ebino_fcg_spare,power_mw,573.851
+ebino_fcg_spare,setup_slack_ns,0.013782
+ebino_fcg_spare,synth_cells,22739
+ebino_fcg_spare,timed_endpoints,17941
+ebino_fcg_spare,wire_length_um,551755
 fcg_engine,bench_missed_slots,0
 fcg_engine,bench_throughput_permille,1000
 fcg_engine,cell_area_um2,7322.12
@@ -89,3 +105,17 @@ fcg_engine_leakage,setup_slack_ns,0.030488
 fcg_engine_leakage,synth_cells,52519
 fcg_engine_leakage,timed_endpoints,26248
 fcg_engine_leakage,wire_length_um,232476
+fcg_engine_spare,bench_missed_slots,0
+fcg_engine_spare,bench_throughput_permille,1000
+fcg_engine_spare,cell_area_um2,7415.71
+fcg_engine_spare,core_area_um2,21415.4
+fcg_engine_spare,die_area_um2,22052.2
+fcg_engine_spare,excepted_endpoints,0
+fcg_engine_spare,exceptions,2
+fcg_engine_spare,hold_slack_ns,0.007098
+fcg_engine_spare,period_ns,0.909
+fcg_engine_spare,power_mw,70.6185
+fcg_engine_spare,setup_slack_ns,0.030388
+fcg_engine_spare,synth_cells,52519
+fcg_engine_spare,timed_endpoints,26248
+fcg_engine_spare,wire_length_um,234271

@@ -204,3 +204,22 @@ port paths and the side loads of paths to outputs, commit 58534dc).
 repository at commit fd97461, and passed in about 32 minutes: ``test-checks:
 every check failed on its bad input``, the annotation test again with
 ``FLW-0973``.
+
+Release 1.4
+-----------
+
+Two bad inputs are new, for the spare check. Each was run alone with the
+command that ``make test-checks`` gives it (commit 2f10714's check, and
+again on the check with ``--lef``), and failed as expected. ``make
+test-checks`` was not run as a whole for release 1.4.
+
+==========================  ==========================================  ==================================================
+check                       bad input                                   failure seen
+==========================  ==========================================  ==================================================
+check_spares                ``tests/cases/spares_open_input.def``: one  ``FAIL spare_g000_nand2a/B: input left open`` (and
+                            spare input on no net, a logic cell 68 um   the distance, 67.89 um)
+                            from the only group
+check_spares overlap        ``tests/cases/spares_overlap.def``: a       ``FAIL spare_g000_inv1 overlaps u_near/_1_`` (and
+                            spare on a logic cell, a tie cell 31 um     the tie cell 31.24 um from its group's centre)
+                            from its group
+==========================  ==========================================  ==================================================
