@@ -572,7 +572,10 @@ covers the row. Engine bench runs are written ``engine:NAME`` and top bench runs
        have no group within 20 um. Nine other groups hold no flop.
      - medium
      - None in this release. The plan says where and why, and the check
-       fails the top.
+       fails the top. A trial that put gates without M2 of their own under
+       M2 wiring there covered all but 35 cells (at most 20.06 um), but its
+       tie nets did not route: 85 violations were left, and the router was
+       killed for memory (run record "Release 1.4").
      - ``make check-spares`` (fails on the top)
    * - R6-15
      - The tie wires add small couplings to the nets and clock nets of the

@@ -149,6 +149,26 @@ violations to none in four passes (470, 30, 3, 0), with 18 GB at most. No spacin
 net with new wiring, and 3,101 cells added, none moved, removed or resized.
 The top read the engine's release 1.4 views.
 
+Top trial: gates under M2 wiring where no group fits
+-----------------------------------------------------
+
+A trial after the sign-off runs tested one way to close the top's gap. Its
+plan script differed from the committed one in one rule, and was not
+committed. Where no place holds a group at all, the gates without M2 of
+their own (all but SDFHx1, ICGx1, XOR2x1 and XNOR2x1) could take sites
+under signal M2 wiring. On the engine's layout this plan is the committed
+one, byte for byte. At the top it gave 160 groups with 2,473 spares. Five
+groups used the rule, and 35 logic cells were still over 20 um from a
+group, at most 20.06 um.
+
+The stage's run of it (scratch folders, 8 threads) did not route. The
+detailed router went from 652 violations to 128 and then 85, where it
+stayed through the stubborn-tile passes. Its memory then rose to 49 GB,
+and it was killed for memory. Ties to pins under held M2 wires are what
+such a change must solve first: for example, hold a shorter stretch of
+those wires, or leave those tie pins to a second routing pass. This trial
+decided that the rule is not enough on its own.
+
 Top sign-off
 ------------
 
