@@ -168,6 +168,10 @@ test-checks:
 	$(PYTHON) tests/cases/drop_reset_line.py rtl/fcg_config.sv build/checks/reset_x_bad/fcg_config.sv
 	@$(call expect_failure,$(PYTHON) scripts/check_reset_x.py --build build/checks/reset_x_bad \
 	  --replace build/checks/reset_x_bad/fcg_config.sv,FAIL engine,check_reset_x)
+	mkdir -p build/checks/reset_x_bad_id
+	sed "s/top_rdata = {16'h4643,/top_rdata = {16'h4644,/" rtl/fcg_core_regs.sv > build/checks/reset_x_bad_id/fcg_core_regs.sv
+	@$(call expect_failure,$(PYTHON) scripts/check_reset_x.py --build build/checks/reset_x_bad_id \
+	  --replace build/checks/reset_x_bad_id/fcg_core_regs.sv,FAIL top: ID read after reset: answered,check_reset_x wrong ID)
 	$(PYTHON) scripts/check_scan_shift.py --netlist-only --build build/checks/scan_shift_cut
 	$(PYTHON) tests/cases/cut_scan_link.py build/checks/scan_shift_cut/engine_placed.v build/checks/scan_shift_cut/engine_cut.v
 	@$(call expect_failure,$(PYTHON) scripts/check_scan_shift.py --netlist build/checks/scan_shift_cut/engine_cut.v \

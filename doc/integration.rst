@@ -182,6 +182,25 @@ effect. An APB reset alone leaves the gains running, and an access that it
 cuts off may or may not take effect. At power-up we hold both resets low for
 the longer time with both clocks running, and release them in any order.
 
+A four-state simulation of the block never completes an APB access unless
+the two toggles of the APB crossing are set equal after reset. The request
+toggle ``ebino_fcg.u_apb_slave.request_toggle`` has no reset, so that an APB
+reset alone neither replays nor loses an access, and the acknowledge toggle
+``ebino_fcg.u_core_regs.acknowledge_toggle`` takes its value in a core reset
+only where the two differ, which an unknown value never decides. Both stay
+unknown, and every access waits for ever: in the RTL ``pready`` stays low,
+and in a gate netlist, where an unknown select gives an unknown output,
+``pready``, ``pslverr`` and ``prdata`` go unknown at the first access (by
+reading the logic; the project simulates the RTL only). Silicon and
+two-state simulation start from real values and are not affected. In a chip
+simulation, force both toggles and the two flops of each one's synchronizer
+(``ebino_fcg.u_apb_slave.u_acknowledge_sync`` and
+``ebino_fcg.u_core_regs.u_request_sync``) to one value while both resets are
+low, and release them no later than the first reset rises. ``make
+check-reset-x`` runs this measure on the RTL, where every access, a run and
+a reset of each side after it are answered; it was not run on a gate
+netlist. Without it the check fails, and this is an open item of the block.
+
 Registers
 ---------
 

@@ -322,11 +322,13 @@ The handshake is built to survive a reset of either side alone:
   access that the core was still performing, which is bounded (below).
 
 An access answered with PSLVERR therefore never takes effect later, and no
-access is replayed. Note that in a four-state simulation the unreset
-toggles start unknown, so the first APB access never completes there. Silicon
-and the two-state benches start from real values, and the four-state reset
-check watches the control outputs with idle inputs only. An access cut off by ``presetn`` may or may not have taken
-effect, and its answer is lost.
+access is replayed. An access cut off by ``presetn`` may or may not have
+taken effect, and its answer is lost. In a four-state simulation the unreset
+toggles start unknown, so no APB access ever completes there unless the two
+toggles are set equal after reset. Silicon and the two-state benches start
+from real values. The four-state reset check judges APB accesses after reset
+and fails on this, an open item; the integration notes, section Resets, give
+the measure for a chip's simulation.
 
 Timebase
 ~~~~~~~~
@@ -704,7 +706,8 @@ Verification
 * The project's own checks cover what the sign-off command does not: the
   256x128 absence check on the platform copy and every netlist, the floorplan
   and scan targets of each placed level (``make check-floorplan-engine``), a
-  four-state reset simulation of both levels (``make check-reset-x``), a scan
+  four-state reset simulation of both levels, with config or APB accesses,
+  a run and a reset of each side alone after it (``make check-reset-x``), a scan
   shift through every chain of the final engine and through all 35 chains of
   the final top with its engines (``make check-scan-shift``),
   the SLVT share of cells in the final netlists (``make check-slvt``), flat

@@ -149,4 +149,5 @@ rounds and everything after them on commit d8526de (the stages before the ECO ha
 commits 0acbc40 to d8526de); final and ECO rows are read with the flow's final report, hold at its worst
 corner. The release rows are the sign-off command's ``--release`` runs on the same databases. The release 1.1 rows are the sign-off command's runs on the same databases with the repository at commit 137d510. The ECO and release 1.2 rows are the sign-off command's runs on the ECO databases of release 1.2, made on release 1.1's routed databases by the ECO stage of the commit that their record names; the ECO rows had the routing faults, the DRC faults or the timing and slew misses that the record describes. The leakage rows are the sign-off command's runs and flat timing on the recovered databases of release 1.3, made by the stage of the commit that their record names; the top's sign-off row of the third runs (engine paths kept) failed its levels check, and the rows marked regs kept are the last runs, which keep the registers and both levels' port paths. The spares rows are the sign-off command's runs and flat timing on release 1.4's databases, made by the spare stage of commit 2f10714 on release 1.3's; the first engine row failed its nets_rerouted goal. The checks'
 negative tests are recorded in
-:doc:`test_checks`.
+:doc:`test_checks`. The runs of the four-state reset check with
+accesses after reset are recorded in :doc:`reset_x_apb`.

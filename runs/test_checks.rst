@@ -223,3 +223,27 @@ check_spares overlap        ``tests/cases/spares_overlap.def``: a       ``FAIL s
                             spare on a logic cell, a tie cell 31 um     the tie cell 31.24 um from its group's centre)
                             from its group
 ==========================  ==========================================  ==================================================
+
+Four-state reset with accesses
+------------------------------
+
+The reset check now judges accesses after reset (run record "Four-state
+reset with accesses"), and its good input, the design, fails the top. Both
+of its bad inputs were run alone with the commands that ``make
+test-checks`` gives them, at the commit that carries this section, and
+failed as expected. ``make test-checks`` was not run as a whole.
+
+==========================  ==========================================  ==================================================
+check                       bad input                                   failure seen
+==========================  ==========================================  ==================================================
+check_reset_x               ``fcg_config.sv`` without one reset line    ``FAIL engine`` (``error`` output unknown), beside
+                                                                        the top's four runs, which fail too (4:00)
+check_reset_x wrong ID      ``fcg_core_regs.sv`` with ID 0x4644 in      ``FAIL top: ID read after reset: answered in 6 pclk
+                            place of 0x4643                             cycles ... prdata 46440806`` in the run with the
+                                                                        toggles set equal in reset (about 5 minutes)
+==========================  ==========================================  ==================================================
+
+The pattern of the first test matches the engine's failure alone. The
+second test's pattern matches only an answered access with wrong data,
+which the three runs without the toggles set never reach, so it separates
+the bad input from the design's own miss.

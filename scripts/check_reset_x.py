@@ -15,6 +15,20 @@ LEVELS = [
     ("top", "design.json", "top_reset_tb.sv", "top_reset_tb"),
 ]
 
+# Runs of each level's bench: a name and the bench's plusargs. Every run is
+# part of the verdict. The top's last run takes the measure of the
+# integration notes (section "Resets"): both toggles set equal while both
+# resets are low.
+RUNS = {
+    "engine": [("engine", [])],
+    "top": [
+        ("top, both resets together", ["+scenario=0"]),
+        ("top, core reset then APB reset alone", ["+scenario=1"]),
+        ("top, APB reset then core reset alone", ["+scenario=2"]),
+        ("top, both resets together, toggles set equal in reset", ["+scenario=0", "+set_toggles=1"]),
+    ],
+}
+
 
 def edited_copy(source, target, old, new, reason):
     text = source.read_text()
@@ -67,24 +81,33 @@ def sources(design, build, replacements):
 # LEVELS
 def run_level(level, design, bench, top, build, replacements):
     image = build / f"{level}.vvp"
-    files = ([BENCH / bench, BENCH / "icg_model.v", frame_ram_model(build)]
-             + sorted((ROOT / "models").glob("*.v")) + sources(design, build, replacements))
+    # The bench comes last, after the package that it imports.
+    files = ([BENCH / "icg_model.v", frame_ram_model(build)] + sorted((ROOT / "models").glob("*.v"))
+             + sources(design, build, replacements) + [BENCH / bench])
     compile_log = build / f"{level}_compile.log"
     with compile_log.open("w") as log:
         result = subprocess.run(["iverilog", "-g2012", "-s", top, "-o", str(image)] + [str(f) for f in files],
                                 stdout=log, stderr=subprocess.STDOUT)
     if result.returncode:
         print(compile_log.read_text())
-        return False
-    result = subprocess.run(["vvp", "-n", str(image)], capture_output=True, text=True)
-    (build / f"{level}.log").write_text(result.stdout + result.stderr)
-    lines = [line for line in result.stdout.splitlines() if line.startswith((level, "PASS", "FAIL", "NOTE"))]
-    print("\n".join(lines))
-    return result.returncode == 0 and f"PASS {level}" in lines
+        return [f"{level} (compile)"]
+    failed = []
+    for index, (name, plusargs) in enumerate(RUNS[level]):
+        result = subprocess.run(["vvp", "-n", str(image)] + plusargs, capture_output=True, text=True)
+        (build / f"{level}_{index}.log").write_text(result.stdout + result.stderr)
+        lines = [line for line in result.stdout.splitlines() if line.startswith((level, "PASS", "FAIL", "NOTE"))]
+        print(f"check_reset_x: run '{name}' ({' '.join(plusargs) or 'no plusargs'})")
+        print("\n".join(lines))
+        passed = (result.returncode == 0 and f"PASS {level}" in lines
+                  and not any(line.startswith("FAIL") for line in lines))
+        print(f"check_reset_x: run '{name}': {'PASS' if passed else 'FAIL'}")
+        if not passed:
+            failed.append(name)
+    return failed
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Reset the engine and the top RTL from an unknown state in Icarus.")
+    parser = argparse.ArgumentParser(description="Reset the engine and the top RTL from an unknown state in Icarus, then access and run them.")
     parser.add_argument("--build", type=Path, default=ROOT / "build/checks/reset_x")
     parser.add_argument("--replace", type=Path, action="append", default=[],
                         help="use this file in place of the RTL file of the same name")
@@ -95,12 +118,14 @@ def main():
     for name, path in replacements.items():
         print(f"check_reset_x: {name} replaced by {path}")
 
-    failed = [level for level, design, bench, top in LEVELS
-              if not run_level(level, design, bench, top, args.build, replacements)]
+    failed = []
+    for level, design, bench, top in LEVELS:
+        failed += run_level(level, design, bench, top, args.build, replacements)
     if failed:
-        print(f"check_reset_x: FAIL at {' and '.join(failed)}")
+        print(f"check_reset_x: FAIL at {'; '.join(failed)}")
         return 1
-    print("check_reset_x: PASS, no unknown control output after the reset took effect")
+    print("check_reset_x: PASS, no unknown control output after the reset took effect, "
+          "and every access and run after it answered")
     return 0
 
 

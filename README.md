@@ -54,6 +54,18 @@ makes them.
     Clocks, resets and modes).
   - The recovery stage of release 1.3 does not restart when only a guard
     (a make variable) changes (design review R5-10). The spare stage does.
+  - The four-state reset check (`make check-reset-x`, run record
+    "Four-state reset with accesses") fails the top: in a
+    four-state simulation no APB access completes after reset, because the
+    crossing's request toggle `ebino_fcg.u_apb_slave.request_toggle` has no
+    reset (so that an APB reset alone neither replays nor loses an access,
+    design review DR-1) and the acknowledge toggle
+    `ebino_fcg.u_core_regs.acknowledge_toggle` never leaves the unknown
+    value with it. None of the 10 APB accesses of each of the check's three
+    top runs is answered; with both toggles set equal in reset, the measure
+    that the integration notes (section "Resets") give a chip's simulation,
+    all 10 are. Silicon and two-state simulation are not affected. The row
+    `check_reset_x:apb_access_after_reset` of `signoff/pending` lists it.
 
 Release 1.3's sign-off records stand (SIGNOFF PASS on both recovery
 configurations, plain and `--release`, run record "Release 1.3"). Its stage
@@ -141,6 +153,7 @@ checks on release 1.1's databases, at commit 137d510 (run record "Release
 | coverage | 90% of lines and branches | engine 99.3%, 98.8%; top 98.6%, 98.2% | engine 99.3%, 98.8%; top 98.6%, 98.2% | unchanged | unchanged | met |
 | ECO footprint | ECO goals | none | engine 7 cells added, 0 moved, 23 nets routed again; top 8, 0, 25 | engine 15,654 swaps, top 7,010; nothing added, moved or routed again | engine 770 cells added (682 spares, 88 ties), 0 moved, 88 new tie nets; top 3,101, 0, 356 | met |
 | scan shift, 35 chains | every chain shifts | engine 4 chains; top all 35 | engine 4 chains (1,944 core_clk cycles), with the ready copy as a copy of `ready_flag`; top all 35 chains (2,352 core_clk and 489 pclk cycles) | engine 4 chains; top all 35 | engine 4 chains; top all 35 (spare flops on no chain) | met |
+| four-state reset (Icarus) | no control output unknown after reset | passed with idle inputs, the check's only case then | passed with idle inputs | passed with idle inputs | engine passes with a config write and read, a run and a second reset; top: control outputs known, but 0 of 10 APB accesses answered in each of three runs (resets together, core first, APB first), 10 of 10 with the crossing's toggles set equal in reset | engine met; top open |
 | spare cells | about 1% of logic cells or more; a group within 20 um of every logic cell | none | none | none | engine 682 (1.26%), at most 19.8 um; top 2,745 (9.41%), at most 33.6 um, 2,221 cells beyond 20 um | engine met; top open |
 | engine die | from synthesis at 54% | 148.5 um square, core 146.34 um | unchanged | unchanged | unchanged | as planned |
 | top die | from the engine | 677.8 x 341.3 um | unchanged | unchanged | unchanged | as planned |
@@ -203,7 +216,15 @@ the sign-off command on each level and then the project's own checks:
 `check-flat-timing` (the top with its eight engines in `sta`, both levels'
 netlists and SPEF, SS and FF, both modes), `check-clock-figures` (insertion,
 skew, port register skew and clock pin slew), `check-idle-power` (the engine
-alone and the whole chip), `check-reset-x` (four-state reset of both levels),
+alone and the whole chip), `check-reset-x` (four-state simulation of each
+level's RTL from an unknown state: no control output unknown after its
+reset, and then every access answered within the specification's bound
+with the right data: at the engine a config write and read, a run and a
+second reset with a read after it; at the top three runs, the resets
+together, the core's first and the APB's first, each with ten APB
+accesses, a run to gains on every lane and a reset of each side alone in
+it, and a fourth run with the crossing's toggles set equal in reset; the
+top's three runs fail),
 `check-scan-shift` (the engine's 4 chains, then all 35 of the top with its
 engines) and `check-scan-inputs` (every scan input reaches only scan
 inputs of flops enabled by `scan_en`, which proves the functional false
@@ -255,7 +276,10 @@ failing on a bad input (run record "Negative tests of the checks"), and
 cases). Stages restart when the content of
 their scripts and settings changes (`flow/common/restart_stages.sh`).
 
-Known gaps of the own checks: flat timing in shift mode leaves `scan_en`
+Known gaps of the own checks: `check-reset-x` simulates the RTL only, where
+an `if` on an unknown value takes its else branch, so it can miss an unknown
+that a gate netlist shows (the RTL holds `pready` low where, by reading the
+logic, a netlist makes it unknown), and no gate netlist is simulated from an unknown state; flat timing in shift mode leaves `scan_en`
 free, because OpenSTA passes no clock edge through an ICG whose test enable
 is held at 1; the scan shift simulation gives every register a 10 ps
 clock-to-output delay and no other delay, so it checks chain order and
