@@ -44,7 +44,13 @@ port                dir   width  edge   use
 The ``seq_*`` inputs are synchronous to ``core_clk``. A lane transfers a gain
 in every cycle in which its ``gain_valid`` and ``gain_ready`` are both high.
 ``gain_data`` and ``gain_pid`` hold while ``gain_valid`` is high and
-``gain_ready`` low. ``gain_valid`` is low while the core is in reset.
+``gain_ready`` low. ``gain_valid`` is low while the core is in reset, from
+the fourth ``core_clk`` edge after the one that first samples ``core_rst_n``
+low. The ``seq_*`` inputs are ignored while the core is in reset: they are
+first sampled at the fourth ``core_clk`` edge after the one that first
+samples ``core_rst_n`` high, and a ``seq_start`` or ``seq_epoch`` that is
+high at that edge acts as a rising edge, so a level held high across the
+release starts a run or gives an epoch.
 ``scan_en`` and ``scan_mode`` are low in functional mode.
 
 Scan shifts at a 5 ns period on each clock. The chains are:
@@ -72,7 +78,8 @@ At a start, gains that are already in a lane's skid buffer leave normally
 before the new run's first gain. Every other gain of the earlier run is
 discarded. With ``seq_start`` first high in cycle n and the lane not stalled
 in cycles n - 16 to n - 1, the gains of update slots up to n - 5 leave and
-those of later slots are discarded.
+those of later slots are discarded. In general, the gain of slot U leaves
+when its engine is not held in at least five of the cycles U + 1 to n.
 
 ``gain_data`` and ``gain_pid`` come straight from the six-entry skid buffer
 of the lane, whose entries have no reset. Their value in the cycles without a
@@ -98,8 +105,12 @@ Timing seen at the pins, with the engines primed and no late frame:
   lane was stalled three cycles earlier. A lane is stalled in a cycle in
   which its ``gain_valid`` is high and ``gain_ready`` low.
 * A gain with update slot U first stands at the pins in cycle U + 8 when its
-  lane is not stalled in between. Its latency, counted as in :doc:`plan`, is
-  at most 11 cycles.
+  lane is not stalled in cycles U - 2 to U + 7. In general it enters the
+  band register in the cycle after the fifth cycle after U in which its
+  engine is not held (held in c + 3 for a stall of its lane in c), and
+  stands at the pins two cycles later, or once the gains ahead of it in the
+  skid buffer have left. Its latency, counted as in :doc:`plan`, is at most
+  11 cycles.
 
 APB access
 ----------
@@ -123,7 +134,9 @@ An access completes with PSLVERR and has no effect when:
 * the address is in no region or names no register, or a write goes to a
   read-only register, or a read goes to the broadcast region;
 * a write has ``pstrb`` other than 4'b1111;
-* the core is in reset, or was in reset while the access was in progress;
+* the core is in reset, or was in reset while the access was in progress,
+  except that a table write that reached its engine before a core reset may
+  have been done;
 * the register rejects the value or is a shadow register of an engine whose
   epoch is pending (see below). For a broadcast write the error is the OR of
   the eight engines' errors, and engines without an error take the write.
@@ -163,14 +176,17 @@ offset  name             type  reset      fields
                                           that is not a permutation is rejected
 0x008   MAP_ACTIVE       RO    0xFAC688   map applied by the last start
 0x00C   STATUS           RO    0          [0] running (``ctl_run``), [1] all engines
-                                          primed, [2] start in progress, [3] epoch
-                                          pending in some engine, [4] ``seq_freeze``
+                                          primed, [2] start in progress, from a
+                                          start until every engine has primed,
+                                          [3] epoch pending in some engine,
+                                          [4] ``seq_freeze``
 0x010   EPOCHS           RO    0          epochs accepted, 32 bits
 0x014   EPOCHS_DROPPED   RO    0          epochs dropped, 32 bits
 0x018   STARTS           RO    0          starts seen, 32 bits
 ======  ===============  ====  =========  =============================================
 
-The reset map 0xFAC688 is the identity (lane L from engine L).
+The reset map 0xFAC688 is the identity (lane L from engine L). Writes
+ignore bits outside a field, which read as zero.
 
 Engine registers
 ----------------
@@ -197,9 +213,11 @@ word          name         type  reset    fields
 ============  ===========  ====  =======  ================================================
 
 SH is a shadow register: it reads back its shadow value and takes effect at
-the next start or epoch. The reset step is that of ratio 8 (2^45). A write
-to TABLE_LO is held in a staging register and is written to the table, with
-its upper half, by the next write to TABLE_HI. Software writes the two halves
+the next start or epoch. The reset step is that of ratio 8 (2^45). Writes
+ignore bits outside a field, which read as zero. RATIO rejects any written
+word outside 8 to 1,048,576. A write to TABLE_LO is held in a staging
+register and is written to the table, with its upper half, by the next write
+to TABLE_HI. The staging register has no reset. Software writes the two halves
 of one word in turn, because a TABLE_HI write takes whatever low half was
 staged last. A read of either
 half reads the table. Process blocks at p >= P and every other word are
@@ -281,7 +299,14 @@ APB write against an epoch commit         A shadow write that completes on APB b
                                           ``seq_epoch`` rises is part of that epoch. A shadow
                                           write to an engine with its epoch pending is rejected
                                           with PSLVERR and no effect. Otherwise the order is
-                                          free.
+                                          free. An engine's epoch is pending from its
+                                          ``ctl_epoch`` to its commit. An engine more than
+                                          2^15 updates short of the commit count gets
+                                          ``ctl_epoch`` later, and a shadow write that it takes
+                                          before then is part of that epoch.
+MAP or shadow write against a start       A write that completes on APB before ``seq_start``
+                                          rises is applied by that start. Otherwise the order
+                                          is free.
 ratio write while the divider runs        Cannot happen: the write is acknowledged only when
                                           the divider is done, and only one access is in
                                           flight.
@@ -297,7 +322,10 @@ start, freeze and epoch in one cycle      Start wins and the epoch is dropped an
                                           start as long as it is high.
 second start before the first completes   The second start restarts priming. ``ctl_run`` stays
                                           low until every engine has primed after it.
-epoch while an epoch is pending           Dropped and counted in EPOCHS_DROPPED.
+epoch while an epoch is pending           Dropped and counted in EPOCHS_DROPPED. An epoch
+                                          whose ``seq_epoch`` rises before cycle U + 3, where U
+                                          is the update slot at which the last engine commits
+                                          the earlier epoch, is dropped.
 epoch while frozen or before a start      Accepted. It commits at its update count once
                                           updates are issued. A start cancels it.
 map written while running                 The shadow changes. The crossbar keeps the active
@@ -305,6 +333,9 @@ map written while running                 The shadow changes. The crossbar keeps
 broadcast write                           Performed in all engines. The access completes when
                                           all eight have answered.
 APB access while the core is in reset     PSLVERR at once, no effect.
+access just after a core reset            An access whose setup cycle begins within 3 pclk
+                                          cycles after ``core_rst_n`` rises may be answered
+                                          with PSLVERR and no effect.
 core reset during an APB access           PSLVERR, and the access never takes effect later.
                                           A table write that reached its engine before the
                                           reset may already be in the table, which a core

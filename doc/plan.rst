@@ -286,7 +286,8 @@ copies them at one update count, the same in every engine, and the top picks
 that count (see Timebase). An engine whose epoch is pending rejects every
 shadow write with an error, so no access ever waits for an epoch. A seed
 written since the last start or epoch sets the process's reseed flag when it
-is committed, and the flag is latched into that process's next frame request.
+is committed, and the flag is latched into that process's next frame request
+and stays set until then.
 An update with index at or above the commit count uses the new step, and a
 frame request latched at or after it uses the new amplitude and profile.
 
@@ -319,7 +320,8 @@ The handshake is built to survive a reset of either side alone:
   starts no transfer.
 * The APB side starts a transfer only when its request toggle equals the
   synchronized acknowledge toggle. After a ``presetn`` alone this waits for any
-  access that the core was still performing, which is bounded (below).
+  access that the core was still performing, which is bounded (below). After
+  ``presetn`` alone the first access completes within 24 pclk cycles.
 
 An access answered with PSLVERR therefore never takes effect later, and no
 access is replayed. An access cut off by ``presetn`` may or may not have
@@ -340,14 +342,18 @@ edge. ``seq_freeze`` is a level.
 
 Start. A start drops ``ctl_run``, cancels a pending epoch, applies the map
 shadow to the crossbar, discards every gain not yet in a lane's skid buffer,
-and pulses ``ctl_start`` in every engine. Gains already in the skid buffers
-stay and leave normally, ahead of the new run's gains. An engine that sees
-``ctl_start`` drops ``ctl_primed``, applies its shadow settings, reseeds and
-clears its process state and update count, and primes: it requests frame 0
-of every process and fetches E[0] to E[2] of each. When done it raises
-``ctl_primed``. The timebase ignores an engine's ``ctl_primed`` until it has
-seen it low after the start, then raises ``ctl_run`` in all engines in one
-cycle once every engine is primed and ``seq_freeze`` is low.
+and pulses ``ctl_start`` in every engine. An epoch that an engine commits
+before the start reaches it (in the update slots that it still issues after
+``seq_start`` rises) is counted in the engine's EPOCHS, and the start then
+applies the shadows again. A start abandons the frame in production. Gains
+already in the skid buffers stay and leave normally, ahead of the new run's
+gains. An engine that sees ``ctl_start`` drops ``ctl_primed``, applies its
+shadow settings, reseeds and clears its process state and update count, and
+primes: it requests frame 0 of every process and fetches E[0] to E[2] of
+each. When done it raises ``ctl_primed``. The timebase ignores an engine's
+``ctl_primed`` until it has seen it low after the start, then raises
+``ctl_run`` in all engines in one cycle once every engine is primed and
+``seq_freeze`` is low.
 
 Freeze. While ``seq_freeze`` is high, ``ctl_run`` is low and no update is
 issued. Gains already in the pipelines drain as the lanes allow.
@@ -562,7 +568,8 @@ it clears. Lanes show ``gain_valid`` low while the core is in reset.
 * The longest core access is a ratio write, 50 core cycles from ``cfg_req`` to
   ``cfg_ack`` (46 divider cycles and the bus registers). With the two
   synchronizers on each side, an APB access completes in at most 12 pclk
-  cycles once the crossing is idle (11 measured for a ratio write).
+  cycles once the crossing is idle, counted from the setup cycle to the
+  answer, both included (11 measured for a ratio write).
 
 Modes. ``func`` clocks ``core_clk`` at 909 ps and ``pclk`` at 10 ns. ``shift``
 clocks both at 5 ns with ``scan_en`` high. Chains stay within one clock domain:

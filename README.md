@@ -140,7 +140,9 @@ checks on release 1.1's databases, at commit 137d510 (run record "Release
 | throughput at ratio 8 | 1,000 permille | 1,000 (both benches, which fail below it) | 1,000 (release and ECO benches) | 1,000 (both recovery sign-offs) | 1,000 (both spare sign-offs) | met in simulation |
 | missed slots | 0 | 0 | 0 (every run of every bench) | 0 (both recovery sign-offs) | 0 (both spare sign-offs) | met in simulation |
 | latency, update slot to pins | at most 14 cycles | 9 with no stall, 11 at most | 9 with no stall, 11 at most | 11 at most (top's sign-off goal) | 11 at most (top's sign-off goal) | met in simulation |
-| top size, synthesized logic cells | at most 30,000 (20,000 planned) | 21,494 (buffers and ties aside) | 21,502 (buffers and ties aside; 22,739 cells in all) | unchanged | unchanged (the spares are added after synthesis) | met |
+| top size, synthesized logic cells | at most 30,000, the sign-off ceiling (the `cells` setting of 20,000 in `signoff/ebino_fcg.limits.toml` times the sign-off size ratio of 1.5); the specification's estimate is 10,000 (section Area and power budget) | 21,494 (buffers and ties aside) | 21,502 (buffers and ties aside; 22,739 cells in all) | unchanged | unchanged (the spares are added after synthesis) | under the ceiling; about twice the estimate |
+| engine size, synthesized logic cells | at most 78,000, the sign-off ceiling (the `cells` setting of 52,000 in `signoff/fcg_engine.limits.toml` times 1.5); the specification's estimate is 26,000 (section Area and power budget) | 54,045 at P = 6 (the first synthesis; the specification, section Sizing) | not counted again | not counted again | not counted again (the spares are added after synthesis) | under the ceiling; about twice the estimate |
+| chip size, synthesized logic cells | about 218,000 (the requirements' estimate, not a limit) | 453,854: eight engines of 54,045 and the top's 21,494 | not counted again | not counted again | not counted again | about twice the estimate |
 | mutants | 85% (26 of 30) | top 26 of 30 (survivors 0, 3, 7 and 15: design review, section Known weaknesses of the top bench); engine 30 | top 26 (the same four survivors), control 17 of 20 (the same three as release 1.1, numbered 102, 105 and 109 in this draw) of 30; engine 29 of 30 (survivor 16, the new ``stages_busy`` term stuck at 1, which only keeps the gate open: design review R4-8), control 18 of 20 | unchanged RTL: top 26 of 30, control 17 of 20; engine 29 of 30, control 18 of 20 (recovery sign-offs) | unchanged RTL: top 26 of 30, control 17 of 20; engine 29 of 30, control 18 of 20 (spare sign-offs) | met |
 | withdrawn 256x128 macro | absent | absent | absent from the patched synthesis, both ECO netlists and both ECO GDS | absent from both recovered netlists and GDS | absent from both netlists and GDS | met |
 | SLVT share | at most 25% | engine 24.0% of 55,185 cells; top 24.1% of 29,844 | engine 24.0% of 55,192; top 24.1% of 29,852 | engine 8.0%; top 8.4% | engine 7.9%; top 7.6% | met |
