@@ -54,18 +54,19 @@ makes them.
     Clocks, resets and modes).
   - The recovery stage of release 1.3 does not restart when only a guard
     (a make variable) changes (design review R5-10). The spare stage does.
-  - The four-state reset check (`make check-reset-x`, run record
-    "Four-state reset with accesses") fails the top: in a
-    four-state simulation no APB access completes after reset, because the
-    crossing's request toggle `ebino_fcg.u_apb_slave.request_toggle` has no
-    reset (so that an APB reset alone neither replays nor loses an access,
-    design review DR-1) and the acknowledge toggle
-    `ebino_fcg.u_core_regs.acknowledge_toggle` never leaves the unknown
-    value with it. None of the 10 APB accesses of each of the check's three
-    top runs is answered; with both toggles set equal in reset, the measure
-    that the integration notes (section "Resets") give a chip's simulation,
-    all 10 are. Silicon and two-state simulation are not affected. The row
-    `check_reset_x:apb_access_after_reset` of `signoff/pending` lists it.
+  - The four-state reset check (`make check-reset-x`, run record "Four-state
+    reset with accesses") fails the top: a four-state simulation of the
+    block never completes an APB access unless the two toggles of the
+    crossing are set equal after reset. The request toggle
+    `ebino_fcg.u_apb_slave.request_toggle` has no reset (so that an APB
+    reset alone neither replays nor loses an access, design review DR-1) and
+    the acknowledge toggle `ebino_fcg.u_core_regs.acknowledge_toggle` never
+    leaves the unknown value with it. None of the 10 APB accesses of each of
+    the check's three top runs is answered; with both toggles set equal in
+    reset, the measure that the integration notes (section "Resets") give a
+    chip's simulation, all 10 are. Silicon and two-state simulation are not
+    affected. The row `check_reset_x:apb_access_after_reset` of
+    `signoff/pending` lists it.
 
 Release 1.3's sign-off records stand (SIGNOFF PASS on both recovery
 configurations, plain and `--release`, run record "Release 1.3"). Its stage
